@@ -307,7 +307,8 @@ START while BUSY or START_PENDING                  Ignored.
 START during a core reset                          Dropped. START_PENDING rises and falls, and no job starts when
                                                    the reset ends.
 START during a register reset                      Not acknowledged on ``csr_``. No job starts.
-Register reset while START_PENDING                 The request is withdrawn and no job starts.
+Register reset while START_PENDING                 If the core has not yet seen the request, it is withdrawn and
+                                                   no job starts. If it has, that job runs.
 Core reset during a job                            The job is aborted and ABORTED is set. Later read responses
                                                    of that job are discarded.
 Two or more lanes ask for a pair in one cycle      Served one at a time, in round-robin order from the lane after
@@ -361,44 +362,44 @@ lane port is registered on both sides of the boundary. The data ports
 return. The sender starts with 8 credits, which is the depth of the receive
 FIFO, spends one for each beat and regains one for each credit pulse.
 
-=================  ====  =====  ============================================================
-Port               Dir   Width  Function
-=================  ====  =====  ============================================================
-``core_clk``       in    1      Core clock
-``rst_n``          in    1      Synchronous reset from the top's core reset synchronizer
-``scan_en``        in    1      Scan shift enable
-``test_mode``      in    1      Test mode
-``scan_in``        in    8      Scan chain inputs
-``scan_out``       out   8      Scan chain outputs
-``in_valid``       in    1      Tuple from the ingest distributor
-``in_data``        in    64     Tuple, key not yet normalized
-``in_side``        in    1      Relation of the tuple's run
-``in_last``        in    1      Last tuple of a run
-``in_credit``      out   1      One receive entry freed
-``run_valid``      out   1      Sorted tuple to the run write adapter
-``run_data``       out   64     Tuple, normalized key
-``run_last``       out   1      Last tuple of the run
-``run_credit``     in    1      One receive entry freed
-``preq_valid``     out   1      One-cycle request for the next pair of a committed run
-``preq_bank``      out   1      Run store bank that holds the fresh run
-``pgnt_valid``     in    1      One-cycle grant: an older run follows on ``old_``
-``pgnt_none``      in    1      With ``pgnt_valid``: no candidate left, the bank is freed
-``pgnt_commit``    in    1      The lane's oldest uncommitted run has committed
-``old_valid``      in    1      Tuple of the older run
-``old_data``       in    64     Tuple, normalized key
-``old_last``       in    1      Last tuple of the older run
-``old_credit``     out   1      One receive entry freed
-``res_valid``      out   1      Result pair
-``res_data``       out   64     ``{s_id, r_id}``
-``res_credit``     in    1      One receive entry freed
-``cfg_key_format`` in    2      Key format of the running job
-``cfg_clear``      in    1      One-cycle pulse at job start
-``stat_idle``      out   1      The lane holds no tuple, pair or request, and both banks are
-                                free
-``stat_loop_max``  out   8      Longest request to grant time since ``cfg_clear``
-=================  ====  =====  ============================================================
+==================  ====  =====  ============================================================
+Port                Dir   Width  Function
+==================  ====  =====  ============================================================
+``core_clk``        in    1      Core clock
+``rst_n``           in    1      Synchronous reset from the top's core reset synchronizer
+``scan_en``         in    1      Scan shift enable
+``test_mode``       in    1      Test mode
+``scan_in``         in    8      Scan chain inputs
+``scan_out``        out   8      Scan chain outputs
+``in_valid``        in    1      Tuple from the ingest distributor
+``in_data``         in    64     Tuple, key not yet normalized
+``in_side``         in    1      Relation of the tuple's run
+``in_last``         in    1      Last tuple of a run
+``in_credit``       out   1      One receive entry freed
+``run_valid``       out   1      Sorted tuple to the run write adapter
+``run_data``        out   64     Tuple, normalized key
+``run_last``        out   1      Last tuple of the run
+``run_credit``      in    1      One receive entry freed
+``preq_valid``      out   1      One-cycle request for the next pair of a committed run
+``preq_bank``       out   1      Run store bank that holds the fresh run
+``pgnt_valid``      in    1      One-cycle grant: an older run follows on ``old_``
+``pgnt_none``       in    1      With ``pgnt_valid``: no candidate left, the bank is freed
+``pgnt_commit``     in    1      The lane's oldest uncommitted run has committed
+``old_valid``       in    1      Tuple of the older run
+``old_data``        in    64     Tuple, normalized key
+``old_last``        in    1      Last tuple of the older run
+``old_credit``      out   1      One receive entry freed
+``res_valid``       out   1      Result pair
+``res_data``        out   64     ``{s_id, r_id}``
+``res_credit``      in    1      One receive entry freed
+``cfg_key_format``  in    2      Key format of the running job
+``cfg_clear``       in    1      One-cycle pulse at job start
+``stat_idle``       out   1      The lane holds no tuple, pair or request, and both banks are
+                                 free
+``stat_loop_max``   out   8      Longest request to grant time since ``cfg_clear``
+==================  ====  =====  ============================================================
 
 The request to grant time of a lane is the number of ``core_clk`` edges from
 the edge that sets its ``preq_valid`` register up to and including the edge at
 which its grant register captures ``pgnt_valid``. An uncontended request whose
-first candidate can match takes 6.
+first candidate can match takes 6. ``stat_loop_max`` saturates at 255.

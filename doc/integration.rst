@@ -1,0 +1,190 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst  Notes for placing the engine on the chip
+.. ----------------------------------------------------------------------------
+
+=============================
+Dhahran-SMJ integration notes
+=============================
+
+1. The block
+============
+
+Dhahran-SMJ is delivered as one hard block, ``smj_top``, which the
+accelerator places eight times. It is built in ASAP7 and holds four copies of
+the hardened lane ``smj_lane`` and the top logic, with 26 SRAM macros in all.
+The die is a rectangle of about 320 x 246 um (*estimate*, fixed at RTL freeze),
+with its long side east-west. Ports, protocols and registers are specified in
+doc/interface.rst, and the design itself in doc/plan.rst.
+
+No figure of the block has been measured on a routed database yet. Figures
+marked *not measured yet* will be replaced by the runs that measure them.
+
+2. Hand-off views
+=================
+
+The Makefile builds all hand-off views from a clean checkout, and none of them
+is kept in the repository. The views are listed below.
+
+=====================  ==========  =========================================================
+View                   Levels      Contents
+=====================  ==========  =========================================================
+GDS                    lane, top   Layout, with the lanes and macros merged into the top
+Verilog netlist        lane, top   Final netlist after routing and ECOs
+LEF                    lane, top   Abstract with pins, obstructions and supply pins
+Liberty                lane, top   Timing model for each sign-off corner (SS and FF)
+SPEF                   lane, top   Extracted parasitics for each corner
+SDC                    lane, top   Constraints for each mode (``func`` and ``shift``)
+Memory list script     top         Builds the list of macros from the installed kit and
+                                   leaves out the withdrawn ``fakeram7_256x256``
+Pin order              top         Edge, layer and position of every top pin
+=====================  ==========  =========================================================
+
+The SRAM macros have Liberty views for the typical corner only, and the flow
+uses them at every corner. Timing near the macros in the Liberty and SPEF views
+is therefore an estimate. The chip flow should use the memory list script
+so that no netlist names the withdrawn shape.
+
+3. Clocks and resets
+====================
+
+The engine takes three clocks, which are asynchronous to each other and need
+no phase relation. They are listed below with the uncertainty that the engine's
+timing already includes.
+
+============  =========  ============  ========================  =====================
+Clock         Frequency  Shift mode    Setup uncertainty (ps)    Hold uncertainty (ps)
+============  =========  ============  ========================  =====================
+``core_clk``  800 MHz    100 MHz       38                        8
+``fab_clk``   1.0 GHz    100 MHz       30                        8
+``reg_clk``   100 MHz    100 MHz       300                       8
+============  =========  ============  ========================  =====================
+
+Each domain has its own active-low reset (``core_rst_n``, ``fab_rst_n``,
+``reg_rst_n``). The pins may be asserted and released at any time, because the
+engine synchronizes both edges. A reset must be held low for at least four
+cycles of its domain's clock, and that clock must run during the reset. Any
+domain can be reset alone during operation, with the effects given in
+doc/interface.rst, section 3.
+
+The power-on reset ``por_n`` clears the job counter. It must be asserted at
+power-up together with the three domain resets, and it must not be asserted at
+any other time. The job counter keeps a stale read response of an aborted job
+from reaching the next job, and it can do so only if it survives the domain
+resets.
+
+4. Memory fabric
+================
+
+The engine reads and writes its runs on the ``rw_`` and ``rr_`` ports at the
+north edge. The fabric must meet the following obligations, on which the
+engine's results depend:
+
+* write beats in the order it accepts them,
+* return the beats of each read request in order, and the requests in the order
+  it accepted them, each beat with the request's tag unchanged,
+* return the data of every write beat that it accepted before it accepted the
+  read request,
+* return the first beat of a request at most 12 ``core_clk`` cycles after it
+  accepts the request.
+
+A longer latency lowers the join rate but never changes the result. The engine
+keeps ``rr_rsp_ready`` high while it is out of reset, so the fabric need not
+hold back response beats.
+
+A job uses 256 fabric slots of 2,048 bytes from ``RUN_BASE``, which is
+512 KiB. The eight engines of the accelerator must therefore be given
+``RUN_BASE`` values whose regions do not overlap.
+
+5. Port budgets
+===============
+
+The fabric ports (``rw_``, ``rr_``) lie on the north edge, and the ingest port
+(``tin_``), the result port (``pair_``) and the register port (``csr_``) on the
+south edge. The port budgets are listed below as the part of the period that
+the engine uses between the pin and its register, and the part left to the
+outside.
+
+==========  ==========  ======  =======
+Ports       Period      Engine  Outside
+==========  ==========  ======  =======
+``rw_``     1250 ps     560 ps  690 ps
+``rr_``     1250 ps     560 ps  690 ps
+``tin_``    1250 ps     500 ps  750 ps
+``pair_``   1250 ps     625 ps  625 ps
+``csr_``    10 ns       5 ns    5 ns
+``pw_``     1000 ps     400 ps  600 ps
+``pe_``     1000 ps     400 ps  600 ps
+==========  ==========  ======  =======
+
+The budgets assume a ``BUFx4_ASAP7_75t_L`` driver on each input and a 10 fF
+load on each output.
+
+6. Pass-through
+===============
+
+The neighbor engine's 512-bit bus enters at the west edge (``pw_valid``,
+``pw_data``) and leaves at the east edge (``pe_valid``, ``pe_data``) exactly
+two ``fab_clk`` cycles later, with no flow control. In the accelerator the
+``pe_`` pins of one engine drive the ``pw_`` pins of the next. Each of the two
+engines uses 400 ps of that 1000 ps path, so the wire between them must fit in
+the remaining 200 ps, less the 30 ps setup uncertainty. The pins are spread
+over the height of the top band on M4 and M6, and their positions are given in
+the pin order. A ``fab_rst_n`` reset clears the two valid bits, and
+``pe_valid`` stays low while it lasts. Beats in flight are lost.
+
+7. Scan and test
+================
+
+The engine has the modes ``func`` and ``shift``. In ``shift`` all three clocks
+run at 100 MHz, ``scan_en`` and ``test_mode`` are high, the reset synchronizers
+are bypassed and all clock gates are on. In ``func`` both pins are low.
+
+The engine has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. The
+chain numbers are listed below. Each chain holds one clock domain and is
+planned at no more than about 1,200 flops. The chain lengths are not measured
+yet.
+
+===========  =========  ==========================================
+Chains       Domain     Registers
+===========  =========  ==========================================
+0 to 31      core_clk   Lane k on chains 8k to 8k+7 (k = 0 to 3)
+32 to 45     core_clk   Top logic
+46           fab_clk    Pass-through
+47           reg_clk    Register port
+===========  =========  ==========================================
+
+8. Floorplan and power
+======================
+
+The lanes stand in two rows of two, with the top band between them. Their
+placement is listed below, which turns the join-side pins of all four lanes
+toward the centre of the die.
+
+============  ==========  ===========
+Instance      Position    Orientation
+============  ==========  ===========
+``u_lane0``   north-west  R0
+``u_lane1``   north-east  MY
+``u_lane2``   south-west  MX
+``u_lane3``   south-east  R180
+============  ==========  ===========
+
+The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
+engine's power mesh. The chip feeds the M9 straps from its bump array, and the
+engine's drop analysis assumes feed points at a pitch of 40 um on each rail.
+
+The engine's static drop is at most 3% per rail, counted from those feed
+points. It is shared as 0.5% inside each lane and 2.5% in the top, because the
+two drops add. The drop in the chip's bumps and package is outside this figure.
+
+The figures that the chip's power plan needs are listed below.
+
+================================  ===================
+Figure                            State
+================================  ===================
+Static drop, lane                 not measured yet
+Static drop, top                  not measured yet
+Engine power on the workload      not measured yet
+Die size                          320 x 246 um
+                                  (*estimate*)
+================================  ===================

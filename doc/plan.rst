@@ -1,0 +1,573 @@
+.. ----------------------------------------------------------------------------
+.. plan.rst  Design plan, floorplan and clocking of the engine
+.. ----------------------------------------------------------------------------
+
+=========================
+Dhahran-SMJ design plan
+=========================
+
+1. Design
+=========
+
+Dhahran-SMJ is one progressive sort-merge join engine of the analytics
+accelerator, which holds eight of them. It accepts tuples of two
+relations, R and S, at four tuples per cycle and sorts them in four lanes into
+runs of up to 256 tuples. Each run is written to the memory fabric, and each
+fresh run is joined against the older runs of the other relation whose keys can
+match. Each match leaves the engine as a pair of record IDs.
+
+The engine is built in ASAP7 at 800 MHz, at two levels. The lane partition
+``smj_lane`` is hardened once and placed four times (``u_lane0`` to
+``u_lane3``) in the top level ``smj_top``. The engine holds about 126,000
+cells and 26 SRAM macros.
+
+A tuple is a 32-bit key and a 32-bit record ID (``{key, id}``, key in bits
+63:32), and a result pair is ``{s_id, r_id}`` with the R ID in bits 31:0. Three
+ideas are taken from *A Database Operation Processor: DBE*, section 4. The
+sorter works on extracted keys that carry a 4-byte record identifier, it is
+built of merge sort cells in series, and a join delivers its result as pairs of
+record identifiers rather than as records.
+
+A figure marked *estimate* is a planning figure that no run has measured yet.
+Figures that rest on the SRAM macros' timing and power views are estimates as
+well, because the kit ships those views for the typical corner only.
+
+2. Units and pipeline
+=====================
+
+Tuples flow from the ingest port through the distributor into the lanes. In
+each lane the key normalizer maps the key to an order-preserving unsigned form,
+the merge sorter builds a sorted run at one tuple per cycle, and the run store
+keeps the run while the run write adapter copies it to the fabric. When the
+fabric accepts the run's last beat the run commits, and the lane asks the
+scheduler for the older runs it must be joined against. The run read adapter
+streams each granted older run from the fabric into the lane, where the
+merge-join unit merges it against the fresh run held in the run store. The
+result arbiter gathers the lanes' pairs into result beats.
+
+Lane ports are registered on both sides of the boundary. A registered valid and
+ready handshake would take four cycles to turn round, and the data ports
+therefore use valid with a registered credit return (section 7).
+
+The units are listed below in data-flow order with their planned cell counts
+(*estimate*). The lane's total is fixed at the first synthesis by the group
+buffer depth ``GROUP_DEPTH`` (planned at 16, accepted from 8 to 32), which is
+the only sizing parameter.
+
+======================  =====  ============================================================  ======
+Unit                    Level  Function                                                      Cells
+======================  =====  ============================================================  ======
+Ingest distributor      top    Sends slot k of each beat to lane k with the beat's side       1,500
+                               and last flag, and reserves a fabric slot for each run
+                               that opens
+Key normalizer          lane   Maps unsigned, signed and IEEE single keys to                    400
+                               order-preserving unsigned keys
+Merge sorter            lane   Eight merge cells, each doubling the run length, at one       17,500
+                               tuple per cycle
+Run store               lane   Two 256x64 banks, one filled by the sorter while the other       800
+                               is joined
+Merge-join unit         lane   Merges the fresh run against an older run from the fabric,     5,500
+                               with two duplicate-key group buffers used in turn
+Lane interfaces         lane   Credit-based receive FIFOs and registered outputs on the       2,800
+                               lane ports
+Run write adapter       top    Packs each lane's sorted run into 256-bit beats and writes     3,000
+                               it to the fabric
+Run read adapter        top    Fetches older runs in requests that fit the lane's free        3,500
+                               response buffer, and unpacks them at one tuple per cycle
+Run-pair scheduler      top    Run directory, completion bitmap, fresh-run table and the      4,500
+                               pair loop
+Result arbiter          top    Places lane k's pair in slot k of the result beat              1,500
+Register port           top    Control and status registers on ``reg_clk``, with the          2,500
+                               crossings to ``core_clk``
+Pass-through pipeline   top    Two ``fab_clk`` register stages on the neighbor engine's       1,500
+                               512-bit bus
+======================  =====  ============================================================  ======
+
+The lane is planned at 27,000 cells and the top at 18,000, which gives
+4 x 27,000 + 18,000 = 126,000 cells for the engine.
+
+3. Memories
+===========
+
+The engine holds 26 macros from the installed ASAP7 memory set, five in each
+lane and six in the top. Sizes are taken from the macros' LEF views. The macro
+itself is the instance ``u_mem`` inside each wrapper of ``rtl/common``.
+
+==========================  =====  ======================  ============  =============================================
+Wrapper instance            Level  Macro                   Size (um)     Purpose
+==========================  =====  ======================  ============  =============================================
+``u_sort.u_cell6.u_buf``    lane   ``fakeregfile_64x64``   8.36 x 28.0   Stage buffer of merge cell 6 (input runs of
+                                                                         32)
+``u_sort.u_cell7.u_buf``    lane   ``fakeregfile_64x64``   8.36 x 28.0   Stage buffer of merge cell 7 (input runs of
+                                                                         64)
+``u_sort.u_cell8.u_buf``    lane   ``fakeregfile_128x64``  8.36 x 33.6   Stage buffer of merge cell 8 (input runs of
+                                                                         128)
+``u_store.u_bank0``         lane   ``fakeram_256x64``      16.72 x 42.0  Run store bank 0
+``u_store.u_bank1``         lane   ``fakeram_256x64``      16.72 x 42.0  Run store bank 1
+``u_sched.u_bitmap0``       top    ``fakeram_256x64``      16.72 x 42.0  Completion bitmap, columns 0 to 63
+``u_sched.u_bitmap1``       top    ``fakeram_256x64``      16.72 x 42.0  Completion bitmap, columns 64 to 127
+``u_sched.u_bitmap2``       top    ``fakeram_256x64``      16.72 x 42.0  Completion bitmap, columns 128 to 191
+``u_sched.u_bitmap3``       top    ``fakeram_256x64``      16.72 x 42.0  Completion bitmap, columns 192 to 255
+``u_sched.u_dir_range``     top    ``fakeram_256x64``      16.72 x 42.0  Run directory, minimum and maximum key of
+                                                                         each run
+``u_sched.u_dir_meta``      top    ``fakeram_256x64``      16.72 x 42.0  Run directory, fabric slot, tuple count,
+                                                                         side and lane of each run
+==========================  =====  ======================  ============  =============================================
+
+In the top netlist the lane macros appear under each lane, for example
+``u_lane2.u_sort.u_cell8.u_buf.u_mem``.
+
+The memory release in use withdraws the 256x256 single-port shape
+(``fakeram7_256x256``), which was first planned for the completion bitmap. The
+bitmap is therefore split into the four 256x64 column banks above. The flow
+builds its memory list from the installed kit at run time and leaves that shape
+out, and a check fails if any netlist names it.
+
+Merge cells 1 to 5 (input runs of 1 to 16) keep their buffers in flip-flops. A
+merge cell with input runs of length L needs about L+1 entries in steady state,
+because each cycle frees one entry as it receives one, and its two head
+registers hold two more tuples. Cell 6 splits its 64 entries into one fixed
+queue for each input run. Cells 7 and 8 share one memory of L entries between
+the two input runs. A free-entry FIFO in flip-flops, filled at reset, gives
+each write its address and takes back each entry that is read. Input bubbles,
+stalls and partial runs therefore lose no entry. A next-entry list in
+flip-flops keeps the order of each run, and the input stalls when no entry is
+free.
+
+The kit ships no usable simulation model for the two-port shapes, and the
+testbench uses models written from their Liberty pins. Each macro has a single
+Liberty view, characterized at the typical corner, which the flow uses at all
+corners.
+
+4. Runs, directory and the pair loop
+====================================
+
+4.1 Runs
+--------
+
+Slot k of each ingest beat goes to lane k, and each lane has at most one open
+run. A change of ``tin_side`` closes all open runs before the beat is placed,
+and a run thus holds one relation only. A run that reaches 256 tuples is
+closed, and ``tin_last`` closes the open runs and ends the job's input. The
+exact order of these rules is given in doc/interface.rst, section 4.
+
+Each run has two numbers. The fabric slot (0 to 255) is reserved by the
+distributor when the run opens and sets the run's fabric address ``RUN_BASE +
+slot * 2048 + beat * 32``. The run ID (0 to 255) is assigned when the fabric
+accepts the run's last beat, which commits the run. Run IDs are therefore in
+commit order. At commit the scheduler writes the run's key range and metadata
+into the directory, clears the run's bitmap row, and sets the run's valid and
+side bits, which are kept in flip-flops.
+
+A job holds at most 256 runs. Overflow is declared only when a beat needs more
+new runs than slots remain. Every open run is then closed, and that beat and
+all later beats up to and including the one with ``tin_last`` are accepted and
+discarded. The job ends normally, and TUPLES reports only the tuples placed in
+runs. A job of 65,536 tuples in full runs therefore never overflows.
+
+4.2 Directory and completion bitmap
+-----------------------------------
+
+A lane asks for its next pair only after its fresh run j has committed. The
+candidates for j are the runs i with ``valid[i]``, ``side[i] != side[j]`` and
+``i < j``. Every pair is thus offered exactly once, to the lane of whichever
+run committed later. Row j of the bitmap records which candidates are done,
+whether joined or skipped. The fabric must return the data of all write beats
+that it accepted before it accepted a read request. An older run can therefore
+be read as soon as it has committed.
+
+The fresh-run table holds, for each lane and each run store bank, the committed
+run's ID, side and key range, written at commit. A lane can hold two committed
+runs, one being joined and one waiting, so its request names the bank.
+
+4.3 Pair loop
+-------------
+
+The pair loop takes a lane request to an issued pair in six cycles when no
+other request or commit competes, against the specification's bound of seven.
+Its edges, counted from the lane's request register, are listed below.
+
+====  =========================================================================
+Edge  Action
+====  =========================================================================
+1     The top's request register captures the request. The arbiter picks one
+      lane and drives row j to the four bitmap banks.
+2     The banks are read. Each 64-bit word is masked with the candidate mask
+      and searched for its first zero.
+3     The per-bank results are registered and combined into candidate i, which
+      addresses both directory macros.
+4     The directory is read. The candidate's key range is compared with the
+      fresh run's range from the fresh-run table.
+5     The decision is registered. An overlap issues the pair to the lane and
+      the read adapter and sets bit (j, i).
+6     The lane's grant register holds the pair.
+====  =========================================================================
+
+A candidate whose range does not overlap is skipped without a new bitmap read.
+Its bit is set in the registered row and the search repeats from edge 3, so
+each skipped pair costs three cycles rather than a full trip. The changed bank
+words are written back when the trip ends. When no candidate remains the grant
+carries ``none`` and the lane frees its run store bank.
+
+The scheduler serves one request at a time, so no trip reads a row that
+another trip has not yet written back. Requests that meet are served in
+round-robin order, and a commit that arrives during a trip waits for its
+write-back and then goes ahead of the next trip.
+
+5. Merge-join unit
+==================
+
+The older run arrives from the fabric as a stream that cannot be read twice, so
+the merge-join unit holds its current equal-key group (up to ``GROUP_DEPTH``
+record IDs and one key) in flip-flops. It then reads the fresh run's tuples of
+that key from the run store and pairs each with all buffered IDs, one pair per
+cycle. Two group buffers are used in turn, with one tuple of look-ahead on both
+runs, and the next group loads while the current one emits. A group of any size
+up to ``GROUP_DEPTH`` therefore joins at one pair per cycle.
+
+An older group larger than ``GROUP_DEPTH`` is taken in chunks of
+``GROUP_DEPTH``, and the fresh run's group is read again from the run store for
+each chunk. Any group size gives the correct pairs, at a lower rate.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clock, reset and mode names are fixed, because the locked limits use them.
+The clocks are listed below.
+
+============  =========  ==================================================
+Clock         Frequency  Domain
+============  =========  ==================================================
+``core_clk``  800 MHz    Lanes, adapters, scheduler, arbiter, distributor
+``fab_clk``   1.0 GHz    Pass-through pipeline only
+``reg_clk``   100 MHz    Register port and its registers
+============  =========  ==================================================
+
+The three clocks are asynchronous to each other. Only ``core_clk`` and
+``reg_clk`` exchange signals, and ``fab_clk`` logic exchanges nothing with the
+other domains.
+
+6.2 Crossings
+-------------
+
+A START crosses to the core as a four-phase request level with an
+acknowledge. The core starts a job only on the rising edge of the synchronized
+level. KEY_FORMAT and RUN_BASE are copied into hold registers on the
+``reg_clk`` side when START is written, and they stay unchanged while the level
+is high. The core captures them on the rising edge, which makes the
+configuration a qualified crossing. A later register write therefore
+cannot change a running job.
+
+The job number is a 4-bit counter in the core. It is incremented at every start
+and cleared only by the power-on reset ``por_n``, not by a domain reset. The
+read request and response tags carry the lane and the job number, and the run
+read adapter discards any response of another job or of a lane with no beat
+outstanding. Data that the fabric returns for an aborted job can thus never be
+taken by the next job, even after a reset of both domains.
+
+The status and counter registers on the ``reg_clk`` side hold a snapshot of the
+core's state, renewed continuously through a request and acknowledge handshake.
+
+6.3 Resets
+----------
+
+Each domain has its own active-low reset port (``core_rst_n``, ``fab_rst_n``,
+``reg_rst_n``), and ``por_n`` clears the job counter. Every reset pin passes
+through a two-flop synchronizer on its domain's clock for assertion as well as
+release (``core_clk`` for ``por_n``), and all other registers reset
+synchronously, which lets each functional flop take a mux-D scan cell.
+
+Each domain's handshake outputs (``tin_ready``, ``rw_valid``, ``rr_req_valid``,
+``rr_rsp_ready``, ``pair_valid``, ``csr_ack``, ``pe_valid``) fall from their
+registers one cycle before the logic behind them is reset, and rise one cycle
+after it is released. No handshake completes on the edge that resets the logic,
+and the neighbors see only registered edges. A reset must be held low for at
+least four cycles of its domain's clock while that clock runs.
+
+The effect of a reset of one domain alone is listed below.
+
+==============  ==============================================================
+Reset           Effect
+==============  ==============================================================
+``core_rst_n``  The running job is aborted, and all tuples, runs and pairs in
+                the core are dropped. The start detector loads the synchronized
+                request level instead of clearing it, so the release starts no
+                job, and a START written during the reset is dropped. The
+                register port reports ABORTED. The job counter keeps its value.
+``reg_rst_n``   All registers return to their reset values. The request level is
+                cleared, and a falling level never starts a job. A running job
+                finishes with the configuration it captured.
+``fab_rst_n``   The two valid bits of the pass-through are cleared.
+``por_n``       The job counter is cleared. It is asserted only at power-up,
+                together with the three domain resets.
+==============  ==============================================================
+
+6.4 Modes and scan
+------------------
+
+The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
+100 MHz, ``scan_en`` is high, and ``test_mode`` bypasses the reset
+synchronizers and forces all clock gates on. Each clock gate is an ASAP7 ICG
+cell behind the wrapper ``smj_clock_gate``, with its test enable on
+``scan_en``. The reset crossings are listed for ``func``, and ``shift`` has its
+own entry, because the bypass takes the raw reset pin to all flops.
+
+Scan chains hold one clock domain each, none ends on a synchronizer's first
+stage, and each holds at most about 1,200 flops. The lane has 8 chains. The top
+adds 16 of its own (14 on ``core_clk``, 1 on ``fab_clk`` and 1 on
+``reg_clk``), 48 in all. Their numbering is given in
+doc/interface.rst, section 13.
+
+7. Ports
+========
+
+All ports of the top are registered inside the engine, and no input reaches an
+output without a register. The top's port groups are summarized below, and
+their budgets are given in section 10.2. Pins, widths and protocol rules are
+given in doc/interface.rst, sections 2 to 12.
+
+==========  =====  ========================  ==========
+Prefix      Edge   Function                  Clock
+==========  =====  ========================  ==========
+``rw_``     north  Run write                 core_clk
+``rr_``     north  Run read                  core_clk
+``tin_``    south  Tuple ingest              core_clk
+``pair_``   south  Result pairs              core_clk
+``csr_``    south  Register port             reg_clk
+``pw_``     west   Neighbor bus in           fab_clk
+``pe_``     east   Neighbor bus out          fab_clk
+==========  =====  ========================  ==========
+
+The clock, reset (including ``por_n``), scan and test pins complete the list.
+The fabric returns the first beat of a read at most 12 ``core_clk`` cycles
+after it accepts the request. The run read adapter gives each lane a response
+buffer of 4 beats and requests no more beats than that buffer has free.
+``rr_rsp_ready`` therefore stays high while the engine is out of reset. A
+longer latency lowers the join rate but never the result.
+
+The lane's ports all lie on one edge and use the prefixes ``in_`` (tuples from
+the distributor), ``run_`` (sorted run out), ``preq_`` and ``pgnt_`` (pair
+request and grant), ``old_`` (older run in), ``res_`` (pairs out), ``cfg_`` and
+``stat_``. The data ports carry valid with a registered credit return, and the
+sender starts with 8 credits, the depth of the receive FIFO. ``preq_`` is a
+one-cycle request. The lane's ports are listed in doc/interface.rst,
+section 14.
+
+8. Floorplan
+============
+
+8.1 Arrangement
+---------------
+
+The die is a rectangle of about 1.3:1, long side east-west. The lanes stand in
+two rows of two, and a band between the rows runs east-west and holds all top
+logic, the six scheduler macros and the pass-through bus. Each lane's pin edge
+faces the band. The lanes are placed as listed below, which turns the join-side
+pins of all four toward the die's centre.
+
+============  ==========  ===========
+Instance      Position    Orientation
+============  ==========  ===========
+``u_lane0``   north-west  R0
+``u_lane1``   north-east  MY
+``u_lane2``   south-west  MX
+``u_lane3``   south-east  R180
+============  ==========  ===========
+
+Inside the lane the data flows west to east. The ingest pins, the normalizer
+and merge cells 1 to 5 lie at the west end, the three stage buffers in the
+middle, and the two run store banks at the east end with the merge-join unit
+between them, close to the join-side pins. Each macro's pin edge faces the
+logic that uses it.
+
+In the band the four bitmap banks and the two directory macros form a row at
+the centre, in facing pairs around the find-first-zero logic. The read and
+write adapters sit beside the scheduler, and the distributor and arbiter lie
+toward the south pins. Because the macros block M1 to M4, the pass-through bus
+has a separate corridor along the band's south side, which holds no macro. Its
+registers sit at the corridor's west and east ends.
+
+North pins (``rw_``, ``rr_``) and south pins (``tin_``, ``pair_``, ``csr_``)
+reach the band on M7 over the lanes, and the south lanes' pins cross the
+corridor on M5 and M7. The ``pw_`` and ``pe_`` pins are spread over the band's
+whole height on M4 and M6.
+
+8.2 Sizes and margins
+---------------------
+
+All sizes in this section are estimates from the planned cell counts. The first
+synthesis replaces the lane outline, and the die is fixed at RTL freeze.
+
+The lane area is derived from the starting utilization of 54%, taken over the
+area left free by the macros. The lane's 27,000 planned cells are taken at an
+assumed average of 0.195 um2 each, because the lane is rich in scan flops. The
+figures are listed below.
+
+=====================================================  ==============
+Item                                                   Area (um2)
+=====================================================  ==============
+Standard cells, 27,000 x 0.195 (*estimate*)            5,265
+Placement area at 54% utilization                      9,750
+Two ``fakeram_256x64``, 16.72 x 42.0 each              1,404
+Two ``fakeregfile_64x64``, 8.36 x 28.0 each            468
+One ``fakeregfile_128x64``, 8.36 x 33.6                281
+Lane total                                             11,903
+Lane outline, 150 x 80 um                              12,000
+=====================================================  ==============
+
+The 80 um height holds the 42 um run store banks with room for their halos and
+the logic around them.
+
+The plain channel between the west and east lane of a row is 10 um, against the
+specification's limit of 12 um. It carries no signal, because all lane pins
+face the band, and it only keeps the two lanes' halos apart.
+
+The band is 74 um high. The scheduler's 256x64 macros are 42 um tall and
+need a halo of 6 um above and below, which takes 54 um. The remaining 20 um
+form the pass-through corridor. Its 513 wires (``pw_data``, ``pw_valid``) run
+east-west on M4 and M6, which have horizontal pitches of 0.048 um and 0.064 um.
+That gives 20.8 + 15.6 = 36.4 tracks per um, and at 75% of the tracks the bus
+needs 513 / 27.3 = about 19 um. The bus's pins cannot stay inside the corridor,
+because at two-track spacing 20 um holds only 208 pins on M4 and 156 on M6,
+which is why they are spread over the band's 74 um.
+
+A port strip of 6 um at the north and south edges holds the port buffers. A
+margin of 5 um is left at the west and east edges, where the pass-through pins
+enter. The die is then:
+
+* width: 5 + 150 + 10 + 150 + 5 = 320 um,
+* height: 6 + 80 + 74 + 80 + 6 = 246 um,
+
+which is a ratio of 1.30:1.
+
+9. Power grid
+=============
+
+Lanes route on M1 to M6 and carry their supply pins on M6. The top routes on
+M1 to M7, with M7 straps over the lanes dropping onto the lanes' M6 straps, and
+an M8 and M9 mesh that carries only power. Power enters at the chip's bump
+array, which is modelled as feed points on the M9 straps at a 40 um pitch for
+each rail, several points to a bump's footprint.
+
+The specification's limit of 3% static drop per rail is shared between the
+levels, because their drops add. The lane, which is fed over its own M6 pins at
+short distances, gets 0.5%. The top carries the whole engine's current from the
+bumps through M9, M8 and M7, and gets 2.5%. A lane share of 1.0% would leave
+the top 2.0%, which is too little at a 40 um bump pitch.
+
+For the drop analysis the specification gives 3 mW for each 256x64 macro and 2
+mW for each two-port macro. This is added to the power that the macros' Liberty
+gives for their clock pins. The lane's grid is sized for the sums listed below,
+which are estimates because the Liberty views are typical-only.
+
+======================  ==================  ==============  ===============
+Macro                   Specification (mW)  Liberty (mW)    Total (mW)
+======================  ==================  ==============  ===============
+``fakeram_256x64``      3.0                 about 2.3       about 5.3
+``fakeregfile_64x64``   2.0                 about 4.4       about 6.4
+``fakeregfile_128x64``  2.0                 about 4.4       about 6.4
+======================  ==================  ==============  ===============
+
+The two-port macros draw more from the Liberty than the single-port ones,
+because their read and write clocks both run every cycle.
+
+10. Timing
+==========
+
+10.1 Corners and targets
+------------------------
+
+Setup is signed off at SS (0.63 V, 100 C) with 5% OCV, and hold at SS and FF.
+Setup uncertainty is 38 ps on ``core_clk``, 30 ps on ``fab_clk`` and 300 ps on
+``reg_clk``, and hold uncertainty is 8 ps. At most 28% of the cells may be
+SLVT, and LVT is unrestricted.
+
+10.2 Port budgets
+-----------------
+
+A budget is the part of the period that the engine may use between the pin and
+its register, and the rest of the period belongs to the outside. The top's
+budgets and the outside's shares are listed below.
+
+==================  ==========  ======  ==============
+Ports               Period      Engine  Outside
+==================  ==========  ======  ==============
+``rw_``, ``rr_``    1250 ps     560 ps  690 ps
+``tin_``            1250 ps     500 ps  750 ps
+``pair_``           1250 ps     625 ps  625 ps
+``csr_``            10 ns       5 ns    5 ns
+``pw_``, ``pe_``    1000 ps     400 ps  600 ps
+==================  ==========  ======  ==============
+
+10.3 Lane and top split
+-----------------------
+
+A path across the lane boundary runs from a port register in one level to a
+port register in the other, within one ``core_clk`` period. The period is split
+as listed below (*estimate*). These budgets are not part of the locked limits,
+and the project's flat timing script checks the whole path across both levels.
+
+===================================================  ==============
+Side                                                 Budget
+===================================================  ==============
+Lane, between its pin and its port register          500 ps (40%)
+Top, between the lane pin and the top's register     750 ps (60%)
+===================================================  ==============
+
+The lane's share covers its own port register and the wire to the pin. The
+top's share covers its register, the boundary wire in the band (across the
+corridor for the south lanes), and the clock skew between the lane's own tree
+and the top's. The lane's constraints take the top's share as the external
+delay, with a least delay of 0, so the lane's hold at its pins does not depend
+on the top.
+
+10.4 Crossings and critical paths
+---------------------------------
+
+Each crossing between ``core_clk`` and ``reg_clk`` is bounded by
+``set_max_delay -ignore_clock_latency`` at one ``core_clk`` period (1250,
+because the ASAP7 constraints are in ps) together with ``set_false_path
+-hold``, each with its reason. The timer has no ``-datapath_only``.
+
+The expected critical paths are the following:
+
+* the lane's merge comparators fed from two-port read data, with a macro
+  clock-to-output of about 240 ps including the 10% derate of a typical-only
+  view (*estimate*), followed by a 32-bit compare and the next read address,
+* the bitmap funnel from four macros into the find-first-zero,
+* the pass-through's 290 um crossing of the die in one ``fab_clk`` cycle.
+
+The pair loop's six cycles (section 4.3) leave one cycle of margin against the
+specification's seven.
+
+11. Figures measured by the testbench
+=====================================
+
+The top testbench prints the figures listed below. It observes only the
+engine's ports, so it reads the pair loop figure from the LOOP_MAX register,
+which the lanes measure. The peak figures are held as goals by the locked
+limits. The sustained figures are the project's own targets, because a peak
+over 64 cycles can pass a sorter that cannot sustain one tuple per cycle.
+
+==============================  ==============================================  ============  ================================
+Figure                          Definition                                      Bound         Goal in the locked limits
+==============================  ==============================================  ============  ================================
+``ingest_peak_per_cycle``       Largest number of tuples accepted in any        at least 4.0  ``bench_ingest_peak_per_cycle``
+                                64-cycle window of the workload, divided by 64
+``result_peak_per_cycle``       Largest number of pairs delivered in any        at least 4.0  ``bench_result_peak_per_cycle``
+                                64-cycle window of the workload, divided by 64
+``ingest_sustained_per_cycle``  Tuples accepted per cycle, averaged over        at least 4.0  none
+                                consecutive full runs after the sorters'
+                                buffers have filled
+``result_sustained_per_cycle``  Pairs delivered per cycle, averaged over        at least 4.0  none
+                                consecutive full groups after the buffers
+                                have filled
+``pair_issue_cycles``           LOOP_MAX after a job whose requests meet no     at most 7     ``bench_max_pair_issue_cycles``
+                                other request, commit or skip
+==============================  ==============================================  ============  ================================
+
+The request to grant time is counted as defined in doc/interface.rst,
+section 14.
