@@ -1,0 +1,154 @@
+// ----------------------------------------------------------------------------
+// smj_run_read.v  Run read adapter from the memory fabric
+// ----------------------------------------------------------------------------
+module smj_run_read (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         port_rst_n,
+    input  wire         scan_en,
+    input  wire [3:0]   job_number,
+    input  wire [31:5]  run_base,
+    input  wire         fetch_valid,
+    input  wire [1:0]   fetch_lane,
+    input  wire [7:0]   fetch_slot,
+    input  wire [8:0]   fetch_count,
+    output wire         rr_req_valid,
+    input  wire         rr_req_ready,
+    output wire [31:0]  rr_req_addr,
+    output wire [6:0]   rr_req_beats,
+    output wire [5:0]   rr_req_tag,
+    input  wire         rr_rsp_valid,
+    output wire         rr_rsp_ready,
+    input  wire [255:0] rr_rsp_data,
+    input  wire [5:0]   rr_rsp_tag,
+    /* verilator lint_off UNUSEDSIGNAL */
+    input  wire         rr_rsp_last,
+    /* verilator lint_on UNUSEDSIGNAL */
+    output wire [3:0]   old_valid,
+    output wire [255:0] old_data,
+    output wire [3:0]   old_last,
+    input  wire [3:0]   old_credit,
+    output wire         idle
+);
+
+    // ------------------------------------------------------------------------
+    // Response capture
+    // ------------------------------------------------------------------------
+    // Beats are counted per lane, so rr_rsp_last is not needed.
+    reg         rr_rsp_ready_q;
+    reg         rsp_valid;
+    reg [5:0]   rsp_tag;
+    reg [255:0] rsp_data;
+
+    always @(posedge clk) begin
+        if (!port_rst_n) begin
+            rr_rsp_ready_q <= 1'b0;
+        end else begin
+            rr_rsp_ready_q <= 1'b1;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            rsp_valid <= 1'b0;
+        end else begin
+            rsp_valid <= rr_rsp_valid & rr_rsp_ready_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        rsp_tag  <= rr_rsp_tag;
+        rsp_data <= rr_rsp_data;
+    end
+
+    // A beat of another job, or for a lane that expects none, is dropped.
+    wire       current_job = (rsp_tag[5:2] == job_number);
+    wire [3:0] expecting;
+    wire [3:0] beat_valid  = {4{rsp_valid & current_job}} & (4'b0001 << rsp_tag[1:0]) & expecting;
+
+    // ------------------------------------------------------------------------
+    // Lanes
+    // ------------------------------------------------------------------------
+    // Bit 8 is dropped because a count of 256 leaves 255 below it.
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [8:0] fetch_last = fetch_count - 9'd1;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    wire [3:0]  want;
+    wire [2:0]  want_beats  [0:3];
+    wire [13:0] want_offset [0:3];
+    wire [3:0]  grant;
+    wire [3:0]  busy;
+
+    genvar k;
+    generate
+        for (k = 0; k < 4; k = k + 1) begin : g_lane
+            smj_run_read_lane u_lane (
+                .clk         (clk),
+                .rst_n       (rst_n),
+                .scan_en     (scan_en),
+                .fetch       (fetch_valid && (fetch_lane == k)),
+                .fetch_slot  (fetch_slot),
+                .fetch_last  (fetch_last[7:0]),
+                .want        (want[k]),
+                .want_beats  (want_beats[k]),
+                .want_offset (want_offset[k]),
+                .grant       (grant[k]),
+                .expecting   (expecting[k]),
+                .beat_valid  (beat_valid[k]),
+                .beat_data   (rsp_data),
+                .old_valid   (old_valid[k]),
+                .old_data    (old_data[64*k +: 64]),
+                .old_last    (old_last[k]),
+                .old_credit  (old_credit[k]),
+                .busy        (busy[k])
+            );
+        end
+    endgenerate
+
+    // ------------------------------------------------------------------------
+    // Request arbitration
+    // ------------------------------------------------------------------------
+    wire [1:0] pick;
+    wire       any_want;
+    wire       stage_ready;
+
+    smj_top_round_robin u_arbiter (
+        .clk     (clk),
+        .rst_n   (rst_n),
+        .request (want),
+        .advance (stage_ready),
+        .pick    (pick),
+        .any     (any_want)
+    );
+
+    assign grant = {4{stage_ready & any_want}} & (4'b0001 << pick);
+
+    // ------------------------------------------------------------------------
+    // Request output
+    // ------------------------------------------------------------------------
+    wire [31:5] request_addr = run_base + {13'd0, want_offset[pick]};
+    wire [26:0] rr_req_word;
+    wire [2:0]  rr_req_count;
+
+    smj_top_output_stage #(
+        .WIDTH (36)
+    ) u_output (
+        .clk        (clk),
+        .port_rst_n (port_rst_n),
+        .scan_en    (scan_en),
+        .in_valid   (stage_ready & any_want),
+        .in_ready   (stage_ready),
+        .in_data    ({request_addr, want_beats[pick], job_number, pick}),
+        .out_valid  (rr_req_valid),
+        .out_ready  (rr_req_ready),
+        .out_data   ({rr_req_word, rr_req_count, rr_req_tag})
+    );
+
+    assign rr_req_addr  = {rr_req_word, 5'd0};
+    assign rr_req_beats = {4'd0, rr_req_count};
+    assign rr_rsp_ready = rr_rsp_ready_q;
+
+    assign idle = ~(|busy);
+
+endmodule
