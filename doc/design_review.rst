@@ -120,7 +120,7 @@ S3    high      The synchronized reset asserts asynchronously   Every reset pin 
                 and gates the handshake outputs, so an output   assertion as well as release. Handshake     test=resets, planned
                 can fall at any point of the neighbor's clock   outputs fall from their registers one
                 period. The neighbor is not in reset and        cycle before the logic is reset and rise
-                samples an untimed edge.                        one cycle after release. A reset lasts at
+                samples an untimed edge.                        clear until its release. A reset lasts at
                                                                 least four cycles of its clock with the
                                                                 clock running. ``test_mode`` bypasses the
                                                                 synchronizers.

@@ -99,8 +99,8 @@ together.
 When the synchronized reset asserts, the domain's handshake outputs
 (``tin_ready``, ``rw_valid``, ``rr_req_valid``, ``rr_rsp_ready``,
 ``pair_valid``, ``csr_ack``, ``pe_valid``) fall from their registers first, and
-the logic behind them is reset one cycle later. On release the logic leaves
-reset one cycle before the handshake outputs may rise. A transfer completed on
+the logic behind them is reset one cycle later. On release the outputs are
+cleared until the edge at which the logic leaves reset. A transfer completed on
 the edge at which the outputs fall is taken by the logic as usual. No port
 accepts or offers a transfer while the logic behind it is in reset, and the
 neighbors always see a clean, registered handshake edge.

@@ -282,8 +282,8 @@ synchronously, which lets each functional flop take a mux-D scan cell.
 
 Each domain's handshake outputs (``tin_ready``, ``rw_valid``, ``rr_req_valid``,
 ``rr_rsp_ready``, ``pair_valid``, ``csr_ack``, ``pe_valid``) fall from their
-registers one cycle before the logic behind them is reset, and rise one cycle
-after it is released. No handshake completes on the edge that resets the logic,
+registers one cycle before the logic behind them is reset, and are held clear
+until the logic is released. No handshake completes on the edge that resets the logic,
 and the neighbors see only registered edges. A reset must be held low for at
 least four cycles of its domain's clock while that clock runs.
 
