@@ -304,8 +304,8 @@ Case                                               Outcome
 A register write during a job                      Takes effect in the register at once. The running job keeps
                                                    the configuration it captured at its start.
 START while BUSY or START_PENDING                  Ignored.
-START during a core reset                          Dropped. START_PENDING rises and falls, and no job starts when
-                                                   the reset ends.
+START during a core reset                          Dropped. START_PENDING rises and falls, ABORTED is set, and no
+                                                   job starts when the reset ends.
 START during a register reset                      Not acknowledged on ``csr_``. No job starts.
 Register reset while START_PENDING                 If the core has not yet seen the request, it is withdrawn and
                                                    no job starts. If it has, that job runs.
