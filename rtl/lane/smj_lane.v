@@ -2,7 +2,7 @@
 // smj_lane.v  Lane partition with sorter, run store and merge join
 // ----------------------------------------------------------------------------
 module smj_lane #(
-    parameter GROUP_DEPTH = 16
+    parameter GROUP_DEPTH = 8
 ) (
     input  wire        core_clk,
     input  wire        rst_n,

@@ -1,0 +1,163 @@
+# ----------------------------------------------------------------------------
+# Makefile  Implementation flow of the lane and the top
+# ----------------------------------------------------------------------------
+# Each stage reruns only when the content of its inputs changes: a stage's
+# .sum file holds the checksums of its inputs and is rewritten only when
+# they differ, so dates alone never start a run.
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := help
+.DELETE_ON_ERROR:
+
+THREADS      ?= 8
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+BUILD        := build
+KIT          := $(BUILD)/kit
+MEMORY_LIST  := $(KIT)/memories.txt
+PROJECT_MACROS := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
+
+include tools/tools.mk
+
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+# $(call fingerprint,INPUTS,WORDS): checksums of the files and the words,
+# written to the target only when they change. A missing input fails.
+define fingerprint
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+$(MEMORY_LIST): FORCE
+	@python3 scripts/memory_list.py $(foreach m,$(PROJECT_MACROS),--need $(m)) -o $@
+
+# ============================================================================
+# Lane: synthesis
+# ============================================================================
+LANE          := $(BUILD)/smj_lane
+LANE_RTL_LIST ?= rtl/smj_lane.f
+LANE_RTL       = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(LANE_RTL_LIST) 2>/dev/null)
+GROUP_DEPTH   ?= 8
+LANE_PARAMS    = GROUP_DEPTH=$(GROUP_DEPTH)
+LANE_SDC      := constraints/smj_lane.sdc
+
+$(LANE)/synth.sum: $(MEMORY_LIST) FORCE
+	$(call fingerprint,tools/synth.tcl tools/tools.mk $(LANE_SDC) $(LANE_RTL_LIST) $(LANE_RTL) $(MEMORY_LIST),$(LANE_PARAMS) $(TOOL_VT))
+
+$(LANE)/synth.v: $(LANE)/synth.sum
+	$(call synthesize,smj_lane,$(LANE_RTL_LIST),$(LANE_SDC),$(LANE_PARAMS),rst_n,$(LANE)/synth)
+	@python3 scripts/check_withdrawn.py $(LANE)/synth/synth.v
+	@cp $(LANE)/synth/synth.v $@
+
+# ============================================================================
+# Lane: layout stages
+# ============================================================================
+# Each stage script reads the checkpoint of the one before and writes its
+# own as STAGE.odb and STAGE.def.
+LANE_FLOW := flow/load.tcl flow/smj_lane.cfg.tcl $(LANE_SDC) $(MEMORY_LIST)
+LANE_ENV   = LEVEL=smj_lane BUILD_DIR=$(LANE) PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LIST=$(MEMORY_LIST)
+
+# $(call lane_stage,STAGE,PREVIOUS)
+define lane_stage
+$(LANE)/$(1).sum: $(2) FORCE
+	$$(call fingerprint,flow/$(1).tcl $(LANE_FLOW) $(2))
+
+$(LANE)/$(1).odb: $(LANE)/$(1).sum
+	@export $(LANE_ENV) STAGE=$(1) PREVIOUS=$(basename $(notdir $(2))); \
+	 $$(call layout_line,flow/$(1).tcl,$(LANE)/logs/$(1).log)
+endef
+
+$(eval $(call lane_stage,floorplan,$(LANE)/synth.v))
+$(eval $(call lane_stage,macros,$(LANE)/floorplan.odb))
+$(eval $(call lane_stage,pins,$(LANE)/macros.odb))
+$(eval $(call lane_stage,pdn,$(LANE)/pins.odb))
+$(eval $(call lane_stage,scan_swap,$(LANE)/pdn.odb))
+$(eval $(call lane_stage,place,$(LANE)/scan_swap.odb))
+$(eval $(call lane_stage,scan_stitch,$(LANE)/place.odb))
+$(eval $(call lane_stage,detail_place,$(LANE)/scan_stitch.odb))
+
+# ============================================================================
+# Lane: checks
+# ============================================================================
+LANE_CHECKED := $(LANE)/place
+
+$(LANE)/checks.sum: $(LANE_CHECKED).odb FORCE
+	$(call fingerprint,flow/checks.tcl scripts/check_withdrawn.py $(LANE_FLOW) $(LANE_CHECKED).odb)
+
+$(LANE)/checks.ok: $(LANE)/checks.sum
+	@export $(LANE_ENV) STAGE=checks PREVIOUS=$(notdir $(LANE_CHECKED)); \
+	 $(call layout_line,flow/checks.tcl,$(LANE)/logs/checks.log)
+	@python3 scripts/check_withdrawn.py $(LANE)/synth.v $(LANE_CHECKED).v
+	@touch $@
+
+$(LANE)/equiv.sum: $(LANE_CHECKED).odb $(LANE)/synth.v FORCE
+	$(call fingerprint,tools/tools.mk tools/drop_ports.py $(LANE)/synth.v $(LANE)/synth/ref.v $(LANE_CHECKED).v)
+
+$(LANE)/equiv.ok: $(LANE)/equiv.sum
+	$(call prove,smj_lane,$(LANE)/synth,$(LANE_CHECKED).v,$(LANE)/equiv)
+	@touch $@
+
+# ============================================================================
+# Lane: targets
+# ============================================================================
+.PHONY: lane-synth lane-floorplan lane-place lane-checks lane-equiv lane-early ci-lane
+
+lane-synth: $(LANE)/synth.v
+
+lane-floorplan: $(LANE)/scan_swap.odb
+
+lane-place: $(LANE)/detail_place.odb
+	@grep -h '^worst slack' $(LANE)/reports/detail_place_timing.rpt
+
+lane-checks: $(LANE)/checks.ok
+
+lane-equiv: $(LANE)/equiv.ok
+
+lane-early: $(LANE)/detail_place.odb
+	signoff run signoff/smj_lane.toml --early $(LANE)/detail_place.def --out $(BUILD)/signoff/smj_lane.early
+
+# Through global placement, with the checks of constraints, macros and
+# supply pins, and the withdrawn memory shape.
+ci-lane: lane-checks
+
+# ============================================================================
+# Check self-test
+# ============================================================================
+# Each own check is run once on a bad input from tests/cases and must fail.
+.PHONY: check-selftest
+check-selftest: $(LANE)/place.odb
+	@python3 scripts/memory_list.py --platform tests/cases -o $(LANE)/selftest_memories.txt 2> /dev/null \
+	  && { echo "selftest: memory list built from no kit"; exit 1; } || echo "selftest: memory list without a kit fails as it should"
+	@python3 scripts/memory_list.py --need fakeram7_256x256 -o $(LANE)/selftest_memories.txt 2> /dev/null \
+	  && { echo "selftest: withdrawn shape in the memory list"; exit 1; } || echo "selftest: memory list asked for the withdrawn shape fails as it should"
+	@python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.v > /dev/null \
+	  && { echo "selftest: withdrawn shape not found"; exit 1; } || echo "selftest: withdrawn shape fails as it should"
+	@for item in unconstrained:missing unmatched:not.found macro_overlap:overlap macro_off_grid:off.the.macro.grid \
+	            macro_outside:outside.the.core supply_open:not.on.a.POWER.net; do \
+	   case=$${item%%:*}; expected=$${item#*:}; log=$(LANE)/logs/selftest_$$case.log; \
+	   export $(LANE_ENV) STAGE=checks PREVIOUS=place CHECK_CASE=tests/cases/checks_$$case.tcl; \
+	   if $(LAYOUT) flow/checks.tcl > $$log 2>&1; then \
+	     echo "selftest: $$case passed the checks"; exit 1; \
+	   elif ! grep -q "^check: .*$$expected" $$log; then \
+	     echo "selftest: $$case failed without the expected fault"; tail -5 $$log; exit 1; \
+	   fi; \
+	   echo "selftest: $$case fails as it should: $$(grep -m1 "^check: .*$$expected" $$log)"; \
+	 done
+
+# ============================================================================
+# Help
+# ============================================================================
+.PHONY: help
+help:
+	@echo "lane-synth lane-floorplan lane-place lane-checks lane-equiv lane-early ci-lane check-selftest"
+	@echo "variables: THREADS=$(THREADS) GROUP_DEPTH=$(GROUP_DEPTH) LANE_RTL_LIST=$(LANE_RTL_LIST)"
+
+include flow/smj_top.mk
+include flow/checks.mk
+include flow/scan.mk
