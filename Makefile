@@ -85,7 +85,7 @@ $(eval $(call lane_stage,detail_place,$(LANE)/scan_stitch.odb))
 # ============================================================================
 # Lane: checks
 # ============================================================================
-LANE_CHECKED := $(LANE)/place
+LANE_CHECKED := $(LANE)/detail_place
 
 $(LANE)/checks.sum: $(LANE_CHECKED).odb FORCE
 	$(call fingerprint,flow/checks.tcl scripts/check_withdrawn.py $(LANE_FLOW) $(LANE_CHECKED).odb)

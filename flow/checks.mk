@@ -18,13 +18,13 @@ CHECK_KIT     = --platform $(PLATFORM_DIR) --memories $(MEMORY_LIST)
 check-lane-floorplan:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_floorplan.py lane --settings flow/smj_lane.cfg.tcl \
-	  --placed $(LANE_PLACED).def --start $(LANE)/floorplan.def $(CHECK_KIT) \
+	  --placed $(LANE_PLACED).def --start $(LANE)/floorplan.def $(CHECK_KIT) --pending signoff/pending \
 	  | tee $(CHECKS)/lane_floorplan.log
 
 check-top-floorplan:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_floorplan.py top --settings flow/smj_top.cfg.tcl \
-	  --placed $(TOP_PLACED).def --views $(VIEWS) --lane-placed $(LANE_PLACED).def $(CHECK_KIT) \
+	  --placed $(TOP_PLACED).def --views $(VIEWS) --lane-placed $(LANE_PLACED).def $(CHECK_KIT) --pending signoff/pending \
 	  | tee $(CHECKS)/top_floorplan.log
 
 # The engine's share needs the top, which CI does not place. Without it

@@ -55,10 +55,12 @@ DETAILS                  = 8
 # Report
 # ============================================================================
 class Report:
-    def __init__(self, level):
+    def __init__(self, level, pending=None):
         self.level = level
         self.missed = 0
         self.open = 0
+        self.pending = pending or {}
+        self.judged = set()
 
     def line(self, target, verdict, figure, limit, details=()):
         print(f"{self.level:<5} {target:<18} {verdict:<5} {figure:<58} {limit}")
@@ -71,9 +73,27 @@ class Report:
         self.open += verdict == "OPEN"
 
     def judge(self, target, passed, figure, limit, details=()):
+        key = f"floorplan-{self.level}-{target.replace(' ', '-')}"
+        self.judged.add(key)
+        if not passed and key in self.pending:
+            self.line(target, "OPEN", figure, limit, list(details) + [f"pending: {self.pending[key]}"])
+            return
+        if passed and key in self.pending:
+            self.line(target, "FAIL", figure, limit, [f"{key} passes but stands in the pending list: remove the row"])
+            return
         self.line(target, "PASS" if passed else "FAIL", figure, limit, details)
 
     def verdict(self):
+        for key in sorted(set(self.pending) - self.judged):
+            if key.startswith(f"floorplan-{self.level}-"):
+                self.line("pending", "FAIL", f"{key} names no target of this check", "rows name judged targets")
+        pending_open = sum(1 for key in self.judged if key in self.pending)
+        if self.missed:
+            print(f"{self.level}: FAIL, {self.missed} targets missed" + (f", {self.open} open" if self.open else ""))
+            return 1
+        if self.open and self.open == pending_open:
+            print(f"{self.level}: OPEN, {self.open} targets missed and listed as pending")
+            return 0
         if self.missed:
             print(f"{self.level}: FAIL, {self.missed} targets missed" + (f", {self.open} open" if self.open else ""))
             return 1
@@ -766,6 +786,27 @@ def check_top(args, report):
 
 
 # ============================================================================
+# Pending list
+# ============================================================================
+# Rows of the project's own checks have keys without a colon, for example
+# "floorplan-lane-chain-length  reason".
+def read_pending(path):
+    rows = {}
+    if not path:
+        return rows
+    with open(path) as handle:
+        for text in handle:
+            text = text.rstrip("\n")
+            fields = text.split(None, 1)
+            if not fields or fields[0].startswith("#") or ":" in fields[0]:
+                continue
+            key, reason = fields[0], fields[1] if len(fields) > 1 else ""
+            if key.startswith("floorplan-"):
+                rows[key] = reason.strip()
+    return rows
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 def main():
@@ -782,9 +823,10 @@ def main():
     # Reduced test designs carry fewer and shorter chains.
     parser.add_argument("--chains", type=int)
     parser.add_argument("--chain-flops", type=int, default=CHAIN_FLOPS)
+    parser.add_argument("--pending", help="pending list: a miss listed there is reported as open")
     args = parser.parse_args()
 
-    report = Report(args.level)
+    report = Report(args.level, read_pending(args.pending))
     try:
         if args.level == "lane":
             if not args.start:
