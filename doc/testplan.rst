@@ -1,0 +1,325 @@
+.. ----------------------------------------------------------------------------
+.. testplan.rst  Runs and checks of the top-level testbench
+.. ----------------------------------------------------------------------------
+
+================================
+Dhahran-SMJ top-level testplan
+================================
+
+1. Testbench
+============
+
+The testbench ``smj_tb`` drives one ``smj_top`` (instance ``dut``) at its ports
+and checks it against a reference model of the whole engine. It was written
+from doc/interface.rst alone and observes the design only at its ports, so it
+runs unchanged on the RTL and on every netlist. It is SystemVerilog that builds
+with Verilator and runs in the four-state simulator as well.
+
+Each run is one ``+test=NAME`` entry. A run reads its jobs from tests/cases/,
+writes no file, prints ``BENCH PASS`` or ``BENCH FAIL`` as its last line and
+calls ``$error`` on any failure. A watchdog of about three times the run's own
+length ends a run that hangs.
+
+The bench is built from the modules listed below, one module a file.
+
+============================  ===========================================================
+File                          Content
+============================  ===========================================================
+tb/smj_tb.sv                  Clocks, resets, the design, the agents, the register host's
+                              tasks and the sequence of every run
+tb/smj_tb_pkg.sv              Register offsets, engine sizes, case file fields and the
+                              agents' random number generator
+tb/smj_tuple_source.sv        Ingest source of section 4, with random valid gaps
+tb/smj_fabric_model.sv        Memory fabric of section 6, with random readiness, read
+                              latency and gaps
+tb/smj_pair_sink.sv           Result port ready, random in some runs
+tb/smj_csr_host.sv            Register port host of section 7
+tb/smj_scoreboard.sv          Run writes and result pairs against the model
+tb/smj_port_monitor.sv        Reset, handshake, register port and unknown-value checks
+tb/smj_neighbor_bus.sv        Pass-through traffic and its two-cycle check
+============================  ===========================================================
+
+``core_clk`` takes its period from ``+period_ns`` (1.25 ns by default),
+``fab_clk`` runs at 1.0 ns and ``reg_clk`` at 10 ns. The three start at
+unrelated offsets so that their edges never meet by construction. ``por_n`` and
+the three domain resets are low from time zero for 100 ns, which is ten
+``reg_clk`` cycles. ``scan_en``, ``test_mode`` and ``scan_in`` are held at 0.
+
+Every agent drives its outputs from a clocked process with nonblocking
+assignments and samples the design in that process. The test sequence talks
+only to the agents. This keeps the sampling the same in both simulators,
+because Verilator resumes a task waiting on a clock edge after that edge's
+nonblocking updates. Each agent keeps its own random generator, so a run
+repeats exactly in any simulator.
+
+2. Reference model and cases
+============================
+
+model/smj_model.py gives the result of one job from its ingest beats. It forms
+runs as section 4 of doc/interface.rst lays down, including the overflow rule,
+normalizes keys as section 9 does and joins every run against every earlier
+committed run of the other side. The result equals the equi-join of all placed
+R and S tuples on the normalized key, and the pytest tests of the model check
+that for random commit orders. They run with ``python3 -m pytest model -q``.
+
+model/gen_cases.py writes every case from a fixed seed with
+``python3 model/gen_cases.py``. Record IDs are unique within a job, so the
+scoreboard can trace each pair back to its two runs. Slots of a beat without
+keep carry random data. Each case folder holds the files listed below, all
+readable by ``$readmemh``.
+
+===========  =================================================================
+File         Lines
+===========  =================================================================
+beats.hex    One ingest beat a line: ``{2'b0, last, side, keep[3:0]}`` and the
+             256-bit data
+pairs.hex    Expected pairs ``{s_id, r_id}``, sorted
+runs.hex     Every run's tuples in slot order, normalized and sorted
+slots.hex    One run a line: side in bit 20, lane in bits 17:16, length in
+             bits 15:0
+counts.hex   Beats, pairs, TUPLES, RUNS, OVERFLOW, key format, the beat before
+             which the source pauses and the pause, and the ingest window
+===========  =================================================================
+
+The cases are listed below.
+
+=================  =======  =====  =====  ===========================================================
+Case               Tuples   Runs   Pairs  Content
+=================  =======  =====  =====  ===========================================================
+workload           4096     16     16384  Three full R runs, then one full S run in every lane. Each
+                                          run holds 16 keys of 16 tuples and each S run matches one
+                                          R run.
+pairloop           8        2      2      One R run, a pause of 400 cycles, one S run, all in lane 0
+mixed_unsigned     1252     36     951    Random keep, side changes at random intervals and one
+                                          stretch of 300 beats on one side
+mixed_signed       1012     16     642    As above with signed keys of both signs
+groups             635      8      1648   Older groups of 1 to 16, 17 to 40, 64 and 100 tuples
+                                          against fresh groups of 1 to 5
+ranges             1059     7      2213   Lane 0 holds two committed S runs with disjoint ranges
+                                          (finding R4)
+partial_sides      156      108    185    A side change every one to five beats, empty beats, and
+                                          ``tin_last`` on an empty beat
+partial_edges      1033     11     526    Runs of 255, 256 and 257 tuples, and a side change with
+                                          ``tin_last`` on one beat
+single             2        2      1      One R and one S tuple
+empty              0        0      0      A job without tuples
+format_unsigned    291      47     720    Edge keys of the format, in short runs of both sides
+format_signed      256      48     534    The same for signed keys
+format_float       300      48     608    The same for IEEE keys, with both zeros, denormals,
+                                          infinities and NaNs
+format_reserved    275      48     647    The same for key format 3
+overflow_fill      268      254    102    Two R slots (keep 0011), 252 one-tuple S runs, then a full
+                                          beat with two slots left and more beats through
+                                          ``tin_last``
+overflow_last      256      256    27     Exactly 256 runs, then ``tin_last`` on a beat that needs
+                                          one more
+stale_long         3072     12     1064   Two full R runs and one full S run per lane, to keep reads
+                                          outstanding
+stale_short        192      8      21     A short job in the same slots as stale_long's first runs
+config             480      8      1904   IEEE keys of both signs, for the mid-job register writes
+=================  =======  =====  =====  ===========================================================
+
+3. Checks
+=========
+
+The checks below are on in every run. Unless a run says otherwise, every
+finding is a failure of the run.
+
+=============================  ==============================================================
+Check                          Rule
+=============================  ==============================================================
+Result pairs                   The delivered multiset equals the model's: no pair missing,
+                               extra or repeated. Pairs of an aborted job must be part of
+                               its expected result.
+Pair origin                    A pair leaves only after both its runs have committed, and in
+                               the slot of the lane whose run committed later.
+Run writes                     Address ``RUN_BASE + slot * 2048 + beat * 32`` with the base
+                               captured at START, beats of a slot in order, ``rw_last`` on
+                               the run's last beat, and run contents sorted and equal to the
+                               model's normalized run.
+Job end                        STATUS reads DONE (and OVERFLOW where expected) once the
+                               input has ended. Every pair has been delivered by then, and
+                               JOB, TUPLES, PAIRS and RUNS equal the model.
+Ingest                         ``tin_ready`` is low from the beat with ``tin_last`` until the
+                               next job.
+Fabric                         Every read tag carries the running job's number, a request
+                               asks for 1 to 64 aligned beats that this job has written,
+                               and no lane has more than 4 beats outstanding.
+Register access                ``csr_ack`` is high for one cycle, on the third edge after
+                               the host raises ``csr_req`` (two cycles after the engine
+                               samples it). ``csr_rdata`` is zero outside ``csr_ack``.
+Reset (finding R9)             No handshake output of a domain is high once its reset pin
+                               has been sampled low at four edges, nor at the first two
+                               edges after its release.
+Read response ready (R2)       ``rr_rsp_ready`` is high whenever ``core_rst_n`` has been
+                               high for more than 8 cycles.
+Handshake hold                 A valid that was not taken stays high with its beat
+                               unchanged, on all five valid and ready ports.
+Pass-through                   ``pe_valid`` and ``pe_data`` repeat ``pw_`` two cycles later.
+                               Beats may be lost only around a ``fab_rst_n`` pulse.
+Unknown outputs                Every valid, ready, ack, keep, last and ``scan_out`` bit is
+                               0 or 1 at each edge of its clock once its domain has been out
+                               of reset for 8 cycles. Only the four-state runs can fail it.
+=============================  ==============================================================
+
+The reset rule allows three edges after the pin is first sampled low, because
+section 3 of doc/interface.rst synchronizes the assertion through two flops and
+lets the outputs fall from their registers, and a transfer on the edge at which
+they fall is taken as usual. From the fourth edge on, nothing may be offered or
+accepted.
+
+The fabric model holds every read beat that it has accepted until the design
+takes it. In normal runs it returns the first beat of each request within 12
+cycles. In test=stale it holds the responses owed to an aborted job until the
+next job's first read request, so that they arrive after that request.
+
+4. Runs
+=======
+
+The runs are listed below with the behavior of the outside ports. "Ready"
+means every outside port always ready, and a percentage is the share of cycles
+in which a ready is high.
+
+==============  ===============================  =======================================  ==========================
+Run             Jobs                             Ports                                    Covers
+==============  ===============================  =======================================  ==========================
+test=workload   workload                         Ready, read latency 12                   R1, R2, S6, figures
+test=pairloop   pairloop                         Ready, read latency 4                    Pair loop figure
+test=stalls     mixed_unsigned, mixed_signed     Valid gaps 30% and 10%, ready 60% and    R1, R2, R5
+                                                 35%, read latency 1 to 12 with gaps
+test=groups     groups                           Ready, read latency 1 to 3               R3
+test=ranges     ranges                           Ready 90%, read latency 1 to 12          R4
+test=partial    partial_sides, partial_edges,    Valid gaps 20%, ready 80%                R5, S5
+                single, empty
+test=formats    the four format_* cases          Ready, read latency 1 to 6               Key formats
+test=overflow   overflow_fill, overflow_last     Ready 90%                                R8, S4
+test=resets     mixed_unsigned, groups,          Ready 80%                                R6, R9, S1, S3
+                single, mixed_signed,
+                partial_edges
+test=stale      stale_long, stale_short, twice   Ready, read latency 12, stale responses  R7, S2
+                                                 held back
+test=csr        config, single                   Ready 90%                                Register port
+==============  ===============================  =======================================  ==========================
+
+test=groups also requires one pair per cycle inside every group whose older
+side holds at most 16 tuples: two pairs of one key and one run pair that leave
+a lane's slot must do so in consecutive cycles. It fails when fewer than 400
+pairs follow a pair of their own group, so that the rule is never judged on too
+little.
+
+test=resets takes these steps in order:
+
+1. A core reset of 80 cycles in the middle of a job, during which the host
+   reads ID. The next job's first beat waits on ``tin_`` and the host reads
+   STATUS from the first cycle after the release. STATUS must show ABORTED alone, JOB must be unchanged, and the next
+   job must complete with the exact result.
+2. A START during a core reset of 400 cycles. START_PENDING must fall and no
+   job may start. Afterwards STATUS must show ABORTED set and BUSY and
+   START_PENDING clear.
+3. A register reset of 6 cycles in the middle of a job. The host reads ID in
+   the first cycle after the release, then RUN_BASE and CTRL at their reset
+   values. The job must complete with the configuration it captured.
+4. A START held on the port through a register reset. It must not be
+   acknowledged, and no job may start.
+5. Register resets whose pin falls from three cycles before a START access to
+   the access itself. The host drops its request with the reset. When the pin
+   had been low for two edges as the request rose, the START must get no
+   acknowledge and start no job. Closer to the request a job may start, since
+   the core may already have seen it.
+6. Register resets from zero to two cycles after a START. A job may start or
+   not, but never a second one.
+7. A pass-through reset of 6 cycles in the middle of a job, with a ``pw_`` beat
+   in every cycle around it and a register access right after it.
+
+test=stale aborts stale_long with reads outstanding and starts stale_short at
+once with the same RUN_BASE and key format. The first time both the core and
+the register port are reset, the second time the core alone. The run fails
+unless some stale read data reaches the design after the new job's first
+request, so that the hazard is always exercised.
+
+test=csr reads every register at its reset value, checks the write masks of
+CTRL and RUN_BASE, the ignored address bits 1:0, addresses without a register
+and writes to read-only registers. It then rewrites CTRL and RUN_BASE and
+writes START in the middle of a job, which must keep its own configuration and
+job number, and issues two STARTs in a row, which must start one job.
+
+5. Figures
+==========
+
+The runs print the figures listed below as ``FIGURE name value`` lines. A run
+fails when a figure misses its bound.
+
+================================  ==========  ======================================================  ============
+Figure                            Run         Definition                                              Bound
+================================  ==========  ======================================================  ============
+``ingest_peak_per_cycle``         workload    Most tuples accepted in any 64 cycles, divided by 64    at least 4.0
+``result_peak_per_cycle``         workload    Most pairs delivered in any 64 cycles, divided by 64    at least 4.0
+``ingest_sustained_per_cycle``    workload    Tuples of beats 256 to 767 (the second and third R      at least 4.0
+                                              run of every lane) divided by the cycles from the
+                                              transfer of beat 256 to that of beat 767
+``result_sustained_per_cycle``    workload    Pairs delivered between the cycle at which one eighth   at least 4.0
+                                              of the job's pairs have left and the cycle at which
+                                              seven eighths have, divided by the cycles between
+``pair_issue_cycles``             pairloop    LOOP_MAX after the job                                  at most 7
+================================  ==========  ======================================================  ============
+
+The ingest window starts after each lane's first full run, when the sorters'
+buffers are full, and the R runs commit no pair, so ingest never waits on the
+join. The result window lies inside the four lanes' joins of one S run against
+one R run each, where every lane emits groups of 16 against 16.
+
+In the pairloop job lane 0 holds one R run of four tuples, closed by an empty S
+beat. The S run follows 400 cycles later, so every pair request of the job meets
+no other request, commit or skip.
+
+6. Review findings
+==================
+
+The findings of doc/design_review.rst that a simulation can show are covered as
+listed below. R10 to R12 concern constraints, floorplan and power and are left
+to sign-off.
+
+=======  =========================================================================
+Finding  Covered by
+=======  =========================================================================
+R1       test=stalls (every outside port throttled) and the ingest figures of
+         test=workload
+R2       The read response ready check in every run, and the fabric model at its
+         stated latency in test=workload
+R3       The group rate check of test=groups
+R4       The ranges case of test=ranges
+R5       Valid gaps, side changes and partial runs in test=stalls and test=partial
+R6       Steps 1 to 6 of test=resets
+R7       test=stale
+R8       test=overflow
+R9       The reset check in every run, and test=resets
+S1       Steps 4 to 6 of test=resets, and the mid-job configuration writes of
+         test=csr
+S2       test=stale, first round
+S3       The reset check in every run
+S4       overflow_fill in test=overflow
+S5       partial_sides and partial_edges in test=partial
+S6       The sustained figures of test=workload
+=======  =========================================================================
+
+7. Four-state check
+===================
+
+tools/sim_xcheck.sh runs test=pairloop and test=resets in the four-state
+simulator from unknown register contents. It passes only when both runs end in
+``BENCH PASS`` with no edge at which a control output was unknown. A design
+list other than rtl/smj_top.f can be given as its first argument.
+
+It was shown to fail on a copy of a behavioural model of the engine with the
+reset of ``rw_last`` removed, where it reported 80 edges with ``rw_last``
+unknown, and to pass on the same model with that reset in place.
+
+8. Limits
+=========
+
+The bench cannot see when a crossing START has reached the core, so a register
+reset close to a START is only required to start at most one job. It checks
+LOOP_MAX only against its bound in one uncontended job, and neither the
+round-robin order of the pair requests nor the bitmap's write-back order. Scan
+shift is left to the scan simulation script, and the pass-through's data is
+compared only while ``pe_valid`` is high.
