@@ -1,0 +1,165 @@
+# ----------------------------------------------------------------------------
+# smj_top.cfg.tcl  Top layout settings by flow stage
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Design and kit
+# ============================================================================
+set cfg(top)            smj_top
+set cfg(sdc)            constraints/smj_top.sdc
+set cfg(vt)             {L R}
+set cfg(site)           asap7sc7p5t
+set cfg(dont_use)       {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* SDF* DFFASRHQN*}
+set cfg(signal_layers)  M2-M7
+set cfg(clock_layers)   M4-M7
+
+# The lane's abstract and its timing view for each corner
+set cfg(block_lefs)     [list $::env(VIEWS)/smj_lane.lef]
+set cfg(block_libs)     [list ss $::env(VIEWS)/smj_lane_ss.lib ff $::env(VIEWS)/smj_lane_ff.lib]
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The die follows from the lane's outline: two rows of two lanes with a
+# plain channel between the lanes of a row, the band between the rows, a
+# port strip at the north and south edges and a margin at the west and east
+# edges for the pass-through pins. Heights are taken to whole rows.
+set cfg(lane_channel)   10.0
+set cfg(channel_limit)  12.0
+set cfg(band_height)    74.0
+set cfg(corridor)       20.0
+set cfg(port_strip)     6.0
+set cfg(edge_margin)    5.0
+set cfg(core_margin)    1.08
+
+# ============================================================================
+# Lanes and memories
+# ============================================================================
+# Instance, row, column and orientation. Each lane's pin edge faces the
+# band, and its join-side pins face the die's centre.
+set cfg(lanes) {
+    u_lane0  north  west  R0
+    u_lane1  north  east  MY
+    u_lane2  south  west  MX
+    u_lane3  south  east  R180
+}
+
+# Facing pairs, west to east, in one row above the corridor and centred
+# on the die. The memories' pins lie on their west edge in R0, so the first
+# of each pair is turned by MY. The directory pair stands between the two
+# bitmap pairs, next to the logic that combines their searches.
+set cfg(band_macros) {
+    u_sched.u_bitmap0.*    MY
+    u_sched.u_bitmap1.*    R0
+    u_sched.u_dir_range.*  MY
+    u_sched.u_dir_meta.*   R0
+    u_sched.u_bitmap2.*    MY
+    u_sched.u_bitmap3.*    R0
+}
+set cfg(pair_channel)   16.0
+set cfg(pair_gap)       4.0
+
+# Memory origins on the site grid in x and on the M4 track pitch in y, so
+# that their M4 pins sit on tracks. The lanes' M5 pins are put on the
+# top's M5 tracks in every orientation.
+set cfg(macro_grid)     {0.054 0.048}
+set cfg(lane_pin_layer) M5
+
+# Rows are cut 2 um around every block, and pieces under 8 um are dropped,
+# which clears the side margins, the lane channel and the gaps between
+# pairs. The memories keep 6 um above and below free of cells.
+set cfg(row_halo)       2.0
+set cfg(row_min_width)  8.0
+set cfg(macro_halo)     {2.0 6.0}
+
+# ============================================================================
+# Taps
+# ============================================================================
+set cfg(tap_cell)       TAPCELL_ASAP7_75t_R
+set cfg(tap_distance)   25
+
+# ============================================================================
+# Placement areas
+# ============================================================================
+# The pass-through stages are kept at the west and east ends of the band,
+# next to their pins, in regions of this width. The corridor between them
+# has no partial blockage, because the checker takes the taps under one for
+# misplaced cells.
+set cfg(passthru_stages) {
+    u_passthru.u_west.*  west
+    u_passthru.u_east.*  east
+}
+set cfg(passthru_width) 10.0
+
+# ============================================================================
+# Pins
+# ============================================================================
+# Ports by edge, with the span as shares of the edge. A port goes to the
+# first group that names it. North and south pins are on M7 and reach the
+# band over the lanes. The pass-through pins are spread over the band's
+# height on M4 and M6, and its scan chain enters and leaves with them.
+set cfg(pin_groups) {
+    {scan_in\[46\]}                               left    band
+    {scan_out\[46\]}                              right   band
+    {rw_*}                                       top     {0.22 0.50}
+    {rr_*}                                       top     {0.50 0.78}
+    {tin_*}                                      bottom  {0.18 0.44}
+    {core_clk fab_clk reg_clk *_rst_n por_n
+     csr_* scan_* test_mode}                     bottom  {0.44 0.58}
+    {pair_*}                                     bottom  {0.58 0.82}
+    {pw_*}                                       left    band
+    {pe_*}                                       right   band
+}
+set cfg(pin_layers)     {{M4 M6} M7}
+
+# ============================================================================
+# Power grid
+# ============================================================================
+# Rails on M1 and M2 and straps on M5 and M6 in the band and strips, M7
+# straps over everything, dropping onto the lanes' M6 supply pins, and an
+# M8 and M9 mesh for power alone. Straps are width, spacing, pitch and
+# offset. Each rail's M9 straps are 40 um apart, at the bump pitch.
+set cfg(rail_pitch)     0.54
+set cfg(m5_strap)       {0.12  0.072 5.40  0.30}
+set cfg(m6_strap)       {0.288 0.096 5.40  0.513}
+set cfg(m7_strap)       {0.544 0.480 10.80 2.00}
+set cfg(m8_strap)       {1.60  8.40  20.00 4.00}
+set cfg(m9_strap)       {1.60  18.40 40.00 10.00}
+
+# Via cut pitches that keep V6 and V8 apart by the rule spacing
+set cfg(m7_cut_pitch)   0.078
+set cfg(m9_cut_pitch)   0.114
+
+# The chip's bumps feed each rail at a 40 um pitch. Along the straps the
+# two rails' points are offset by half a pitch, counted from the strap's
+# south end.
+set cfg(bump_pitch)     40.0
+set cfg(bump_offsets)   {VDD 40.0 VSS 20.0}
+
+# ============================================================================
+# Scan
+# ============================================================================
+set cfg(scan_twins) {
+    DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3  DFFHQx4 SDFHx4
+    DFFLQNx1 SDFLx1  DFFLQNx2 SDFLx2  DFFLQNx3 SDFLx3  DFFLQx4 SDFLx4
+}
+set cfg(scan_enable)    scan_en
+
+# ============================================================================
+# Placement
+# ============================================================================
+set cfg(density)        0.60
+set cfg(timing_paths)   20
+
+# ============================================================================
+# Scan chains
+# ============================================================================
+# Chains are stitched after global placement, given as the first and last
+# port index and the clock of their flops. Each chain snakes through bands
+# four rows high. The pattern marks a synchronizer's first stage, which is
+# kept away from the end of a chain.
+# Chains 0 to 31 pass through the lanes as the RTL wires them, and only the
+# top's own flops are stitched here.
+set cfg(scan_chains)    {{32 45 core_clk} {46 46 fab_clk} {47 47 reg_clk}}
+set cfg(scan_band)      1.08
+set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
