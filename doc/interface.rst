@@ -205,11 +205,12 @@ lane has no beat outstanding, is accepted and discarded.
 
 An access starts when ``csr_req`` is sampled high on a ``reg_clk`` edge. The
 engine samples ``csr_we``, ``csr_addr`` and ``csr_wdata`` on that edge, and the
-host must hold them and ``csr_req`` until it sees ``csr_ack``. ``csr_ack`` is
-high for exactly one cycle, two cycles after the access starts, with
-``csr_rdata`` valid in that cycle. The host then lowers ``csr_req``. The engine
-starts no new access until it has sampled ``csr_req`` low once, so every access
-takes at least four cycles. ``csr_rdata`` is zero outside ``csr_ack``.
+host must hold them and ``csr_req`` until it sees ``csr_ack``. ``csr_ack`` rises
+at the second ``reg_clk`` edge after the edge that starts the access and is high
+for exactly one cycle, with ``csr_rdata`` valid in that cycle. The host then
+lowers ``csr_req``. The engine starts no new access until it has sampled
+``csr_req`` low once, so every access takes at least five cycles. ``csr_rdata``
+is zero outside ``csr_ack``.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
 An address that holds no register reads zero, and a write to it is ignored.
@@ -399,7 +400,7 @@ Port                Dir   Width  Function
 ``stat_loop_max``   out   8      Longest request to grant time since ``cfg_clear``
 ==================  ====  =====  ============================================================
 
-The request to grant time of a lane is the number of ``core_clk`` edges from
-the edge that sets its ``preq_valid`` register up to and including the edge at
+The request to grant time of a lane is the number of ``core_clk`` edges after
+the edge that sets its ``preq_valid`` register, up to and including the edge at
 which its grant register captures ``pgnt_valid``. An uncontended request whose
 first candidate can match takes 6. ``stat_loop_max`` saturates at 255.

@@ -324,7 +324,7 @@ module smj_lane #(
     assign preq_bank  = request_bank;
 
     // request to grant time
-    // The count is 1 after the edge that raises the request and includes
+    // The count starts after the edge that raises the request and includes
     // the edge that captures the grant.
     always @(posedge core_clk) begin
         if (!lane_rst_n) begin
@@ -332,7 +332,7 @@ module smj_lane #(
             loop_max   <= 8'd0;
         end else begin
             if (issue) begin
-                loop_count <= 8'd1;
+                loop_count <= 8'd0;
             end else if (waiting && !grant_valid && loop_count != 8'hff) begin
                 loop_count <= loop_count + 8'd1;
             end
