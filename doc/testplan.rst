@@ -86,15 +86,15 @@ The cases are listed below.
 =================  =======  =====  =====  ===========================================================
 Case               Tuples   Runs   Pairs  Content
 =================  =======  =====  =====  ===========================================================
-workload           4096     16     16384  Three full R runs, then one full S run in every lane. Each
-                                          run holds 16 keys of 16 tuples and each S run matches one
+workload           4096     16     8192   Three full R runs, then one full S run in every lane. Each
+                                          run holds 32 keys of 8 tuples and each S run matches one
                                           R run.
 pairloop           8        2      2      One R run, a pause of 400 cycles, one S run, all in lane 0
 mixed_unsigned     1252     36     951    Random keep, side changes at random intervals and one
                                           stretch of 300 beats on one side
 mixed_signed       1012     16     642    As above with signed keys of both signs
-groups             635      8      1648   Older groups of 1 to 16, 17 to 40, 64 and 100 tuples
-                                          against fresh groups of 1 to 5
+groups             895      8      4016   Older groups of 1 to 16, 17 to 40, 64 and 100 tuples
+                                          against fresh groups of 4 to 12
 ranges             1059     7      2213   Lane 0 holds two committed S runs with disjoint ranges
                                           (finding R4)
 partial_sides      156      108    185    A side change every one to five beats, empty beats, and
@@ -266,7 +266,8 @@ Figure                            Run         Definition                        
 The ingest window starts after each lane's first full run, when the sorters'
 buffers are full, and the R runs commit no pair, so ingest never waits on the
 join. The result window lies inside the four lanes' joins of one S run against
-one R run each, where every lane emits groups of 16 against 16.
+one R run each, where every lane emits groups of 8 against 8, the size of the
+group buffer.
 
 In the pairloop job lane 0 holds one R run of four tuples, closed by an empty S
 beat. The S run follows 400 cycles later, so every pair request of the job meets

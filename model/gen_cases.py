@@ -102,8 +102,8 @@ def group_keys(keys, copies):
 # ----------------------------------------------------------------------------
 def case_workload(rng):
     """Three full R runs per lane, then one full S run per lane. Every run holds
-    16 keys of 16 tuples, and each S run matches one R run, so each lane joins
-    groups of 16 against 16."""
+    32 keys of 8 tuples, and each S run matches one R run, so each lane joins
+    groups of 8 against 8, the size of the group buffer."""
     ids = Ids(rng)
     regions = list(range(16))
     rng.shuffle(regions)
@@ -111,15 +111,15 @@ def case_workload(rng):
     for lane in range(LANES):
         for run in range(3):
             region = regions[lane * 3 + run]
-            r_keys[lane, run] = [(region << 28) | low for low in rng.sample(range(1 << 28), 16)]
+            r_keys[lane, run] = [(region << 28) | low for low in rng.sample(range(1 << 28), 32)]
 
     r_lanes = [[] for _ in range(LANES)]
     for lane in range(LANES):
         for run in range(3):
-            r_lanes[lane] += with_ids(group_keys(r_keys[lane, run], 16), ids, rng)
+            r_lanes[lane] += with_ids(group_keys(r_keys[lane, run], 8), ids, rng)
     s_lanes = []
     for lane in range(LANES):
-        s_lanes.append(with_ids(group_keys(r_keys[(lane + 1) % LANES, 1], 16), ids, rng))
+        s_lanes.append(with_ids(group_keys(r_keys[(lane + 1) % LANES, 1], 8), ids, rng))
 
     beats = lane_beats(R_SIDE, r_lanes) + lane_beats(S_SIDE, s_lanes, last=True)
     return beats, FORMAT_UNSIGNED, {"window_first": 256, "window_last": 767}
@@ -183,14 +183,14 @@ def case_mixed(rng, key_format=FORMAT_UNSIGNED, beats_target=480):
 
 
 def case_groups(rng):
-    """Older R groups of 1 to 16 tuples and beyond the group buffer, each
-    against fresh S groups of 1 to 5."""
+    """Older R groups of 1 to 16 tuples, within and beyond the group buffer of
+    8, each against fresh S groups of 4 to 12."""
     ids = Ids(rng)
     sizes = {
         0: list(range(1, 17)),
-        1: [15, 16, 17, 20, 1, 16],
-        2: [31, 32, 33, 2, 16],
-        3: [40, 64, 3, 100],
+        1: [15, 16, 17, 20, 1, 16, 5, 6, 7, 8],
+        2: [31, 32, 33, 2, 16, 8, 7],
+        3: [40, 64, 3, 100, 8, 4],
     }
     r_lanes = []
     s_lanes = []
@@ -200,7 +200,7 @@ def case_groups(rng):
         for index, size in enumerate(sizes[lane]):
             key = lane * 0x01000000 + index * 0x100 + rng.randrange(0x100)
             r_keys += [key] * size
-            s_keys += [key] * rng.randint(1, 5)
+            s_keys += [key] * rng.randint(4, 12)
         # A key on each side that matches nothing
         r_keys.append(lane * 0x01000000 + 0xFFFF00)
         s_keys.append(lane * 0x01000000 + 0xFFFF01)

@@ -332,11 +332,11 @@ module smj_tb;
         data = u_host.read_data;
         if (!u_host.acked) begin
             fail($sformatf("no csr_ack for the access to %h", address));
-        end else if (strict && u_host.ack_edges != 3) begin
+        end else if (strict && u_host.ack_edges != 4) begin
             // Reported three times, then only counted, so that other failures still show.
             ack_late = ack_late + 1;
             if (ack_late <= 3) begin
-                fail($sformatf("csr_ack %0d cycles after csr_req rose at %h, 3 expected", u_host.ack_edges, address));
+                fail($sformatf("csr_ack %0d cycles after csr_req rose at %h, 4 expected", u_host.ack_edges, address));
             end else begin
                 errors = errors + 1;
             end

@@ -30,7 +30,7 @@ package smj_tb_pkg;
     localparam int LANES            = 4;
     localparam int SLOTS            = 256;
     localparam int RUN_LENGTH       = 256;
-    localparam int GROUP_DEPTH      = 16;
+    localparam int GROUP_DEPTH      = 8;
     localparam int SLOT_BYTES       = 2048;
     localparam int BEAT_BYTES       = 32;
     localparam int RESPONSE_BUFFER  = 4;
