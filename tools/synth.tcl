@@ -76,6 +76,12 @@ foreach line [split [read $filelist] "\n"] {
     if {$line ne ""} { lappend files $line }
 }
 close $filelist
+# Modules that keep their borders, such as the reset synchronizer, whose
+# test-mode bypass must stay one mux at its output so that case analysis
+# cuts the raw reset pin from every register but the synchronizer's own.
+foreach module [env_or SYNTH_KEEP] {
+    set_keep_hierarchy -ports $module
+}
 read_rtl {*}$args {*}$files
 
 # ============================================================================

@@ -29,7 +29,7 @@ define synthesize
 	@sed -e 's@//.*@@' -e 's@#.*@@' $(2) | awk 'NF { print "$(6)/rtl/" $$1 }' > $(6)/rtl.f
 	@echo "synthesis: $(1) into $(6)"
 	@SYNTH_TOP=$(1) SYNTH_FILELIST=$(6)/rtl.f SYNTH_SDC=$(3) SYNTH_PARAMS="$(4)" SYNTH_RESETS="$(5)" \
-	  SYNTH_OUT=$(6) SYNTH_VT="$(TOOL_VT)" MEMORY_LIST=$(MEMORY_LIST) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  SYNTH_OUT=$(6) SYNTH_VT="$(TOOL_VT)" SYNTH_KEEP="$(KEEP_HIERARCHY_$(1))" MEMORY_LIST=$(MEMORY_LIST) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  THREADS=$(THREADS) $(SYNTHESIS_TOOL) tools/synth.tcl > $(6)/synth.log 2>&1 \
 	  || { tail -30 $(6)/synth.log; exit 1; }
 	@$(SYNTHESIS_TOOL) ref --top $(1) -f $(6)/rtl.f $(foreach p,$(4),-G $(p)) \
