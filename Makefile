@@ -151,6 +151,31 @@ check-selftest: $(LANE)/place.odb
 	 done
 
 # ============================================================================
+# Tests
+# ============================================================================
+# The command that CI runs. Each step stops the run on its first failure,
+# and the last line counts the steps that passed.
+TEST_STEPS := test-model test-bench-top test-bench-lane ci-lane lane-equiv scan-shift-lane \
+              check-lane-floorplan check-slvt check-selftest lane-early ci-top
+
+.PHONY: test $(filter test-%,$(TEST_STEPS))
+test:
+	@passed=0; for step in $(TEST_STEPS); do \
+	   echo "==== $$step"; \
+	   $(MAKE) --no-print-directory $$step || { echo "$$passed passed, 1 failed"; exit 1; }; \
+	   passed=$$((passed + 1)); \
+	 done; echo "$$passed passed, 0 failed"
+
+test-model:
+	python3 -m pytest model -q
+
+test-bench-top:
+	signoff run signoff/smj_top.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/smj_top.bench
+
+test-bench-lane:
+	signoff run signoff/smj_lane.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/smj_lane.bench
+
+# ============================================================================
 # Help
 # ============================================================================
 .PHONY: help
@@ -161,3 +186,4 @@ help:
 include flow/smj_top.mk
 include flow/checks.mk
 include flow/scan.mk
+include flow/lane_backend.mk

@@ -7,6 +7,7 @@ TOP_SDC       := constraints/smj_top.sdc
 TOP_RTL_LIST  ?= rtl/smj_top.f
 TOP_RTL        = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(TOP_RTL_LIST) 2>/dev/null)
 TOP_RESETS    := core_rst_n fab_rst_n reg_rst_n por_n
+KEEP_HIERARCHY_smj_top := smj_reset_sync
 
 # ============================================================================
 # Top: synthesis
@@ -15,7 +16,7 @@ TOP_RESETS    := core_rst_n fab_rst_n reg_rst_n por_n
 # views. Synthesis then takes the lane's outputs at 40% of the period and
 # its inputs as due at 60%, which is the split of the lane's port budgets.
 $(TOP)/synth.sum: $(MEMORY_LIST) FORCE
-	$(call fingerprint,tools/synth.tcl tools/tools.mk $(TOP_SDC) $(TOP_RTL_LIST) $(TOP_RTL) $(MEMORY_LIST),$(TOOL_VT) smj_lane)
+	$(call fingerprint,tools/synth.tcl tools/tools.mk $(TOP_SDC) $(TOP_RTL_LIST) $(TOP_RTL) $(MEMORY_LIST),$(TOOL_VT) smj_lane $(KEEP_HIERARCHY_smj_top))
 
 $(TOP)/synth.v: export SYNTH_BLACKBOXES := smj_lane
 $(TOP)/synth.v: $(TOP)/synth.sum
