@@ -65,9 +65,9 @@ $(eval $(call top_stage,scan_swap,flow/scan_swap.tcl,$(TOP)/floorplan.odb))
 $(eval $(call top_stage,macros,flow/top_macros.tcl,$(TOP)/scan_swap.odb))
 $(eval $(call top_stage,pins,flow/top_pins.tcl,$(TOP)/macros.odb))
 $(eval $(call top_stage,pdn,flow/top_pdn.tcl,$(TOP)/pins.odb))
-$(eval $(call top_stage,place,flow/place.tcl,$(TOP)/pdn.odb))
+$(eval $(call top_stage,place,flow/top_place.tcl,$(TOP)/pdn.odb))
 $(eval $(call top_stage,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place.odb))
-$(eval $(call top_stage,detail_place,flow/detail_place.tcl,$(TOP)/scan_stitch.odb))
+$(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb))
 
 # ============================================================================
 # Top: timing by clock and picture
