@@ -115,6 +115,8 @@ Reset           Effect
                 dropped. The register port reports ABORTED (section 8). Read
                 responses of the aborted job that the fabric still returns
                 are discarded, because the job number changes at every start.
+                TUPLES, PAIRS, RUNS and LOOP_MAX read zero after the reset,
+                and JOB keeps its value.
 ``reg_rst_n``   Returns every register to its reset value. A running job goes
                 on to its end with the configuration it started with. No job is
                 started by the reset or its release.
