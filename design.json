@@ -122,6 +122,8 @@
   "model": "model/smj_model.py",
   "macros": [
     "fakeram_256x64",
+    "fakeregfile_64x64",
+    "fakeregfile_128x64",
     "smj_lane"
   ],
   "platform": "asap7",

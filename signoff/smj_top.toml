@@ -137,3 +137,16 @@ sources.VSS = [
     ["M9", 251.08, 21.1], ["M9", 251.08, 61.1], ["M9", 251.08, 101.1], ["M9", 251.08, 141.1], ["M9", 251.08, 181.1], ["M9", 251.08, 221.1],
     ["M9", 291.08, 21.1], ["M9", 291.08, 61.1], ["M9", 291.08, 101.1], ["M9", 291.08, 141.1], ["M9", 291.08, 181.1], ["M9", 291.08, 221.1],
 ]
+
+# ============================================================================
+# Goals of the project
+# ============================================================================
+# Sustained rates over consecutive full runs and groups, after the buffers
+# have filled, beside the locked peak figures.
+[[goal]]
+figure = "bench_ingest_sustained_per_cycle"
+min    = 4.0
+
+[[goal]]
+figure = "bench_result_sustained_per_cycle"
+min    = 4.0
