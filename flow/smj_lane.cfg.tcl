@@ -100,3 +100,31 @@ set cfg(timing_paths)   20
 set cfg(scan_chains)    {{0 7 core_clk}}
 set cfg(scan_band)      1.08
 set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Clock wires are estimated as M5, where the trunks are routed. The
+# platform's clock value (51 ohm/um) is near three times that of M5 and
+# would make the tree deeper than it needs to be.
+set cfg(cts_wire_layer) M5
+set cfg(cts_buffer)     BUFx12_ASAP7_75t_L
+set cfg(cts_max_skew)   40
+
+# Hold is repaired 15 ps past zero on estimated wires. Extraction after
+# routing takes about 5 ps of that at the fast corner, and hold inside the
+# lane reads 4 to 6 ps worse in the top's flat timing than in the lane.
+set cfg(hold_margin)    15
+
+# ============================================================================
+# Timing by mode
+# ============================================================================
+# Ports that sign-off's modes hold by case analysis and the flow leaves free
+set cfg(mode_ports)     {scan_en test_mode}
+
+# ============================================================================
+# Routing
+# ============================================================================
+set cfg(route_adjust)   {M2 0.30 M3 0.20 M4 0.15 M5 0.10 M6 0.10}
+set cfg(route_iters)    64
+set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

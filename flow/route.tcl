@@ -1,0 +1,127 @@
+# ----------------------------------------------------------------------------
+# route.tcl  Global and detailed routing, antennas and fill
+# ----------------------------------------------------------------------------
+
+source flow/load.tcl
+source flow/lane_timing.tcl
+set ::clock_tree_built 1
+load_stage
+
+# ============================================================================
+# Global route
+# ============================================================================
+# The router accepts a route that overflows the adjusted capacity, and
+# then lists every overfull gcell in the congestion report. Any such report
+# stops the stage before time goes into detailed routing.
+proc check_overflow {report when} {
+    if {[file exists $report] && [file size $report] > 0} {
+        set file [open $report]
+        set overfull [regexp -all {violation type:} [read $file]]
+        close $file
+        error "route: $overfull overfull gcells $when, see $report"
+    }
+    puts "route: no overflow $when"
+}
+
+foreach {layer adjustment} $cfg(route_adjust) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+set congestion $build/reports/${stage}_congestion.rpt
+file delete -force $congestion
+global_route -congestion_report_file $congestion -verbose
+check_overflow $congestion "on the first global route"
+
+# ============================================================================
+# Repair on global routes
+# ============================================================================
+estimate_parasitics -global_routing
+report_modes $build/reports/${stage}_global.rpt "on global routes, before repair"
+
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $cfg(hold_margin)
+detailed_placement
+global_route -end_incremental
+check_overflow $congestion "after repair"
+
+estimate_parasitics -global_routing
+foreach line [report_modes $build/reports/${stage}_global_repaired.rpt "on global routes, after repair"] {
+    puts "timing: $line"
+}
+
+# ============================================================================
+# Antennas
+# ============================================================================
+# The kit's technology LEF states no antenna rules and the kit has no
+# diode cell, so the check must find nothing. Any violation after
+# detailed routing stops the stage.
+set antennas [check_antennas -report_file $build/reports/${stage}_antennas.rpt]
+puts "route: $antennas antenna violations on global routes"
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+set top_layer [lindex [split $cfg(signal_layers) -] end]
+set violations_report $build/reports/${stage}_violations.rpt
+detailed_route \
+    -output_drc          $violations_report \
+    -droute_end_iter     $cfg(route_iters) \
+    -top_routing_layer   $top_layer \
+    -verbose             1
+
+# Markers whose sources are all memories lie between two fixed macros,
+# which no routing can mend. They are listed in a report of their own, and
+# every other marker stops the stage.
+set memories {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend memories "inst:[$inst getName]"
+    }
+}
+
+set routed {}
+set between {}
+set file [open $violations_report]
+set text [read $file]
+close $file
+set listed [regexp -all {violation type:} $text]
+foreach {marker rule sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]*} $text] {
+    set outside [lmap source $sources { expr {$source in $memories ? [continue] : $source} }]
+    if {[llength $sources] && ![llength $outside]} {
+        lappend between $marker
+    } else {
+        lappend routed $marker
+    }
+}
+
+if {$listed != [llength $routed] + [llength $between]} {
+    error "route: $violations_report lists $listed markers, of which only [expr {[llength $routed] + [llength $between]}] were read"
+}
+
+set file [open $build/reports/${stage}_between_macros.rpt w]
+puts $file [join $between "\n"]
+close $file
+puts "route: [llength $routed] violations after detailed routing"
+if {[llength $between]} {
+    puts "route: [llength $between] markers between memory obstructions, from the floorplan:"
+    puts [join $between "\n"]
+}
+if {[llength $routed]} {
+    error "route: [llength $routed] violations left, see $violations_report"
+}
+
+set antennas [check_antennas -report_file $build/reports/${stage}_antennas.rpt]
+if {$antennas} {
+    error "route: $antennas antenna violations after detailed routing"
+}
+
+# ============================================================================
+# Fill
+# ============================================================================
+filler_placement $cfg(fill_cells)
+global_connect
+check_placement -verbose
+
+save_stage
