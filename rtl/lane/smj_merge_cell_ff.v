@@ -191,8 +191,12 @@ module smj_merge_cell_ff #(
     end
 
     // slot release
-    wire [SLOTS-1:0] a_release = {{(SLOTS-1){1'b0}}, a_load} << a_slot;
-    wire [SLOTS-1:0] b_release = {{(SLOTS-1){1'b0}}, b_load} << b_slot;
+    // The load masks the decoded head instead of being shifted by it,
+    // because the head of an empty queue is unknown in four-state simulation.
+    localparam [SLOTS-1:0] SLOT_ZERO = 1;
+
+    wire [SLOTS-1:0] a_release = {SLOTS{a_load}} & (SLOT_ZERO << a_slot);
+    wire [SLOTS-1:0] b_release = {SLOTS{b_load}} & (SLOT_ZERO << b_slot);
 
     always @(posedge clk) begin
         if (!rst_n) begin
