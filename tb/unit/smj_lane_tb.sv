@@ -263,7 +263,7 @@ module smj_lane_tb #(
                 end
             end
             if (request_open && cycle >= grant_cycle) begin
-                loop_edges = int'(grant_cycle - request_cycle) + 3;
+                loop_edges = int'(grant_cycle - request_cycle) + 2;
                 request_open = 0;
                 pgnt_valid <= 1'b1;
                 if (loop_edges > loop_model_max) loop_model_max = loop_edges;
@@ -593,7 +593,7 @@ module smj_lane_tb #(
         keys.delete();
         repeat_key(keys, 32'h1234_5678, 8);
         feed_run(1'b0, keys);
-        finish_job("group", 6);
+        finish_job("group", 5);
         report_rate("group", 2);
 
         // four older against one fresh
@@ -605,7 +605,7 @@ module smj_lane_tb #(
         keys.delete();
         repeat_key(keys, 32'h0000_0042, 1);
         feed_run(1'b1, keys);
-        finish_job("four-one", 6);
+        finish_job("four-one", 5);
         report_rate("four-one", 2);
 
         // four groups in a row, four fresh tuples each
@@ -617,7 +617,7 @@ module smj_lane_tb #(
         keys.delete();
         for (int key = 0; key < 4; key++) repeat_key(keys, 32'hffff_fff0 + key, 4);
         feed_run(1'b0, keys);
-        finish_job("groups", 6);
+        finish_job("groups", 5);
         report_rate("groups", 8);
 
         // an older group three chunks long
@@ -631,7 +631,7 @@ module smj_lane_tb #(
         repeat_key(keys, 32'h8000_0000, 5);
         repeat_key(keys, 32'h0000_0000, 2);
         feed_run(1'b1, keys);
-        finish_job("chunks", 6);
+        finish_job("chunks", 5);
         report_rate("chunks", 4 * GROUP_DEPTH);
 
         // random runs in every key format
