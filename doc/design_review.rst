@@ -13,8 +13,8 @@ and doc/interface.rst now contain, and the testbench run or sign-off check that
 covers it. Every later change of the architecture gets the same review, and its
 findings are added to these tables.
 
-A coverage entry reads "planned" until a run shows the case handled, and then
-names that run.
+A coverage entry names the run record in runs/ that shows the case handled,
+or says what has not been run yet.
 
 1. Review of the plan
 =====================
@@ -27,7 +27,7 @@ ID    Severity  Failing case                                    Fix             
 ====  ========  ==============================================  ==========================================  ==============================
 R1    high      Lane ports registered on both sides take four   The data ports (``in_``, ``run_``,          test=stalls, test=workload
                 cycles to turn a valid and ready handshake      ``old_``, ``res_``) carry valid with a      (``ingest_peak_per_cycle``),
-                round. When a lane's sorter stalls, the         registered credit return and 8 credits.     planned
+                round. When a lane's sorter stalls, the         registered credit return and 8 credits.     run r06
                 distributor has already sent three more         ``preq_`` is a one-cycle request.
                 tuples, which a two-entry skid buffer cannot
                 hold, so tuples and their pairs are lost.
@@ -36,40 +36,40 @@ R1    high      Lane ports registered on both sides take four   The data ports (
 R2    high      Four lanes are granted together and the fabric  The read adapter never requests more beats  test=workload with the fabric
                 returns lane 0's 64 beats back to back. Lane 0  for a lane than that lane's 4-beat          model at its stated latency,
                 takes one beat per four cycles, so its full     response buffer has free, and the fabric's  and the monitors on in every
-                buffer holds ``rr_rsp_ready`` low for 256       first beat comes within 12 cycles.          run, planned
+                buffer holds ``rr_rsp_ready`` low for 256       first beat comes within 12 cycles.          run, run r06 (the monitor never fired)
                 cycles and lanes 1 to 3 starve.                 ``rr_rsp_ready`` stays high.
-R3    medium    An older group of four equal keys against one   Two group buffers are used in turn, with    test=groups, planned
+R3    medium    An older group of four equal keys against one   Two group buffers are used in turn, with    test=groups, run r06
                 fresh tuple takes four cycles to load, one to   one tuple of look-ahead on both runs.
                 close and four to emit. That is four pairs in
                 nine cycles, below one pair per cycle.
-R4    high      Lane 0 joins run 5 (keys 0 to 999) while its    A fresh-run table for each lane and run     test=ranges, planned
+R4    high      Lane 0 joins run 5 (keys 0 to 999) while its    A fresh-run table for each lane and run     test=ranges, run r06
                 next run 9 (keys 5,000 to 5,999) commits. The   store bank, written at commit. The request
                 lane's single range register now holds run 9's  names the bank.
                 range, so run 3 (keys 100 to 300) is skipped
                 against run 5 and their matches are lost.
 R5    medium    In merge cell 8 a one-cycle input bubble        Cell 6 uses two fixed queues. Cells 7 and   test=partial, test=stalls,
-                leaves a read with no write after it, so an     8 take write addresses from a free-entry    planned
+                leaves a read with no write after it, so an     8 take write addresses from a free-entry    run r06
                 entry is free but on no list. The next run's    FIFO filled at reset and keep each run's
                 last tuple then has no address, and it          order in a next-entry list.
                 overwrites a live entry or hangs the lane.
-R6    high      A core reset alone clears the start             The core captures the configuration at the  test=resets, planned
+R6    high      A core reset alone clears the start             The core captures the configuration at the  test=resets, run r06
                 synchronizer, and its release looks like a new  start, its detector loads the synchronized
                 start, which starts a job on stale              request during a core reset, and a START
                 configuration. A register reset alone flips     during a core reset is dropped. The toggle
                 the start toggle back and changes the key       itself was replaced under S1.
                 format in mid-job.
-R7    high      A core reset with 256 read beats outstanding    Tags carry the lane and a 4-bit job         test=stale, planned
+R7    high      A core reset with 256 read beats outstanding    Tags carry the lane and a 4-bit job         test=stale, run r06
                 is followed at once by a short job. Stale       number. A response of another job, or of a
                 beats tagged with lane 0 arrive after the new   lane with nothing outstanding, is
                 request and are taken as the new run, and the   discarded. The job number was made
                 real data is discarded.                         reset-proof under S2.
-R8    high      A job's last beat opens runs 256 to 259. Slots  The distributor reserves a slot when a run  test=overflow, planned
+R8    high      A job's last beat opens runs 256 to 259. Slots  The distributor reserves a slot when a run  test=overflow, run r06
                 were assigned at a run's first write, about     opens. The overflow rule was restated
                 280 cycles after its first tuple was accepted,  under S4.
                 so these runs never get a slot, accepted
                 tuples are lost and DONE never rises.
 R9    medium    ``core_rst_n`` falls in mid-cycle while         Every handshake output is held low while    The monitors on in every run,
-                ``tin_ready`` is still high from its flop. The  its domain's logic is in reset. The gating  test=resets, planned
+                ``tin_ready`` is still high from its flop. The  its domain's logic is in reset. The gating  test=resets, run r06
                 source counts the beat, and the distributor     was made synchronous under S3.
                 resets on the same edge and drops it. Every
                 handshake output of every domain has the same
@@ -77,20 +77,20 @@ R9    medium    ``core_rst_n`` falls in mid-cycle while         Every handshake 
 R10   medium    The crossings were bounded with                 ``set_max_delay -ignore_clock_latency`` of  The early sign-off runs in CI
                 ``set_max_delay -datapath_only``, which the     1250 with ``set_false_path -hold``, each    for both levels and modes, and
                 timer rejects, so the SDC stops loading. There  with its reason. Reset crossings are        the crossings check of the
-                was no hold exception, and the test-mode        listed for ``func``, with an entry of       full sign-off run, planned
-                bypass of the reset synchronizers breaks the    their own for ``shift``.
+                was no hold exception, and the test-mode        listed for ``func``, with an entry of       full sign-off run: early runs pass in CI,
+                bypass of the reset synchronizers breaks the    their own for ``shift``.                    the crossings check passes, run r05
                 reset crossing scheme in ``shift``.
 R11   high      The scheduler's macros are 42 um tall and       A 20 um pass-through corridor without       The top's global route with no
                 block M1 to M4. In a 54 um band the 513         macros along the band's south side, a band  overflow in the band, and the
-                pass-through wires have only M6 over them (492  of 74 um, lanes of 150 x 80 um and a die    floorplan check in CI, planned
-                usable tracks) and share it with 536 lane       of about 320 x 246 um. The ``pw_`` and
+                pass-through wires have only M6 over them (492  of 74 um, lanes of 150 x 80 um and a die    floorplan check, run r04; the top's
+                usable tracks) and share it with 536 lane       of about 320 x 246 um. The ``pw_`` and      global route is not run yet
                 stream wires. The stock macro halo does not     ``pe_`` pins are spread over the band's
                 fit either.                                     height.
 R12   medium    The two-port macros' Liberty alone gives about  The drop is shared as 0.5% in the lane and  The ``signoff`` ir check at
                 4.4 mW each with both clocks running, and the   2.5% at the top. The lane's grid is sized   both levels, with the bump
                 specification's macro power is added to it.     for the sum of Liberty and specification    feed points as sources,
-                With 1.0% of the drop given to the lane, the    power.                                      planned
-                top's 2.0% was at risk at a 40 um bump pitch.
+                With 1.0% of the drop given to the lane, the    power.                                      not met yet: the lane reads 1.01%
+                top's 2.0% was at risk at a 40 um bump pitch.                                               (run r08)
 ====  ========  ==============================================  ==========================================  ==============================
 
 2. Review of the plan and the interface specification
@@ -103,43 +103,82 @@ the entries for R6 to R9 point to.
 ====  ========  ==============================================  ==========================================  ==============================
 ID    Severity  Failing case                                    Fix                                         Covered by
 ====  ========  ==============================================  ==========================================  ==============================
-S1    high      A register reset arrives while the start        A four-phase request level replaces the     test=resets, test=csr, planned
+S1    high      A register reset arrives while the start        A four-phase request level replaces the     test=resets, test=csr, run r06
                 acknowledge is still crossing. The start        toggle. A register reset clears it, and a
                 toggle reloads from the old acknowledge, the    falling level never starts a job. During a
                 core sees the toggle change, and a job starts   core reset the core's detector loads the
                 that was never requested.                       synchronized level. The core captures the
                                                                 configuration from hold registers on the
                                                                 rising edge.
-S2    high      A job is aborted by a core reset with reads     A 4-bit job counter in the core is          test=stale, planned
+S2    high      A job is aborted by a core reset with reads     A 4-bit job counter in the core is          test=stale, run r06
                 outstanding, and both domains are reset before  incremented at every start and cleared
                 the next start. The job number starts again     only by the new power-on reset port
                 from the same value, so the next job carries    ``por_n``.
                 the aborted job's number and accepts its late
                 read data.
 S3    high      The synchronized reset asserts asynchronously   Every reset pin is synchronized for         The monitors on in every run,
-                and gates the handshake outputs, so an output   assertion as well as release. Handshake     test=resets, planned
+                and gates the handshake outputs, so an output   assertion as well as release. Handshake     test=resets, run r06
                 can fall at any point of the neighbor's clock   outputs fall from their registers one
                 period. The neighbor is not in reset and        cycle before the logic is reset and rise
                 samples an untimed edge.                        clear until its release. A reset lasts at
                                                                 least four cycles of its clock with the
                                                                 clock running. ``test_mode`` bypasses the
                                                                 synchronizers.
-S4    high      Two slots remain and a full beat needs four     Overflow is declared only when a beat       test=overflow, planned
+S4    high      Two slots remain and a full beat needs four     Overflow is declared only when a beat       test=overflow, run r06
                 new runs. The beat is refused, yet the slots    needs more new runs than slots remain.
                 are not used up, so with the registered         Every open run is closed, and that beat
                 ``tin_ready`` the job never ends. A legal job   and every later beat through ``tin_last``
                 of 65,536 tuples uses its last slot as its      are accepted and discarded. TUPLES counts
                 last four runs open, and closing every run at   only the tuples placed in runs.
                 that point cuts it to 64,516 tuples.
-S5    medium    A change of ``tin_side`` while a lane's run is  A side change closes every open run before  test=partial, planned
+S5    medium    A change of ``tin_side`` while a lane's run is  A side change closes every open run before  test=partial, run r06
                 open would mix both relations in one run, and   the beat is placed. ``tin_last`` closes
                 its outcome was undefined. ``tin_last`` could   the open runs and ends the job's input.
                 be read as the end of a run or as the end of
                 the job's input.
-S6    medium    A lane receives 64 tuples in a 64-cycle         The testbench also reports                  test=workload, planned
+S6    medium    A lane receives 64 tuples in a 64-cycle         The testbench also reports                  test=workload, run r06
                 window, fewer than its 128-entry stage buffer   ``ingest_sustained_per_cycle`` and
                 holds. A sorter that drops below one tuple per  ``result_sustained_per_cycle``, averaged
                 cycle once that buffer fills still shows a      over consecutive full runs and groups
                 peak of 4.0.                                    after the buffers have filled, with 4.0 as
                                                                 their target.
+====  ========  ==============================================  ==========================================  ==============================
+
+3. Findings during implementation
+=================================
+
+Changes of the plan that the implementation needed, and faults that its runs
+found, were reviewed the same way. They are listed below.
+
+====  ========  ==============================================  ==========================================  ==============================
+ID    Severity  Failing case                                    Fix                                         Covered by
+====  ========  ==============================================  ==========================================  ==============================
+I1    high      Synthesis built each reset synchronizer's       The bypass is built from an inverter and    The crossings check passes,
+                test-mode bypass with a redundant term, so the  two AND-OR cells under ``dont_touch``, and  run r05
+                raw ``core_rst_n`` pin reached 620 registers    synthesis keeps the synchronizer's
+                even with ``test_mode`` held low.               borders.
+I2    medium    The lane has 10,324 flops, so its eight chains  None within the plan, which fixes eight     The floorplan check reports it,
+                hold 1,291 flops each against about 1,200.      lane chains. Shift time is 1,291 cycles.    listed as pending, run r03
+I3    low       "Two cycles after the access starts" had two    The interface gives the edge at which       test=csr, run r06
+                readings, and the bench and the RTL took        ``csr_ack`` rises.
+                different ones.
+I4    low       The lane counted the edge that raises           The count starts after the request edge,    test=pairloop, run r06
+                ``preq_valid``, so the loop read 7 where the    as the plan's table numbers it.
+                plan's table gives 6.
+I5    high      From an unknown power-up state, a shift of      The release is decoded first and masked     The four-state check, run r07
+                zero by an unknown queue head made a sorter     with the load.
+                slot release unknown, which reached
+                ``tin_ready`` and hung three runs.
+I6    high      Legalization pushed the top's repeaters into    The strips are closed during placement,     run r04
+                the port strips, so band wires ran five times   and setup is repaired before the second
+                their length and ``core_clk`` missed by 128     legalization.
+                ps.
+I7    medium    The scheduler keeps no valid bits. Run IDs      Accepted: ``valid[i]`` equals ``i < j``     The scheduler's unit bench and
+                start at 0 in each job and a lane asks only     within a job, so the flops were dropped     test=ranges, run r06
+                after its run commits, so every run below j     (5,828 to 4,493 cells).
+                has committed in the same job.
+I8    medium    The lane's grid drops 1.01% at the two-port     Open. The grid over the memories is being   The ``signoff`` ir check of the
+                memories, against its 0.5% share, because an    redesigned.                                 lane, run r08
+                8.36 um memory meets one or two M5 straps of
+                each net.
 ====  ========  ==============================================  ==========================================  ==============================
