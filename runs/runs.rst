@@ -1,0 +1,32 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst  Table of implementation runs
+.. ----------------------------------------------------------------------------
+
+=========
+Run table
+=========
+
+Every run that decided something has a record beside this table. Slack is the
+worst at SS with 5% OCV and the locked uncertainty, in ps, with ideal clocks
+before the clock tree. Hold before the tree is left out, because only the tree
+makes it meaningful. DRC counts the router's markers. Area is the standard
+cell area.
+
+=====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
+Run    Level        Stage reached       WNS         TNS      Hold        Overflow  DRC    Area (um2)
+=====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
+r01    lane         synthesis           see r02     n/a      n/a         n/a       n/a    7,208
+r01    top          synthesis           see r04     n/a      n/a         n/a       n/a    10,659
+r02    lane         detailed placement  +47.4       0        n/a         n/a       n/a    5,098
+r03    both         scan stitching      +47.4       0        n/a         n/a       n/a    n/a
+r04    top          detailed placement  -127.9      n/a      n/a         n/a       n/a    n/a
+r04    top          detailed placement  +39.6       0        n/a         n/a       n/a    n/a
+r05    top          crossings check     n/a         n/a      n/a         n/a       n/a    n/a
+r06    both         testbench           n/a         n/a      n/a         n/a       n/a    n/a
+r07    both         four-state check    n/a         n/a      n/a         n/a       n/a    n/a
+r08    lane         routed, partial     +68.8       0        +7.0 (FF)   0         0      n/a
+                    sign-off
+=====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
+
+The top's WNS is ``core_clk``. Its ``fab_clk`` read -107.4 before the fix of
+r04 and +135.6 after it.
