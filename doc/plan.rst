@@ -52,7 +52,9 @@ therefore use valid with a registered credit return (section 7).
 The units are listed below in data-flow order with their planned cell counts
 (*estimate*). The lane's total is fixed at the first synthesis by the group
 buffer depth ``GROUP_DEPTH`` (planned at 16, accepted from 8 to 32), which is
-the only sizing parameter.
+the only sizing parameter. The first synthesis gave 29,948 lane cells at 16 and
+29,191 at 8, and ``GROUP_DEPTH`` is set to 8, which comes nearest the planned
+27,000 (run r01).
 
 ======================  =====  ============================================================  ======
 Unit                    Level  Function                                                      Cells
@@ -179,6 +181,11 @@ be read as soon as it has committed.
 The fresh-run table holds, for each lane and each run store bank, the committed
 run's ID, side and key range, written at commit. A lane can hold two committed
 runs, one being joined and one waiting, so its request names the bank.
+
+Run IDs start at 0 in every job, and a lane asks only after its own run has
+committed, so every run below j has committed in the same job and ``valid[i]``
+equals ``i < j``. The scheduler therefore keeps the side bits in flip-flops but
+no valid bits, which saves about 1,300 cells.
 
 4.3 Pair loop
 -------------
@@ -442,6 +449,12 @@ enter. The die is then:
 * height: 6 + 80 + 74 + 80 + 6 = 246 um,
 
 which is a ratio of 1.30:1.
+
+The first synthesis replaced these estimates (runs r02 and r04). The lane's
+5,098 um2 of cells at 54% of the area the macros leave free, plus 2,154 um2 of
+macros, give a core of 147.85 x 78.84 um and an outline of 150.01 x 81.00 um.
+With the same channel, band and strips, rounded to whole rows and sites, the
+die is 320.166 x 248.670 um (1.29:1) and the channel 10.03 um.
 
 9. Power grid
 =============
