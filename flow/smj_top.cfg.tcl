@@ -163,3 +163,40 @@ set cfg(timing_paths)   20
 set cfg(scan_chains)    {{32 45 core_clk} {46 46 fab_clk} {47 47 reg_clk}}
 set cfg(scan_band)      1.08
 set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+# Clock wires are estimated as M5, where the trunks are routed, as in the
+# lane. The lanes' clock pins are balanced to their own tree's latency,
+# which the builder reads from the clock tree paths of the lane's views.
+set cfg(cts_wire_layer) M5
+set cfg(cts_buffer)     BUFx12_ASAP7_75t_L
+set cfg(cts_max_skew)   40
+
+# The scheduler memories are taken off core_clk while the tree is built,
+# and each is then hung on the leaf net nearest to its clock pin.
+set cfg(tree_memories)  {u_sched.*.u_mem}
+
+# Hold is repaired 15 ps past zero on estimated wires, as in the lane.
+# The repair may use the kit's delay cells, which the dont_use list bars
+# elsewhere. Buffers alone took 7,500 cells, and with the delay cells the
+# repair takes 6,700.
+set cfg(hold_margin)    15
+set cfg(hold_cells)     {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# ============================================================================
+# Timing by mode
+# ============================================================================
+# Ports that sign-off's modes hold by case analysis and the flow leaves free
+set cfg(mode_ports)     {scan_en test_mode}
+
+# ============================================================================
+# Routing
+# ============================================================================
+# The corridor carries the pass-through bus east-west on M2, M4 and M6,
+# which keep more of their tracks than in the lane. With the lane's
+# adjustments the corridor overflowed by one track in 17 gcells.
+set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.10}
+set cfg(route_iters)    64
+set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -25,22 +25,12 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 	@cp $(TOP)/synth/synth.v $@
 
 # ============================================================================
-# Top: lane abstract
+# Top: lane views
 # ============================================================================
-# LEF and one timing view a corner, each corner in a session of its own,
-# from the lane's latest placed checkpoint.
-LANE_ABSTRACT := $(LANE)/detail_place
-VIEWS         := $(TOP)/lane
-LANE_VIEWS    := $(VIEWS)/smj_lane.lef $(foreach corner,ss tt ff,$(VIEWS)/smj_lane_$(corner).lib)
-
-$(VIEWS)/views.sum: $(LANE_ABSTRACT).odb FORCE
-	$(call fingerprint,flow/top_lane_views.tcl $(LANE_FLOW) $(LANE_ABSTRACT).odb)
-
-$(LANE_VIEWS) &: $(VIEWS)/views.sum
-	@for corner in ss tt ff; do \
-	   export $(LANE_ENV) VIEWS=$(VIEWS) CORNER=$$corner STAGE=views PREVIOUS=$(notdir $(LANE_ABSTRACT)); \
-	   $(call layout_line,flow/top_lane_views.tcl,$(TOP)/logs/lane_views_$$corner.log); \
-	 done
+# The routed lane's abstract and timing views, which the lane's own flow
+# hands off. The top is timed against the lane's real clock latency.
+VIEWS      := $(LANE)/views
+LANE_VIEWS := $(VIEWS)/smj_lane.lef $(foreach corner,ss tt ff,$(VIEWS)/smj_lane_$(corner).lib)
 
 # ============================================================================
 # Top: layout stages
@@ -48,14 +38,15 @@ $(LANE_VIEWS) &: $(VIEWS)/views.sum
 TOP_FLOW := flow/load.tcl flow/smj_top.cfg.tcl $(TOP_SDC) $(MEMORY_LIST) $(LANE_VIEWS)
 TOP_ENV   = LEVEL=smj_top BUILD_DIR=$(TOP) PLATFORM_DIR=$(PLATFORM_DIR) MEMORY_LIST=$(MEMORY_LIST) VIEWS=$(VIEWS)
 
-# $(call top_stage,STAGE,SCRIPT,PREVIOUS)
+# $(call top_stage,STAGE,SCRIPT,PREVIOUS[,SOURCED])
 define top_stage
 $(TOP)/$(1).sum: $(3) $(LANE_VIEWS) $(MEMORY_LIST) FORCE
-	$$(call fingerprint,$(2) $(TOP_FLOW) $(3))
+	$$(call fingerprint,$(2) $(TOP_FLOW) $(3) $(4))
 
 $(TOP)/$(1).odb: $(TOP)/$(1).sum
 	@export $(TOP_ENV) STAGE=$(1) PREVIOUS=$(basename $(notdir $(3))); \
 	 $$(call layout_line,$(2),$(TOP)/logs/$(1).log)
+	@grep -h '^timing:\|^cts:\|^route:' $(TOP)/logs/$(1).log || true
 endef
 
 # Flops take their scan twins before anything is grouped or placed, since
@@ -69,6 +60,14 @@ $(eval $(call top_stage,place,flow/top_place.tcl,$(TOP)/pdn.odb))
 $(eval $(call top_stage,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place.odb))
 $(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb))
 
+# Clock trees and repair, routing, and the final database with extraction.
+# Routing runs the lane's own script on the top's settings.
+TOP_TIMING := flow/lane_timing.tcl flow/top_timing.tcl
+
+$(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP)/detail_place.odb,$(TOP_TIMING) tools/tree_options.tcl))
+$(eval $(call top_stage,route,flow/route.tcl,$(TOP)/cts.odb,flow/lane_timing.tcl))
+$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/route.odb,$(TOP_TIMING) flow/final.tcl))
+
 # ============================================================================
 # Top: timing by clock and picture
 # ============================================================================
@@ -81,6 +80,35 @@ $(TOP)/smj_top_placed.png: $(TOP)/detail_place.odb flow/top_image.tcl
 	@export $(TOP_ENV) PICTURE=$@ DEF=$(TOP)/detail_place.def QT_QPA_PLATFORM=offscreen; \
 	 openroad -exit -no_splash flow/top_image.tcl > $(TOP)/logs/picture.log 2>&1 \
 	 || { tail -20 $(TOP)/logs/picture.log; exit 1; }
+
+# ============================================================================
+# Top: GDS and picture of the final layout
+# ============================================================================
+# Each lane is streamed from its own routed GDS in place of its abstract.
+# The memories have no layout in the kit and stay empty cells.
+TOP_LEFS  = $(LANE_LEFS) $(VIEWS)/smj_lane.lef
+TOP_CELLS = $(LANE_CELLS) $(LANE)/final.gds
+
+$(TOP)/gds.sum: $(TOP)/final.odb $(LANE)/final.gds FORCE
+	$(call fingerprint,flow/lane_gds.py $(TOP)/final.def $(LANE)/final.gds $(MEMORY_LIST),$(TOP_CELLS))
+
+$(TOP)/final.gds: $(TOP)/gds.sum
+	@echo "stream: $@"
+	@klayout -zz -r flow/lane_gds.py -rd routed=$(TOP)/final.def -rd out=$(TOP)/final.tmp.gds \
+	  -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_CELLS)" \
+	  -rd empty='fake(ram|regfile)_.*' > $(TOP)/logs/gds.log 2>&1 \
+	  || { tail -20 $(TOP)/logs/gds.log; exit 1; }
+	@grep '^stream:' $(TOP)/logs/gds.log
+	@mv $(TOP)/final.tmp.gds $@
+
+$(TOP)/picture.sum: $(TOP)/final.odb FORCE
+	$(call fingerprint,flow/top_image.tcl flow/smj_top.cfg.tcl $(TOP)/final.def $(MEMORY_LIST))
+
+$(TOP)/final.png: $(TOP)/picture.sum
+	@echo "picture: $@"
+	@export $(TOP_ENV) PICTURE=$@ DEF=$(TOP)/final.def QT_QPA_PLATFORM=offscreen; \
+	 openroad -exit -no_splash flow/top_image.tcl > $(TOP)/logs/final_picture.log 2>&1 \
+	 || { tail -20 $(TOP)/logs/final_picture.log; exit 1; }
 
 # ============================================================================
 # Top: power sources
@@ -99,16 +127,26 @@ top-sources: $(TOP)/pdn.odb
 # ============================================================================
 # Top: targets
 # ============================================================================
-.PHONY: top-synth top-views top-floorplan top-place top-early ci-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-layout top-early ci-top
 
 top-synth: $(TOP)/synth.v
-
-top-views: $(LANE_VIEWS)
 
 top-floorplan: $(TOP)/pdn.odb
 
 top-place: $(TOP)/reports/clocks.rpt $(TOP)/smj_top_placed.png
 	@cat $(TOP)/reports/clocks.rpt
+
+top-cts: $(TOP)/cts.odb
+	@cat $(TOP)/reports/cts_clocks.rpt
+
+top-route: $(TOP)/route.odb
+
+top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
+	@cat $(TOP)/reports/final_clocks.rpt
+
+# Sign-off of timing and layout on the final database only
+top-layout: top-final
+	signoff run signoff/smj_top.toml --only timing,layout -j $(THREADS) --out $(BUILD)/signoff/smj_top.layout
 
 top-early: $(TOP)/detail_place.odb $(LANE_VIEWS) top-sources
 	signoff run signoff/smj_top.toml --early $(TOP)/detail_place.def --out $(BUILD)/signoff/smj_top.early

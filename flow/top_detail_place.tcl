@@ -10,6 +10,25 @@ load_stage
 # ============================================================================
 estimate_parasitics -placement
 buffer_ports
+
+# The pw_ and pe_ port buffers join the placement area of their stage.
+# Left out, each stood just past the area's edge, so every bit of the bus
+# crossed that edge three times, and global routing overflowed there.
+set block [ord::get_db_block]
+foreach {pattern side} {pw_* west pe_* east} {
+    set group [$block findGroup passthru_$side]
+    if {$group eq "NULL"} {
+        error "detail_place: no placement area passthru_$side"
+    }
+    foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+            foreach iterm [[$bterm getNet] getITerms] {
+                $group addInst [$iterm getInst]
+            }
+        }
+    }
+}
+
 repair_design
 detailed_placement
 

@@ -5,14 +5,15 @@ include = "signoff/smj_top.limits.toml"
 design = "design.json"
 
 [vars]
-lane_lef     = "build/smj_top/lane/smj_lane.lef"
-lane_slow    = "build/smj_top/lane/smj_lane_ss.lib"
-lane_typical = "build/smj_top/lane/smj_lane_tt.lib"
-lane_fast    = "build/smj_top/lane/smj_lane_ff.lib"
+lane_lef     = "build/smj_lane/views/smj_lane.lef"
+lane_slow    = "build/smj_lane/views/smj_lane_ss.lib"
+lane_typical = "build/smj_lane/views/smj_lane_tt.lib"
+lane_fast    = "build/smj_lane/views/smj_lane_ff.lib"
 
 [files]
 synth = "build/smj_top/synth.v"
-def   = "build/smj_top/detail_place.def"
+def   = "build/smj_top/final.def"
+gds   = "build/smj_top/final.gds"
 
 # ============================================================================
 # Modes
@@ -41,9 +42,10 @@ model = ["tb/models/fakeregfile_64x64.v"]
 name  = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.v"]
 
-# The hardened lane, by the views that the top's flow writes from the
-# lane's latest placed checkpoint. An early run on the synthesized netlist
-# may empty these paths, and the lane then stands as a black box.
+# The hardened lane, by the abstract, timing views and GDS that the lane's
+# own flow writes from its routed database. An early run on the
+# synthesized netlist may empty the view paths, and the lane then stands
+# as a black box.
 [[macro]]
 name = "smj_lane"
 lef  = "$lane_lef"
