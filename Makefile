@@ -187,3 +187,12 @@ include flow/smj_top.mk
 include flow/checks.mk
 include flow/scan.mk
 include flow/lane_backend.mk
+
+# ============================================================================
+# Pictures for the run records
+# ============================================================================
+# Small copies of the flow's layout pictures, committed in runs/.
+.PHONY: runs-pictures
+runs-pictures:
+	convert $(LANE)/final.png -resize 640x -colors 128 runs/smj_lane_layout.png
+	convert $(firstword $(wildcard $(TOP)/final.png) $(TOP)/smj_top_placed.png) -resize 800x runs/smj_top_layout.png
