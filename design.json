@@ -114,7 +114,8 @@
       "+test=overflow",
       "+test=resets",
       "+test=stale",
-      "+test=csr"
+      "+test=csr",
+      "+test=backlog"
     ],
     "timescale": "1ns/1ps"
   },

@@ -259,6 +259,9 @@ ABORTED            A core reset ended the job that the last START began.
                    Cleared by the next START.
 OVERFLOW           The running or last job ran out of fabric slots (section 4).
 START_PENDING      A START is crossing to the core and has not been answered.
+                   It stays set until a snapshot taken after the answer has
+                   arrived, so a STATUS read with START_PENDING clear already
+                   shows the started job.
 =================  ==============================================================
 
 9. Key formats

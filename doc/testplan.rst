@@ -32,7 +32,7 @@ tb/smj_tb_pkg.sv              Register offsets, engine sizes, case file fields a
 tb/smj_tuple_source.sv        Ingest source of section 4, with random valid gaps
 tb/smj_fabric_model.sv        Memory fabric of section 6, with random readiness, read
                               latency and gaps
-tb/smj_pair_sink.sv           Result port ready, random in some runs
+tb/smj_pair_sink.sv           Result port ready, random in some runs and held low in one
 tb/smj_csr_host.sv            Register port host of section 7
 tb/smj_scoreboard.sv          Run writes and result pairs against the model
 tb/smj_port_monitor.sv        Reset, handshake, register port and unknown-value checks
@@ -117,6 +117,16 @@ stale_long         3072     12     1064   Two full R runs and one full S run per
                                           outstanding
 stale_short        192      8      21     A short job in the same slots as stale_long's first runs
 config             480      8      1904   IEEE keys of both signs, for the mid-job register writes
+late_runs          207      207    21     192 one-tuple R runs, then R runs and single S runs with
+                                          matching keys, so that runs 192 and above are joined
+                                          against each other
+sorted             2048     8      60     Full runs whose tuples arrive in key order, ascending in
+                                          some lanes and descending in others. The last 64 tuples of
+                                          each run arrive in one beat of three.
+backlog_deep       468      20     512    In lanes 0 and 3, an R and an S run of one key, a one-tuple
+                                          R run, an S run of 195 tuples and six one-tuple R runs
+backlog_front      948      26     512    As backlog_deep with 354 S tuples in lane 0 and 512 in lane
+                                          3, in runs of up to 256, and eight one-tuple R runs
 =================  =======  =====  =====  ===========================================================
 
 3. Checks
@@ -192,14 +202,21 @@ test=ranges     ranges                           Ready 90%, read latency 1 to 12
 test=partial    partial_sides, partial_edges,    Valid gaps 20%, ready 80%                R5, S5
                 single, empty
 test=formats    the four format_* cases          Ready, read latency 1 to 6               Key formats
-test=overflow   overflow_fill, overflow_last     Ready 90%                                R8, S4
+test=overflow   overflow_fill, overflow_last,    Ready 90%                                R8, S4, bitmap bank 3
+                late_runs
 test=resets     mixed_unsigned, groups,          Ready 80%                                R6, R9, S1, S3
                 single, mixed_signed,
                 partial_edges
 test=stale      stale_long, stale_short, twice   Ready, read latency 12, stale responses  R7, S2
                                                  held back
 test=csr        config, single                   Ready 90%                                Register port
+test=backlog    sorted, backlog_deep,            Ready, read latency 1 to 12, pair_ready  R5, full sorters
+                backlog_front                    held low in the backlog jobs
 ==============  ===============================  =======================================  ==========================
+
+test=overflow also runs late_runs, which joins runs in the last column bank of
+the completion bitmap (runs 192 to 255). A bit that is not written back there
+offers the same pair twice, which the scoreboard rejects.
 
 test=groups also requires one pair per cycle inside every group whose older
 side holds at most 16 tuples: two pairs of one key and one run pair that leave
@@ -211,8 +228,10 @@ test=resets takes these steps in order:
 
 1. A core reset of 80 cycles in the middle of a job, during which the host
    reads ID. The next job's first beat waits on ``tin_`` and the host reads
-   STATUS from the first cycle after the release. STATUS must show ABORTED alone, JOB must be unchanged, and the next
-   job must complete with the exact result.
+   STATUS from the first cycle after the release. STATUS must show ABORTED
+   alone and JOB must be unchanged. After a further 16 ``reg_clk`` cycles,
+   TUPLES, PAIRS, RUNS and LOOP_MAX must read zero. The next job must then
+   complete with the exact result.
 2. A START during a core reset of 400 cycles. START_PENDING must fall and no
    job may start. Afterwards STATUS must show ABORTED set and BUSY and
    START_PENDING clear.
@@ -242,6 +261,27 @@ CTRL and RUN_BASE, the ignored address bits 1:0, addresses without a register
 and writes to read-only registers. It then rewrites CTRL and RUN_BASE and
 writes START in the middle of a job, which must keep its own configuration and
 job number, and issues two STARTs in a row, which must start one job.
+
+test=csr finally starts eight jobs whose input is held back on ``tin_``, so that
+none of them can end. The START is moved by one ``reg_clk`` cycle from round to
+round against the continuous snapshot requests, and STATUS is read one or two
+cycles after the START's ``csr_ack`` and then until START_PENDING clears. A
+START that is no longer pending has been answered and its job has begun, so
+every read with START_PENDING clear must show BUSY set and DONE clear.
+
+test=backlog first runs the sorted case with every port ready. Because the
+first half of each merge stage drains before the sparse second half has
+arrived, the last stages of the ascending lanes receive tuples of the second
+half with the first half empty.
+
+It then runs the two backlog cases with ``pair_ready`` held low from the START.
+The join of the first S run fills the result path, the one-tuple R run waits in
+the second run store bank, and the runs behind them queue up in the sorters of
+lanes 0 and 3. In backlog_deep the last two stages hold the long S run and the
+first stages hold one-tuple runs. In backlog_front every stage is full, which
+leaves single-tuple groups waiting in the first stages. ``pair_ready`` is
+released once ingest has stalled for 200 cycles, and the run fails if ingest
+never stalls, so that the backlog is always built.
 
 5. Figures
 ==========
@@ -324,3 +364,28 @@ LOOP_MAX only against its bound in one uncontended job, and neither the
 round-robin order of the pair requests nor the bitmap's write-back order. Scan
 shift is left to the scan simulation script, and the pass-through's data is
 compared only while ``pe_valid`` is high.
+
+Some faults inside the engine cannot reach the ports in mode ``func`` and are
+listed below.
+
+==========================================  ================================================
+Fault                                       Reason it stays hidden
+==========================================  ================================================
+A link word of merge cell 8 clocked on the  In zero-delay simulation it takes the same write
+falling edge                                address half a cycle early. The word is read
+                                            only in a later cycle, because a list of one
+                                            entry takes its new head from the write address.
+The result arbiter's delivered flag not     The flag loads ``pair_valid`` and
+reset                                       ``pair_ready``, which are low at every edge at
+                                            which the logic is in reset, because the port
+                                            falls one cycle first. Only ``test_mode`` high,
+                                            outside mode ``func``, makes both fall together.
+Merge cell 7 taking input with four         A lane holds at most four runs in its sorter,
+groups open                                 and cell 7 has 64 entries, so no tuple of a
+                                            fifth group is offered while four are open.
+A link word of merge cell 7 written while   The word is used only when its entry has been
+its list does not append                    reused by the other sub-run while the first
+                                            sub-run's tail register still names it. The
+                                            entry numbers follow the free-entry order,
+                                            which the ports cannot steer.
+==========================================  ================================================

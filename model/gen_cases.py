@@ -361,6 +361,117 @@ def case_config(rng):
     return beats, FORMAT_FLOAT, {}
 
 
+def case_late_runs(rng):
+    """192 one-tuple R runs, then R runs and single S runs with matching keys,
+    so that runs 192 and above are joined against each other."""
+    ids = Ids(rng)
+    beats = []
+    for _ in range(48):
+        beats.append(Beat(side=R_SIDE, slots=[(rng.randrange(1 << 20), ids()) for _lane in range(LANES)]))
+        beats.append(empty(S_SIDE))
+    late_keys = [0x7000_0000, 0x7000_0001]
+    for index in range(3):
+        beats.append(Beat(side=R_SIDE, slots=[(rng.choice(late_keys), ids()) for _lane in range(LANES)]))
+        slots = [None] * LANES
+        slots[index % LANES] = (late_keys[index % 2], ids())
+        beats.append(Beat(side=S_SIDE, slots=slots))
+    beats[-1].last = True
+    return beats, FORMAT_UNSIGNED, {}
+
+
+def sparse_tail_beats(side, lanes, dense):
+    """Beats that carry tuple i of every lane while i < dense, then one lane
+    in three beats, so that the second half of each sorter stage arrives
+    slower than the first half drains."""
+    beats = [Beat(side=side, slots=[items[index] for items in lanes]) for index in range(dense)]
+    position = [dense] * LANES
+    beat = 0
+    while any(position[lane] < len(lanes[lane]) for lane in range(LANES)):
+        slots = [None] * LANES
+        for lane in range(LANES):
+            if beat % 3 == lane % 3 and position[lane] < len(lanes[lane]):
+                slots[lane] = lanes[lane][position[lane]]
+                position[lane] += 1
+        beats.append(Beat(side=side, slots=slots))
+        beat += 1
+    return beats
+
+
+def case_sorted(rng):
+    """Full runs whose tuples arrive in key order, ascending in some lanes and
+    descending in the others, with the last quarter of each run sparse."""
+    ids = Ids(rng)
+    r_lanes = []
+    s_lanes = []
+    for lane in range(LANES):
+        base = (lane + 1) << 24
+        r_keys = sorted(base + rng.randrange(1 << 12) for _ in range(RUN_LENGTH))
+        s_keys = sorted(base + rng.randrange(1 << 12) for _ in range(RUN_LENGTH))
+        if lane in (1, 2):
+            r_keys.reverse()
+        else:
+            s_keys.reverse()
+        r_lanes.append(with_ids(r_keys, ids))
+        s_lanes.append(with_ids(s_keys, ids))
+    beats = sparse_tail_beats(R_SIDE, r_lanes, 192) + sparse_tail_beats(S_SIDE, s_lanes, 192)
+    beats[-1].last = True
+    return beats, FORMAT_UNSIGNED, {}
+
+
+BLOCKED_LANES = (0, 3)
+
+
+def blocking_prefix(ids):
+    """An R and an S run of one key in lanes 0 and 3, whose join fills the
+    result path when pair_ready is held low, and a one-tuple R run that then
+    waits in the second run store bank. Behind them the sorters cannot drain."""
+    r_lanes = [[] for _ in range(LANES)]
+    s_lanes = [[] for _ in range(LANES)]
+    for lane in BLOCKED_LANES:
+        key = (lane << 24) | 0x00AA_0000
+        r_lanes[lane] = with_ids([key] * 16, ids)
+        s_lanes[lane] = with_ids([key] * 16, ids)
+    beats = lane_beats(R_SIDE, r_lanes) + lane_beats(S_SIDE, s_lanes)
+    beats.append(Beat(side=R_SIDE, slots=[(0x0FFF_0000, ids()) if lane in BLOCKED_LANES else None
+                                          for lane in range(LANES)]))
+    return beats
+
+
+def short_runs(rng, ids, count):
+    """One-tuple R runs in lanes 0 and 3, each closed by an empty S beat. Their
+    keys lie above every S run, so that their joins skip at once."""
+    beats = []
+    for _ in range(count):
+        beats.append(Beat(side=R_SIDE, slots=[((lane << 24) | 0x00F0_0000 | rng.randrange(1 << 16), ids())
+                                              if lane in BLOCKED_LANES else None for lane in range(LANES)]))
+        beats.append(empty(S_SIDE))
+    return beats
+
+
+def case_backlog_deep(rng):
+    """Behind the blocking runs, an S run of 195 tuples that fills the last
+    two sorter stages, then one-tuple R runs that queue up behind it."""
+    ids = Ids(rng)
+    lanes = [[] for _ in range(LANES)]
+    for lane in BLOCKED_LANES:
+        lanes[lane] = with_ids([(lane << 24) | rng.randrange(1 << 16) for _ in range(195)], ids)
+    beats = blocking_prefix(ids) + lane_beats(S_SIDE, lanes) + short_runs(rng, ids, 6)
+    beats[-1].last = True
+    return beats, FORMAT_UNSIGNED, {}
+
+
+def case_backlog_front(rng):
+    """Behind the blocking runs, S runs that fill every sorter stage of
+    lanes 0 and 3, then one-tuple R runs."""
+    ids = Ids(rng)
+    lanes = [[] for _ in range(LANES)]
+    for lane, length in ((0, RUN_LENGTH + 98), (3, 2 * RUN_LENGTH)):
+        lanes[lane] = with_ids([(lane << 24) | rng.randrange(1 << 16) for _ in range(length)], ids)
+    beats = blocking_prefix(ids) + lane_beats(S_SIDE, lanes) + short_runs(rng, ids, 8)
+    beats[-1].last = True
+    return beats, FORMAT_UNSIGNED, {}
+
+
 CASES_TABLE = {
     "workload": case_workload,
     "pairloop": case_pairloop,
@@ -381,6 +492,10 @@ CASES_TABLE = {
     "stale_long": case_stale_long,
     "stale_short": case_stale_short,
     "config": case_config,
+    "late_runs": case_late_runs,
+    "sorted": case_sorted,
+    "backlog_deep": case_backlog_deep,
+    "backlog_front": case_backlog_front,
 }
 
 

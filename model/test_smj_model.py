@@ -128,8 +128,48 @@ def test_float_zeros_do_not_match():
     assert expected.pairs == []
 
 
+# Cases aimed at parts of the engine
+def case_job(name):
+    beats, key_format, _extra = gen_cases.CASES_TABLE[name](random.Random(gen_cases.case_seed(name)))
+    return beats, run_job(beats, key_format)
+
+
+def test_late_runs_match_across_sides_above_run_192():
+    _beats, expected = case_job("late_runs")
+    runs = expected.job.runs
+    late = [run for run in runs[192:] if any(join_runs_keys(run, other) for other in runs[192:])]
+    assert len(runs) > 200 and not expected.job.overflow
+    assert all(run.side == R_SIDE for run in runs[:192])
+    assert {run.side for run in late} == {R_SIDE, S_SIDE}
+
+
+def join_runs_keys(run, other):
+    return run.side != other.side and {key for key, _ in run.tuples} & {key for key, _ in other.tuples}
+
+
+def test_sorted_runs_arrive_in_key_order_with_a_sparse_tail():
+    beats, expected = case_job("sorted")
+    assert [len(run.tuples) for run in expected.job.runs] == [256] * 8
+    for run in expected.job.runs:
+        keys = [key for key, _ in run.tuples]
+        assert keys in (sorted(keys), sorted(keys, reverse=True))
+    lane_zero = [number for number, beat in enumerate(beats) if beat.slots[0] is not None and beat.side == R_SIDE]
+    assert lane_zero[255] - lane_zero[192] >= 3 * 63
+
+
+@pytest.mark.parametrize("name", ["backlog_deep", "backlog_front"])
+def test_backlog_short_runs_follow_the_long_runs_and_match_nothing(name):
+    _beats, expected = case_job(name)
+    runs = expected.job.runs
+    short = [run for run in runs if len(run.tuples) == 1 and run.side == R_SIDE][2:]
+    assert len(short) >= 12 and {run.lane for run in short} == {0, 3}
+    short_ids = {ident for run in short for _, ident in run.tuples}
+    assert not any(pair & 0xFFFFFFFF in short_ids for pair in expected.pairs)
+
+
 # Committed cases
-@pytest.mark.parametrize("name", ["pairloop", "overflow_last", "format_float"])
+@pytest.mark.parametrize("name", ["pairloop", "overflow_last", "format_float", "late_runs", "sorted",
+                                  "backlog_deep", "backlog_front"])
 def test_committed_cases_match_the_generator(tmp_path, name):
     gen_cases.write_case(name, gen_cases.CASES_TABLE[name], gen_cases.case_seed(name), tmp_path)
     for path in sorted((tmp_path / name).iterdir()):

@@ -9,17 +9,19 @@ module smj_pair_sink
 );
 
     int          ready_percent;
+    bit          hold;
     logic [31:0] random_state;
 
     initial begin
         pair_ready    = 1'b0;
         ready_percent = 100;
+        hold          = 1'b0;
         random_state  = 32'h0051_4C01;
     end
 
     always @(posedge core_clk) begin
         random_state = next_random(random_state);
-        pair_ready  <= !chance(random_state, 100 - ready_percent);
+        pair_ready  <= !hold && !chance(random_state, 100 - ready_percent);
     end
 
 endmodule

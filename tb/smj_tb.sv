@@ -639,6 +639,36 @@ module smj_tb;
         latency(1, 8);
         run_job("overflow_fill", 32'hFFF8_0000);
         run_job("overflow_last", 32'h0000_0000);
+        run_job("late_runs", 32'h0008_0000);
+    endtask
+
+    // Hold pair_ready low from the START until ingest has stalled, so that
+    // the sorters fill up behind the lanes' blocked joins
+    task automatic blocked_job(string name, logic [31:0] run_base);
+        int stalled;
+
+        prepare_job(name, run_base);
+        u_sink.hold = 1'b1;
+        start_job();
+        stalled = 0;
+        while (stalled < BACKLOG_STALL && !u_source.done) begin
+            @(posedge core_clk);
+            stalled = (tin_valid === 1'b1 && tin_ready === 1'b0) ? stalled + 1 : 0;
+        end
+        note($sformatf("pair_ready released after %0d beats", u_source.beats_sent));
+        if (stalled < BACKLOG_STALL) begin
+            fail("ingest never stalled while pair_ready was held low");
+        end
+        u_sink.hold = 1'b0;
+        finish_job();
+    endtask
+
+    task automatic test_backlog();
+        ports_ready();
+        latency(1, READ_LATENCY_MAX);
+        run_job("sorted", 32'h0D00_0000);
+        blocked_job("backlog_deep", 32'h0D80_0000);
+        blocked_job("backlog_front", 32'h0DC0_0000);
     endtask
 
     // Engine idle: no job may start, the held beat must stay on the port
@@ -699,6 +729,11 @@ module smj_tb;
         wait_status((1 << STATUS_ABORTED) | (1 << STATUS_BUSY) | (1 << STATUS_DONE) | (1 << STATUS_START_PENDING),
                     (1 << STATUS_ABORTED), 20, "abort", status);
         csr_expect(REG_JOB, expected_job, "job number after the abort");
+        reg_cycles(SNAPSHOT_AGE);
+        csr_expect(REG_TUPLES, 0, "TUPLES after a core reset");
+        csr_expect(REG_PAIRS, 0, "PAIRS after a core reset");
+        csr_expect(REG_RUNS, 0, "RUNS after a core reset");
+        csr_expect(REG_LOOP_MAX, 0, "LOOP_MAX after a core reset");
         start_job(1'b1, 1'b0);
         finish_job();
 
@@ -959,6 +994,35 @@ module smj_tb;
         expected_job = (expected_job + 1) % 16;
         finish_job();
         expect_no_job("second START", 300);
+
+        // STATUS right after a START. The job's input is held back, so the
+        // job cannot end and every read must show the START still pending
+        // or the job running with DONE clear. The START is moved by one
+        // cycle each round against the continuous snapshot requests.
+        for (int round = 0; round < 8; round++) begin
+            prepare_job("single", 32'h0F10_0000);
+            csr_write(REG_RUN_BASE, job_base);
+            arm_job(1'b0);
+            reg_cycles(round % 6);
+            send_start();
+            expected_job = (expected_job + 1) % 16;
+            reg_cycles(1 + round / 6);
+            for (int poll = 0; poll < 10; poll++) begin
+                csr_read(REG_STATUS, status);
+                if (!status[STATUS_START_PENDING] && (!status[STATUS_BUSY] || status[STATUS_DONE])) begin
+                    fail($sformatf("STATUS %h in read %0d after a START, with the job's input held back", status,
+                                   poll));
+                end
+                if (!status[STATUS_START_PENDING]) begin
+                    break;
+                end
+            end
+            if (status[STATUS_START_PENDING]) begin
+                fail("START_PENDING still set ten reads after a START");
+            end
+            u_source.start();
+            finish_job();
+        end
     endtask
 
     // ------------------------------------------------------------------------
@@ -1025,6 +1089,7 @@ module smj_tb;
             "resets":   test_resets();
             "stale":    test_stale();
             "csr":      test_csr();
+            "backlog":  test_backlog();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -1042,11 +1107,12 @@ module smj_tb;
         case (name)
             "pairloop": limit_us = 10.0;
             "groups":   limit_us = 10.0;
+            "backlog":  limit_us = 25.0;
             "stale":    limit_us = 20.0;
-            "csr":      limit_us = 20.0;
+            "csr":      limit_us = 45.0;
             "ranges":   limit_us = 20.0;
             "workload": limit_us = 30.0;
-            "overflow": limit_us = 35.0;
+            "overflow": limit_us = 50.0;
             "stalls":   limit_us = 45.0;
             "partial":  limit_us = 70.0;
             "formats":  limit_us = 70.0;

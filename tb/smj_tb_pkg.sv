@@ -36,6 +36,8 @@ package smj_tb_pkg;
     localparam int RESPONSE_BUFFER  = 4;
     localparam int READ_LATENCY_MAX = 12;
     localparam int LOOP_BOUND       = 7;
+    localparam int SNAPSHOT_AGE     = 16;
+    localparam int BACKLOG_STALL    = 200;
 
     // Edges at which a handshake output may still be high after its reset pin
     // is sampled low: two synchronizer stages and the output register.
