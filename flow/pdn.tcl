@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# pdn.tcl  Supply grid of rails and straps, M6 pins
+# pdn.tcl  Supply grid of rails, straps and memory straps
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
@@ -31,15 +31,105 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ============================================================================
 # Memories
 # ============================================================================
-# The memories' supply pins are M4 bars; the M5 straps that cross them
-# take them in.
-define_pdn_grid -name memories -macro -default -voltage_domains CORE \
-    -halo [list $cfg(macro_halo) $cfg(macro_halo)]
+# The memory grids take no halo. With one, they would clear the core's M5
+# straps from the halo's edge, where the rails beside a memory end and
+# need them.
+define_pdn_grid -name memories -macro -default -voltage_domains CORE
+
+lassign $cfg(memory_strap) width spacing pitch offset
+add_pdn_stripe -grid memories -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
 add_pdn_connect -grid memories -layers {M4 M5}
+add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
+
+# ============================================================================
+# Memory supply bars
+# ============================================================================
+# Every M4 supply bar of every memory must hold a via of its net, and the
+# straps over it must reach the M6 straps.
+set block [ord::get_db_block]
+set report [open $build/reports/${stage}_memories.rpt w]
+puts $report [format "%-28s %-20s %-4s %6s %8s %8s %8s" \
+    memory cell net straps bars "V4 cuts" "V5 cuts"]
+set missed 0
+
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set outline [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        set net [$iterm getNet]
+        set straps 0
+        set cuts [dict create M4 0 M5 0]
+        set vias {}
+        foreach swire [$net getSWires] {
+            foreach wire [$swire getWires] {
+                if {[$wire xMin] < [$outline xMin] || [$wire xMax] > [$outline xMax]
+                    || [$wire yMin] < [$outline yMin] || [$wire yMax] > [$outline yMax]} {
+                    continue
+                }
+                if {![$wire isVia]} {
+                    if {[[$wire getTechLayer] getName] eq "M5"} {
+                        incr straps
+                    }
+                    continue
+                }
+                set via [$wire getBlockVia]
+                if {$via eq "NULL"} {
+                    continue
+                }
+                set bottom [[$via getBottomLayer] getName]
+                if {![dict exists $cuts $bottom]} {
+                    continue
+                }
+                set params [$via getViaParams]
+                dict incr cuts $bottom [expr {[$params getNumCutRows] * [$params getNumCutCols]}]
+                if {$bottom eq "M4"} {
+                    lappend vias [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+                }
+            }
+        }
+
+        set bars 0
+        set reached 0
+        foreach bar [$iterm getGeometries] {
+            lassign $bar layer rect
+            if {[$layer getName] ne "M4"} {
+                continue
+            }
+            incr bars
+            foreach via $vias {
+                lassign $via x0 y0 x1 y1
+                if {$x0 < [$rect xMax] && $x1 > [$rect xMin] && $y0 < [$rect yMax] && $y1 > [$rect yMin]} {
+                    incr reached
+                    break
+                }
+            }
+        }
+
+        set name [[$iterm getMTerm] getName]
+        puts $report [format "%-28s %-20s %-4s %6d %4d/%-3d %8d %8d" [$inst getName] \
+            [[$inst getMaster] getName] $name $straps $reached $bars [dict get $cuts M4] [dict get $cuts M5]]
+        if {$reached < $bars || ![dict get $cuts M5]} {
+            puts "pdn: [$inst getName]/$name reaches $reached of $bars bars, [dict get $cuts M5] V5 cuts"
+            incr missed
+        }
+    }
+}
+close $report
+
+if {$missed} {
+    error "pdn: $missed memory supply pins are not wholly on the grid, see $build/reports/${stage}_memories.rpt"
+}
+puts "pdn: every memory supply bar holds a via, see $build/reports/${stage}_memories.rpt"
 
 save_stage

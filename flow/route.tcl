@@ -71,45 +71,12 @@ detailed_route \
     -top_routing_layer   $top_layer \
     -verbose             1
 
-# Markers whose sources are all memories lie between two fixed macros,
-# which no routing can mend. They are listed in a report of their own, and
-# every other marker stops the stage.
-set memories {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend memories "inst:[$inst getName]"
-    }
-}
-
-set routed {}
-set between {}
 set file [open $violations_report]
-set text [read $file]
+set markers [regexp -all {violation type:} [read $file]]
 close $file
-set listed [regexp -all {violation type:} $text]
-foreach {marker rule sources} [regexp -all -inline {violation type: ([^\n]*)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]*} $text] {
-    set outside [lmap source $sources { expr {$source in $memories ? [continue] : $source} }]
-    if {[llength $sources] && ![llength $outside]} {
-        lappend between $marker
-    } else {
-        lappend routed $marker
-    }
-}
-
-if {$listed != [llength $routed] + [llength $between]} {
-    error "route: $violations_report lists $listed markers, of which only [expr {[llength $routed] + [llength $between]}] were read"
-}
-
-set file [open $build/reports/${stage}_between_macros.rpt w]
-puts $file [join $between "\n"]
-close $file
-puts "route: [llength $routed] violations after detailed routing"
-if {[llength $between]} {
-    puts "route: [llength $between] markers between memory obstructions, from the floorplan:"
-    puts [join $between "\n"]
-}
-if {[llength $routed]} {
-    error "route: [llength $routed] violations left, see $violations_report"
+puts "route: $markers violations after detailed routing"
+if {$markers} {
+    error "route: $markers violations left, see $violations_report"
 }
 
 set antennas [check_antennas -report_file $build/reports/${stage}_antennas.rpt]

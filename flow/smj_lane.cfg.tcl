@@ -32,12 +32,15 @@ set cfg(core_margin)    1.08
 # edge of the macro placed before. The memories' pins lie on their west
 # edge in R0, so MY turns them east. The run store banks face each other
 # over the merge-join unit; the stage buffers face the sort cells.
+# Neighbouring memories keep two sites (0.108 um) apart. Flush, their
+# obstructions and supply bars stand 10 nm apart, which the router flags
+# as spacing faults that no routing can mend.
 set cfg(macros) {
     u_store.u_bank1.*   R0  {$W - $w}
     u_store.u_bank0.*   MY  {$prev - 22.0 - $w}
-    u_sort.u_cell8.*    R0  {$prev - $w}
+    u_sort.u_cell8.*    R0  {$prev - 0.108 - $w}
     u_sort.u_cell7.*    MY  {0.36 * $W}
-    u_sort.u_cell6.*    R0  {$prev - $w}
+    u_sort.u_cell6.*    R0  {$prev - 0.108 - $w}
 }
 
 # Origins on the site grid in x and on the M4 track pitch in y, so that
@@ -67,11 +70,39 @@ set cfg(pin_groups) {
 # ============================================================================
 # Power grid
 # ============================================================================
-# Rails on M1 and M2, straps on M5 and M6; the M6 straps are the lane's
-# supply pins, which the top's M7 straps cross.
+# Rails on M1 and M2, straps on M5 and M6. The M6 straps are the lane's
+# supply pins, which the top's M7 straps cross. Each memory has M5 straps
+# of its own, from its M4 supply bars up to the M6 straps. Straps are
+# width, spacing, pitch and offset in um.
+#
+# The lane may drop 0.5% (3.5 mV) from its M6 pins; the grid is sized for
+# 0.35% (2.45 mV). Cuts are taken at 11.8 ohm (V4, V5) and 17.2 ohm (V2,
+# V3) each, whatever their size.
+#
+# Memories. A fakeregfile_64x64 (8.36 x 28.0 um, 18 bars a net) draws
+# 6.44 mW, 9.2 mA a net at 0.7 V. Five M6 straps of each net cross it.
+# Seven straps of a net fit at a 1.08 um pitch, and a 0.216 um strap
+# holds 4 cuts of V5 at each M6 strap and 2 long cuts of V4 on each bar:
+#
+#   V5    11.8 / (7 x 5 x 4 cuts)    0.084 ohm   0.78 mV
+#   V4    11.8 / (7 x 18 x 2 cuts)   0.047 ohm   0.43 mV
+#   M5    2.14 ohm/um x 5.4 um x 0.26 mA / 8     0.38 mV
+#   sum                                          1.6 mV (0.23%)
+#
+# The larger memories draw less per um2 and drop less on the same straps.
+# The core's straps alone (two of 0.12 um, 2 cuts a crossing) would put
+# 11.8 / 20 = 0.59 ohm, 5.4 mV, in V5 alone.
+#
+# Rows. The rails (27.9 ohm/um for M1 and M2 together) are fed where an
+# M5 strap crosses them. A row that ends at a memory's halo is fed from
+# one side, up to one M5 pitch away. A clock leaf buffer with its
+# neighbours (25 uA) there drops 27.9 x 2.7 x 25 uA = 1.9 mV on the rail
+# and 0.6 mV in the via stack, 2.5 mV in all, against 4.4 mV at a 5.4 um
+# pitch.
 set cfg(rail_pitch)     0.54
-set cfg(m5_strap)       {0.12  0.072 5.40 0.30}
+set cfg(m5_strap)       {0.12  0.072 2.70 0.30}
 set cfg(m6_strap)       {0.288 0.096 5.40 0.513}
+set cfg(memory_strap)   {0.216 0.072 1.08 0.90}
 
 # ============================================================================
 # Scan
