@@ -29,6 +29,7 @@ module smj_fabric_model
     // Controls
     // ------------------------------------------------------------------------
     int          write_ready_percent;
+    bit          armed;
     int          request_ready_percent;
     int          latency_min;
     int          latency_max;
@@ -69,6 +70,7 @@ module smj_fabric_model
     initial begin
         rw_ready              = 1'b0;
         rr_req_ready          = 1'b0;
+        armed                 = 1'b0;
         rr_rsp_valid          = 1'b0;
         rr_rsp_data           = '0;
         rr_rsp_tag            = '0;
@@ -252,9 +254,9 @@ module smj_fabric_model
 
         // Readiness
         random_state  = next_random(random_state);
-        rw_ready     <= !chance(random_state, 100 - write_ready_percent);
+        rw_ready     <= armed && !chance(random_state, 100 - write_ready_percent);
         random_state  = next_random(random_state);
-        rr_req_ready <= !chance(random_state, 100 - request_ready_percent);
+        rr_req_ready <= armed && !chance(random_state, 100 - request_ready_percent);
     end
 
 endmodule

@@ -1070,7 +1070,11 @@ module smj_tb;
         end
 
         // Power-up
+        // The fabric and the result sink stay not ready until the resets
+        // have acted, because the outputs hold random values before that.
         #100;
+        u_fabric.armed = 1'b1;
+        u_sink.armed   = 1'b1;
         por_n      = 1'b1;
         core_rst_n = 1'b1;
         fab_rst_n  = 1'b1;
