@@ -155,7 +155,7 @@ check-selftest: $(LANE)/place.odb
 # ============================================================================
 # The command that CI runs. Each step stops the run on its first failure,
 # and the last line counts the steps that passed.
-TEST_STEPS := test-model test-bench-top test-bench-lane ci-lane lane-equiv scan-shift-lane \
+TEST_STEPS := test-model test-xcheck test-bench-top test-bench-lane ci-lane lane-equiv scan-shift-lane \
               check-lane-floorplan check-slvt check-selftest lane-early ci-top
 
 .PHONY: test $(filter test-%,$(TEST_STEPS))
@@ -168,6 +168,9 @@ test:
 
 test-model:
 	python3 -m pytest model -q
+
+test-xcheck:
+	tools/sim_xcheck.sh
 
 # Mutants run at the top, whose draw covers the lanes' modules too. They
 # take the longest, so they get more cores than the layout runs.
@@ -191,6 +194,18 @@ include flow/smj_top.mk
 include flow/checks.mk
 include flow/scan.mk
 include flow/lane_backend.mk
+
+# ============================================================================
+# Sign-off of every level
+# ============================================================================
+# From a clean checkout: both levels to GDS, the sign-off command on the lane
+# and then on the top, and the project's own scripts on the final layouts.
+.PHONY: signoff
+signoff: lane-final top-final
+	signoff run signoff/smj_lane.toml -j $(THREADS) --out $(BUILD)/signoff/smj_lane
+	signoff run signoff/smj_top.toml -j $(THREADS) --out $(BUILD)/signoff/smj_top
+	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top check-lane-floorplan check-top-floorplan check-slvt
+	tools/sim_xcheck.sh
 
 # ============================================================================
 # Pictures for the run records
