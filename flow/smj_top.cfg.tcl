@@ -24,10 +24,14 @@ set cfg(block_libs)     [list ss $::env(VIEWS)/smj_lane_ss.lib ff $::env(VIEWS)/
 # plain channel between the lanes of a row, the band between the rows, a
 # port strip at the north and south edges and a margin at the west and east
 # edges for the pass-through pins. Heights are taken to whole rows.
+# The corridor is 1 um over the bus's 19 um, because the band logic placed
+# in it also routes east-west there. At 20 um global routing overflowed by
+# one track at the M5 strap columns, where the strap's vias take an M2 and
+# an M4 track in every gcell.
 set cfg(lane_channel)   10.0
 set cfg(channel_limit)  12.0
-set cfg(band_height)    74.0
-set cfg(corridor)       20.0
+set cfg(band_height)    75.0
+set cfg(corridor)       21.0
 set cfg(port_strip)     6.0
 set cfg(edge_margin)    5.0
 set cfg(core_margin)    1.08
@@ -90,6 +94,12 @@ set cfg(passthru_stages) {
     u_passthru.u_east.*  east
 }
 set cfg(passthru_width) 10.0
+
+# Global placement alone keeps band logic out of the corridor under these
+# memories, which leaves the blockage no taps to misread. Left open, the
+# directory's search logic crowded the corridor below u_dir_range, and the
+# bus overflowed there.
+set cfg(corridor_keepout) {u_sched.u_dir_range.*}
 
 # ============================================================================
 # Pins

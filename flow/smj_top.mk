@@ -61,12 +61,14 @@ $(eval $(call top_stage,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place.odb))
 $(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb))
 
 # Clock trees and repair, routing, and the final database with extraction.
-# Routing runs the lane's own script on the top's settings.
+# Routing runs the lane's own script on the top's settings. The placement
+# areas are dropped between routing and the final database.
 TOP_TIMING := flow/lane_timing.tcl flow/top_timing.tcl
 
 $(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP)/detail_place.odb,$(TOP_TIMING) tools/tree_options.tcl))
 $(eval $(call top_stage,route,flow/route.tcl,$(TOP)/cts.odb,flow/lane_timing.tcl))
-$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/route.odb,$(TOP_TIMING) flow/final.tcl))
+$(eval $(call top_stage,routed,flow/top_routed.tcl,$(TOP)/route.odb))
+$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/routed.odb,$(TOP_TIMING) flow/final.tcl))
 
 # ============================================================================
 # Top: timing by clock and picture

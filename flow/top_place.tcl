@@ -6,6 +6,7 @@ source flow/load.tcl
 load_stage
 
 set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
 
 # ============================================================================
 # Port strips
@@ -22,9 +23,32 @@ foreach {name row column orient} $cfg(lanes) {
     set south [expr {min($south, [$box yMin])}]
     set north [expr {max($north, [$box yMax])}]
 }
-set strips [list \
+set blockages [list \
     [odb::dbBlockage_create $block [$die xMin] [$die yMin] [$die xMax] $south] \
     [odb::dbBlockage_create $block [$die xMin] $north [$die xMax] [$die yMax]]]
+
+# ============================================================================
+# Corridor keep-out
+# ============================================================================
+# The corridor under the named memories is closed to global placement, so
+# that the logic which combines their searches stays in the channels beside
+# them, off the pass-through bus. The bus's repeaters may go there later.
+set lane_top [$die yMin]
+foreach {name row column orient} $cfg(lanes) {
+    if {$row eq "south"} {
+        set lane_top [expr {max($lane_top, [[[$block findInst $name] getBBox] yMax])}]
+    }
+}
+foreach pattern $cfg(corridor_keepout) {
+    set found [lsearch -all -inline -glob [lmap inst [$block getInsts] { $inst getName }] $pattern]
+    if {[llength $found] != 1} {
+        error "place: $pattern matches [llength $found] instances"
+    }
+    set box [[$block findInst [lindex $found 0]] getBBox]
+    lappend blockages [odb::dbBlockage_create $block [$box xMin] $lane_top [$box xMax] [$box yMin]]
+    puts [format "place: corridor closed under %s from x %.3f to %.3f um" [lindex $found 0] \
+        [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+}
 
 # ============================================================================
 # Placement
@@ -32,8 +56,8 @@ set strips [list \
 global_placement -timing_driven -routability_driven -density $cfg(density)
 detailed_placement
 
-foreach strip $strips {
-    odb::dbBlockage_destroy $strip
+foreach blockage $blockages {
+    odb::dbBlockage_destroy $blockage
 }
 
 estimate_parasitics -placement
