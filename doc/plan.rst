@@ -456,6 +456,11 @@ macros, give a core of 147.85 x 78.84 um and an outline of 150.01 x 81.00 um.
 With the same channel, band and strips, rounded to whole rows and sites, the
 die is 320.166 x 248.670 um (1.29:1) and the channel 10.03 um.
 
+Routing the top showed the corridor one track short under the directory
+memory, where the search logic was placed on top of the bus (run r11). The
+corridor is therefore 21 um, with a placement keep-out under ``u_dir_range``,
+which makes the band 75.06 um and the die 320.166 x 249.480 um (1.28:1).
+
 9. Power grid
 =============
 
