@@ -71,14 +71,41 @@ clock_tree_synthesis \
 # ============================================================================
 # Each memory goes onto the leaf net whose driver lies nearest to its
 # clock pin, among the nets that drive core_clk flops. The lanes count as
-# registers to the timer and are passed over.
+# registers to the timer and are passed over. A leaf behind a clock gate
+# runs only while its enable is on, so only leaves whose buffers lead back
+# to the clock port without a gate are taken.
+proc ungated_leaf {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [expr {[llength [$net getBTerms]] > 0}]
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 0
+        }
+        set input ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                set input [$iterm getNet]
+                break
+            }
+        }
+        if {$input eq ""} {
+            return 0
+        }
+        set net $input
+    }
+    return 0
+}
+
 set leaves {}
 foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
         continue
     }
     set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [ungated_leaf $net]} {
         dict set leaves [$net getName] $net
     }
 }
