@@ -214,4 +214,4 @@ signoff: lane-final top-final
 .PHONY: runs-pictures
 runs-pictures:
 	convert $(LANE)/final.png -resize 640x -colors 128 runs/smj_lane_layout.png
-	convert $(firstword $(wildcard $(TOP)/final.png) $(TOP)/smj_top_placed.png) -resize 800x runs/smj_top_layout.png
+	convert $(firstword $(wildcard $(TOP)/final.png) $(TOP)/smj_top_placed.png) -resize 800x -colors 128 runs/smj_top_layout.png
