@@ -26,6 +26,10 @@ r06    both         testbench           n/a         n/a      n/a         n/a    
 r07    both         four-state check    n/a         n/a      n/a         n/a       n/a    n/a
 r08    lane         routed, partial     +68.8       0        +7.0 (FF)   0         0      n/a
                     sign-off
+r09    top          clock trees         +19.6       0        +13.5 (FF)  19        n/a    n/a
+r11    top          routed              +39.2       0        +5.6 (FF)   0         0      n/a
+r12    lane         whole sign-off,     +70.9       0        +13.2 (FF)  0         0      6,403
+                    SIGNOFF PASS
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The top's WNS is ``core_clk``. Its ``fab_clk`` read -107.4 before the fix of
