@@ -89,8 +89,8 @@ R11   high      The scheduler's macros are 42 um tall and       A 20 um pass-thr
 R12   medium    The two-port macros' Liberty alone gives about  The drop is shared as 0.5% in the lane and  The ``signoff`` ir check at
                 4.4 mW each with both clocks running, and the   2.5% at the top. The lane's grid is sized   both levels, with the bump
                 specification's macro power is added to it.     for the sum of Liberty and specification    feed points as sources,
-                With 1.0% of the drop given to the lane, the    power.                                      not met yet: the lane reads 1.01%
-                top's 2.0% was at risk at a 40 um bump pitch.                                               (run r08)
+                With 1.0% of the drop given to the lane, the    power.                                      the lane passes at 0.25%; the top's
+                top's 2.0% was at risk at a 40 um bump pitch.                                               drop is not measured (run r12)
 ====  ========  ==============================================  ==========================================  ==============================
 
 2. Review of the plan and the interface specification
@@ -177,8 +177,8 @@ I7    medium    The scheduler keeps no valid bits. Run IDs      Accepted: ``vali
                 start at 0 in each job and a lane asks only     within a job, so the flops were dropped     test=ranges, run r06
                 after its run commits, so every run below j     (5,828 to 4,493 cells).
                 has committed in the same job.
-I8    medium    The lane's grid drops 1.01% at the two-port     Open. The grid over the memories is being   The ``signoff`` ir check of the
-                memories, against its 0.5% share, because an    redesigned.                                 lane, run r08
-                8.36 um memory meets one or two M5 straps of
+I8    medium    The lane's grid drops 1.01% at the two-port     Each memory has its own M5 straps with      The ``signoff`` ir check of the
+                memories, against its 0.5% share, because an    their own cuts, and the core's M5 straps    lane: 0.25%, run r12
+                8.36 um memory meets one or two M5 straps of    are 2.7 um apart.
                 each net.
 ====  ========  ==============================================  ==========================================  ==============================
