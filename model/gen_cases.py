@@ -52,7 +52,7 @@ COUNT_FIELDS = (
 
 
 # ----------------------------------------------------------------------------
-# Helpers
+# Utilities
 # ----------------------------------------------------------------------------
 class Ids:
     """Unique random record IDs, so that the testbench can trace a pair back

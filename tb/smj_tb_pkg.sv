@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// smj_tb_pkg.sv  Constants and helpers of the top testbench
+// smj_tb_pkg.sv  Constants and functions of the top testbench
 // ----------------------------------------------------------------------------
 package smj_tb_pkg;
 

@@ -294,7 +294,7 @@ module smj_sched_tb;
     endtask
 
     // ------------------------------------------------------------------------
-    // Stimulus helpers
+    // Stimulus tasks
     // ------------------------------------------------------------------------
     function automatic void drive_commit(int lane, bit side, logic [31:0] min_key, logic [31:0] max_key);
         commit_valid   = 1'b1;
