@@ -194,6 +194,7 @@ include flow/smj_top.mk
 include flow/checks.mk
 include flow/scan.mk
 include flow/lane_backend.mk
+include flow/flat.mk
 
 # ============================================================================
 # Sign-off of every level
