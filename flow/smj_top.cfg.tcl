@@ -24,14 +24,15 @@ set cfg(block_libs)     [list ss $::env(VIEWS)/smj_lane_ss.lib ff $::env(VIEWS)/
 # plain channel between the lanes of a row, the band between the rows, a
 # port strip at the north and south edges and a margin at the west and east
 # edges for the pass-through pins. Heights are taken to whole rows.
-# The corridor is 1 um over the bus's 19 um, because the band logic placed
+# The corridor is 3 um over the bus's 19 um, because the band logic placed
 # in it also routes east-west there. At 20 um global routing overflowed by
 # one track at the M5 strap columns, where the strap's vias take an M2 and
-# an M4 track in every gcell.
+# an M4 track in every gcell, and at 21 um by one track in one to three
+# gcells once the scheduler memories' clocks had moved.
 set cfg(lane_channel)   10.0
 set cfg(channel_limit)  12.0
-set cfg(band_height)    75.0
-set cfg(corridor)       21.0
+set cfg(band_height)    76.0
+set cfg(corridor)       22.0
 set cfg(port_strip)     6.0
 set cfg(edge_margin)    5.0
 set cfg(core_margin)    1.08
@@ -206,7 +207,8 @@ set cfg(mode_ports)     {scan_en test_mode}
 # ============================================================================
 # The corridor carries the pass-through bus east-west on M2, M4 and M6,
 # which keep more of their tracks than in the lane. With the lane's
-# adjustments the corridor overflowed by one track in 17 gcells.
-set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.10 M5 0.10 M6 0.05 M7 0.10}
+# adjustments the corridor overflowed by one track in 17 gcells, and with
+# 0.10 on M4 and 0.05 on M6 by one track in a few gcells.
+set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.05 M5 0.10 M6 0.00 M7 0.10}
 set cfg(route_iters)    64
 set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
