@@ -172,15 +172,16 @@ test-model:
 test-xcheck:
 	tools/sim_xcheck.sh
 
-# Mutants run at the top, whose draw covers the lanes' modules too. They
-# take the longest, so they get more cores than the layout runs.
+# Coverage and mutants run at the top, whose bench and draw cover the
+# lanes' modules too. Mutants take the longest, so they get more cores
+# than the layout runs.
 MUTANT_JOBS ?= 12
 
 test-bench-top:
-	signoff run signoff/smj_top.toml --only lock,design,bench,mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/smj_top.bench
+	signoff run signoff/smj_top.toml --only lock,design,bench,coverage,mutants -j $(MUTANT_JOBS) --out $(BUILD)/signoff/smj_top.bench
 
 test-bench-lane:
-	signoff run signoff/smj_lane.toml --only lock,design,bench -j $(THREADS) --out $(BUILD)/signoff/smj_lane.bench
+	signoff run signoff/smj_lane.toml --only lock,design,bench,coverage -j $(THREADS) --out $(BUILD)/signoff/smj_lane.bench
 
 # ============================================================================
 # Help
