@@ -13,18 +13,30 @@ CHECK_KIT     = --platform $(PLATFORM_DIR) --memories $(MEMORY_LIST)
 .PHONY: check-lane-floorplan check-top-floorplan check-slvt check-selftest-targets
 
 # ============================================================================
+# Frozen outlines
+# ============================================================================
+# Die width and height in um, fixed at RTL freeze
+LANE_OUTLINE := 150.012 81.000
+TOP_OUTLINE  := 320.166 250.560
+
+# ============================================================================
 # Checks
 # ============================================================================
+# The lane's abstract is written only once the lane is routed, which CI
+# does not do. Its size is compared where it is built, and the report
+# says when it is not.
 check-lane-floorplan:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_floorplan.py lane --settings flow/smj_lane.cfg.tcl \
-	  --placed $(LANE_PLACED).def --start $(LANE)/floorplan.def $(CHECK_KIT) --pending signoff/pending \
+	  --placed $(LANE_PLACED).def --start $(LANE)/floorplan.def --outline $(LANE_OUTLINE) \
+	  $(if $(wildcard $(VIEWS)/smj_lane.lef),--views $(VIEWS)) $(CHECK_KIT) --pending signoff/pending \
 	  | tee $(CHECKS)/lane_floorplan.log
 
 check-top-floorplan:
 	@mkdir -p $(CHECKS)
 	@python3 scripts/check_floorplan.py top --settings flow/smj_top.cfg.tcl \
-	  --placed $(TOP_PLACED).def --views $(VIEWS) --lane-placed $(LANE_PLACED).def $(CHECK_KIT) --pending signoff/pending \
+	  --placed $(TOP_PLACED).def --views $(VIEWS) --lane-placed $(LANE_PLACED).def --outline $(TOP_OUTLINE) \
+	  $(CHECK_KIT) --pending signoff/pending \
 	  | tee $(CHECKS)/top_floorplan.log
 
 # The engine's share needs the top, which CI does not place. Without it
@@ -38,13 +50,16 @@ check-slvt:
 # ============================================================================
 # Self-test on hand-made cases
 # ============================================================================
-# The reduced cases carry two chains, so the chain count is given.
-CASE_LANE  = python3 scripts/check_floorplan.py lane --platform $(PLATFORM_DIR) \
-               --settings $(CHECK_CASES)/lane.cfg.tcl --start $(CHECK_CASES)/lane_start.def \
-               --lef $(CHECK_CASES)/memory.lef --chains 2 --placed
+# The reduced cases carry two chains, so the chain count is given. A later
+# --outline on a case's line replaces the one given here.
+CASE_LANE_BARE = python3 scripts/check_floorplan.py lane --platform $(PLATFORM_DIR) \
+                   --settings $(CHECK_CASES)/lane.cfg.tcl --start $(CHECK_CASES)/lane_start.def \
+                   --lef $(CHECK_CASES)/memory.lef --chains 2
+CASE_LANE  = $(CASE_LANE_BARE) --outline 12.960 4.320 --views $(CHECK_CASES)/lane_views --placed
 CASE_TOP   = python3 scripts/check_floorplan.py top --platform $(PLATFORM_DIR) \
                --settings $(CHECK_CASES)/top.cfg.tcl --views $(CHECK_CASES) \
-               --lef $(CHECK_CASES)/memory.lef --chains 2 --lane-placed $(CHECK_CASES)/lane_clean.def --placed
+               --lef $(CHECK_CASES)/memory.lef --chains 2 --lane-placed $(CHECK_CASES)/lane_clean.def \
+               --outline 12.960 9.720 --placed
 CASE_SLVT  = python3 scripts/check_slvt.py --platform $(PLATFORM_DIR) \
                --lef $(CHECK_CASES)/memory.lef --lef $(CHECK_CASES)/smj_lane.lef --lane
 
@@ -104,6 +119,12 @@ check-selftest-targets:
 	  $(CASE_LANE) $(CHECK_CASES)/lane_supply_pin_m5.def)
 	$(call case_fails,lane_signal_layers,cfg\(signal_layers\) is M2-M7,\
 	  $(CASE_LANE) $(CHECK_CASES)/lane_clean.def --settings $(CHECK_CASES)/lane_signal_layers.cfg.tcl)
+	$(call case_fails,lane_outline,die 12.960 x 4.320 um in .*frozen 12.960 x 5.320 um,\
+	  $(CASE_LANE) $(CHECK_CASES)/lane_clean.def --outline 12.960 5.320)
+	$(call case_fails,lane_outline_abstract,abstract smj_lane 4.320 x 2.160 um. frozen 12.960 x 4.320 um,\
+	  $(CASE_LANE) $(CHECK_CASES)/lane_clean.def --views $(CHECK_CASES))
+	$(call case_fails,lane_outline_not_given,^lane +outline +FAIL +not checked. no frozen outline,\
+	  $(CASE_LANE_BARE) --placed $(CHECK_CASES)/lane_clean.def)
 	$(call case_fails,lane_truncated,^lane +input +FAIL .*cannot be parsed,\
 	  $(CASE_LANE) $(CHECK_CASES)/lane_truncated.def)
 	$(call case_fails,lane_missing,^lane +input +FAIL .*lane_missing.def is missing,\
@@ -123,6 +144,10 @@ check-selftest-targets:
 	  $(CASE_TOP) $(CHECK_CASES)/top_power_layers.def)
 	$(call case_fails,top_unstitched_lane,chain 0 enters u_lane1/scan_out\[1\].*no stitched chain,\
 	  $(CASE_TOP) $(CHECK_CASES)/top_clean.def --lane-placed $(CHECK_CASES)/lane_unstitched.def)
+	$(call case_fails,top_outline,die 12.960 x 9.720 um in .*frozen 12.960 x 10.720 um,\
+	  $(CASE_TOP) $(CHECK_CASES)/top_clean.def --outline 12.960 10.720)
+	$(call case_fails,top_outline_aspect,aspect 1.111 lies outside 1.25 to 1.35,\
+	  $(CASE_TOP) $(CHECK_CASES)/top_outline_aspect.def --outline 10.800 9.720)
 	$(call case_fails,top_missing,^top +input +FAIL .*top_missing.def is missing,\
 	  $(CASE_TOP) $(CHECK_CASES)/top_missing.def)
 

@@ -23,6 +23,8 @@ LANE_TOP_LAYER        = "M6"
 LANE_SUPPLY_LAYER     = "M6"
 TOP_SIGNAL_LAYER      = "M7"
 POWER_LAYERS          = ("M8", "M9")
+OUTLINE_TOLERANCE_UM  = 0.001
+TOP_ASPECT            = (1.25, 1.35)
 
 LANE_PIN_GROUPS = (
     ("ingest pins",    ("in_*", "cfg_*"),                                          "west"),
@@ -146,6 +148,45 @@ def check_utilization(report, settings, start, library):
                  f"{STARTING_UTILIZATION:.0%} +- {UTILIZATION_TOLERANCE:.0%}, setting {setting:g}",
                  [f"cells {cell_area:.1f} um2, macros {macro_area:.1f} um2, core {core_area:.1f} um2"]
                  if not passed else ())
+
+
+# ============================================================================
+# Outline
+# ============================================================================
+# The outline is frozen with the RTL. The top must stay a rectangle of
+# about 1.3 to 1, long side east-west.
+def check_outline(report, design, frozen, abstract=None, aspect=None):
+    if frozen is None:
+        report.line("outline", "FAIL", "not checked, no frozen outline given (--outline)",
+                    "the frozen outline")
+        return
+    width = microns(design.die[2] - design.die[0], design)
+    height = microns(design.die[3] - design.die[1], design)
+    frozen_text = f"frozen {frozen[0]:.3f} x {frozen[1]:.3f} um"
+
+    def differs(size):
+        return any(abs(value - target) > OUTLINE_TOLERANCE_UM + 1e-9 for value, target in zip(size, frozen))
+
+    figure = f"die {width:.3f} x {height:.3f} um"
+    limit = f"{frozen[0]:.3f} x {frozen[1]:.3f} um +- {OUTLINE_TOLERANCE_UM:g}"
+    faults = []
+    if differs((width, height)):
+        faults.append(f"die {width:.3f} x {height:.3f} um in {design.path}, {frozen_text}")
+
+    if aspect is None and abstract is None:
+        figure += ", abstract not compared (no --views)"
+    elif aspect is None:
+        figure += f", abstract {abstract.width:.3f} x {abstract.height:.3f} um"
+        if differs((abstract.width, abstract.height)):
+            faults.append(f"abstract {abstract.name} {abstract.width:.3f} x {abstract.height:.3f} um, {frozen_text}")
+    else:
+        figure += f", aspect {width / height:.3f}"
+        limit += f", aspect {aspect[0]:g} to {aspect[1]:g} east-west"
+        if not aspect[0] <= width / height <= aspect[1]:
+            faults.append(f"aspect {width / height:.3f} lies outside {aspect[0]:g} to {aspect[1]:g}")
+        if width <= height:
+            faults.append(f"the long side runs north-south ({width:.3f} x {height:.3f} um)")
+    report.judge("outline", not faults, figure, limit, faults)
 
 
 # ============================================================================
@@ -545,6 +586,12 @@ def check_lane(args, report):
     if start.die != design.die:
         raise InputError(f"{start.path} and {design.path} have different dies, so they come from different runs")
 
+    abstract = None
+    if args.views:
+        views = layout.Library()
+        views.read(f"{args.views}/smj_lane.lef")
+        abstract = views.macro("smj_lane")
+    check_outline(report, design, args.outline, abstract=abstract)
     check_utilization(report, settings, start, library)
 
     halo = round(settings.number("macro_halo") * design.dbu)
@@ -762,6 +809,7 @@ def check_top(args, report):
         raise InputError(f"{design.path} does not hold the four lanes of one master")
     lane_master = library.macro(lane_masters.pop())
 
+    check_outline(report, design, args.outline, aspect=TOP_ASPECT)
     check_lane_abstract(report, lane_master)
     lane_boxes = check_lanes(report, settings, design, library, lane_master)
     band = check_lane_rows(report, settings, design, library, lane_master, lane_boxes)
@@ -816,7 +864,9 @@ def main():
     parser.add_argument("--placed", required=True, help="placed DEF")
     parser.add_argument("--start", help="floorplan DEF with the synthesized cells (lane)")
     parser.add_argument("--lane-placed", help="the lane's placed DEF, for its chains (top)")
-    parser.add_argument("--views", help="folder of the lane's abstract (top)")
+    parser.add_argument("--views", help="folder of the lane's abstract (top, and lane for its outline)")
+    parser.add_argument("--outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen die in um")
     parser.add_argument("--platform", required=True)
     parser.add_argument("--memories", help="memory list: name, LEF and Liberty a line")
     parser.add_argument("--lef", action="append", default=[], help="a further LEF")

@@ -6,110 +6,110 @@ DIVIDERCHAR "/" ;
 BUSBITCHARS "[]" ;
 DESIGN smj_top ;
 UNITS DISTANCE MICRONS 1000 ;
-DIEAREA ( 0 0 ) ( 10800 9720 ) ;
-ROW ROW_0 asap7sc7p5t 540 3240 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_1 asap7sc7p5t 8640 3240 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_2 asap7sc7p5t 540 3510 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_3 asap7sc7p5t 8640 3510 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_4 asap7sc7p5t 540 3780 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_5 asap7sc7p5t 8640 3780 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_6 asap7sc7p5t 540 4050 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_7 asap7sc7p5t 8640 4050 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_8 asap7sc7p5t 540 4320 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_9 asap7sc7p5t 8640 4320 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_10 asap7sc7p5t 540 4590 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_11 asap7sc7p5t 8640 4590 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_12 asap7sc7p5t 540 4860 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_13 asap7sc7p5t 8640 4860 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_14 asap7sc7p5t 540 5130 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_15 asap7sc7p5t 8640 5130 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_16 asap7sc7p5t 540 5400 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_17 asap7sc7p5t 8640 5400 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_18 asap7sc7p5t 540 5670 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_19 asap7sc7p5t 8640 5670 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_20 asap7sc7p5t 540 5940 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_21 asap7sc7p5t 8640 5940 N DO 30 BY 1 STEP 54 0 ;
-ROW ROW_22 asap7sc7p5t 540 6210 FS DO 30 BY 1 STEP 54 0 ;
-ROW ROW_23 asap7sc7p5t 8640 6210 FS DO 30 BY 1 STEP 54 0 ;
+DIEAREA ( 0 0 ) ( 12960 9720 ) ;
+ROW ROW_0 asap7sc7p5t 1620 3240 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_1 asap7sc7p5t 9720 3240 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_2 asap7sc7p5t 1620 3510 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_3 asap7sc7p5t 9720 3510 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_4 asap7sc7p5t 1620 3780 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_5 asap7sc7p5t 9720 3780 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_6 asap7sc7p5t 1620 4050 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_7 asap7sc7p5t 9720 4050 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_8 asap7sc7p5t 1620 4320 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_9 asap7sc7p5t 9720 4320 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_10 asap7sc7p5t 1620 4590 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_11 asap7sc7p5t 9720 4590 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_12 asap7sc7p5t 1620 4860 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_13 asap7sc7p5t 9720 4860 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_14 asap7sc7p5t 1620 5130 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_15 asap7sc7p5t 9720 5130 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_16 asap7sc7p5t 1620 5400 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_17 asap7sc7p5t 9720 5400 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_18 asap7sc7p5t 1620 5670 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_19 asap7sc7p5t 9720 5670 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_20 asap7sc7p5t 1620 5940 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_21 asap7sc7p5t 9720 5940 N DO 30 BY 1 STEP 54 0 ;
+ROW ROW_22 asap7sc7p5t 1620 6210 FS DO 30 BY 1 STEP 54 0 ;
+ROW ROW_23 asap7sc7p5t 9720 6210 FS DO 30 BY 1 STEP 54 0 ;
 COMPONENTS 8 ;
-    - u_lane0 smj_lane + FIXED ( 540 7020 ) N ;
-    - u_lane1 smj_lane + FIXED ( 5940 7020 ) FN ;
-    - u_lane2 smj_lane + FIXED ( 540 540 ) FS ;
-    - u_lane3 smj_lane + FIXED ( 5940 540 ) S ;
-    - u_sched.u_bitmap0.u_mem test_memory + FIXED ( 2700 4320 ) FN ;
-    - u_sched.u_bitmap1.u_mem test_memory + FIXED ( 5940 4320 ) N ;
-    - u_passthru.valid_q SDFHx1_ASAP7_75t_R + PLACED ( 540 3240 ) N ;
-    - u_passthru.scan_buf BUFx2_ASAP7_75t_R + PLACED ( 540 3510 ) FS ;
+    - u_lane0 smj_lane + FIXED ( 1620 7020 ) N ;
+    - u_lane1 smj_lane + FIXED ( 7020 7020 ) FN ;
+    - u_lane2 smj_lane + FIXED ( 1620 540 ) FS ;
+    - u_lane3 smj_lane + FIXED ( 7020 540 ) S ;
+    - u_sched.u_bitmap0.u_mem test_memory + FIXED ( 3780 4320 ) FN ;
+    - u_sched.u_bitmap1.u_mem test_memory + FIXED ( 7020 4320 ) N ;
+    - u_passthru.valid_q SDFHx1_ASAP7_75t_R + PLACED ( 1620 3240 ) N ;
+    - u_passthru.scan_buf BUFx2_ASAP7_75t_R + PLACED ( 1620 3510 ) FS ;
 END COMPONENTS
 PINS 15 ;
     - VDD + NET VDD + SPECIAL + DIRECTION INOUT + USE POWER
       + PORT
         + LAYER M9 ( -800 -4860 ) ( 800 4860 )
-        + FIXED ( 4000 4860 ) N ;
+        + FIXED ( 5080 4860 ) N ;
     - VSS + NET VSS + SPECIAL + DIRECTION INOUT + USE GROUND
       + PORT
         + LAYER M9 ( -800 -4860 ) ( 800 4860 )
-        + FIXED ( 6000 4860 ) N ;
+        + FIXED ( 7080 4860 ) N ;
     - rw_valid + NET rw_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 3000 9678 ) N ;
+        + PLACED ( 4080 9678 ) N ;
     - rr_req_valid + NET rr_req_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 7000 9678 ) N ;
+        + PLACED ( 8080 9678 ) N ;
     - tin_valid + NET tin_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 2000 42 ) N ;
+        + PLACED ( 3080 42 ) N ;
     - core_clk + NET core_clk + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 3000 42 ) N ;
+        + PLACED ( 4080 42 ) N ;
     - scan_en + NET scan_en + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 3200 42 ) N ;
+        + PLACED ( 4280 42 ) N ;
     - scan_in[0] + NET scan_in[0] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 3400 42 ) N ;
+        + PLACED ( 4480 42 ) N ;
     - scan_in[1] + NET scan_in[1] + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 3600 42 ) N ;
+        + PLACED ( 4680 42 ) N ;
     - scan_out[0] + NET scan_out[0] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 3800 42 ) N ;
+        + PLACED ( 4880 42 ) N ;
     - scan_out[1] + NET scan_out[1] + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 4000 42 ) N ;
+        + PLACED ( 5080 42 ) N ;
     - pair_valid + NET pair_valid + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 7000 42 ) N ;
+        + PLACED ( 8080 42 ) N ;
     - csr_ack + NET csr_ack + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M7 ( -12 -42 ) ( 12 42 )
-        + PLACED ( 8000 42 ) N ;
+        + PLACED ( 9080 42 ) N ;
     - pw_valid + NET pw_valid + DIRECTION INPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 5000 9708 ) N ;
+        + PLACED ( 6080 9708 ) N ;
     - pe_valid + NET pass_q + DIRECTION OUTPUT + USE SIGNAL
       + PORT
         + LAYER M4 ( -42 -12 ) ( 42 12 )
-        + PLACED ( 10758 5000 ) N ;
+        + PLACED ( 12918 5000 ) N ;
 END PINS
 SPECIALNETS 2 ;
     - VDD ( * VDD ) + USE POWER
-      + ROUTED M8 1600 + SHAPE STRIPE ( 0 3000 ) ( 10800 3000 )
-      NEW M9 1600 + SHAPE STRIPE ( 4000 0 ) ( 4000 9720 ) ;
+      + ROUTED M8 1600 + SHAPE STRIPE ( 0 3000 ) ( 12960 3000 )
+      NEW M9 1600 + SHAPE STRIPE ( 5080 0 ) ( 5080 9720 ) ;
     - VSS ( * VSS ) + USE GROUND
-      + ROUTED M8 1600 + SHAPE STRIPE ( 0 6000 ) ( 10800 6000 )
-      NEW M9 1600 + SHAPE STRIPE ( 6000 0 ) ( 6000 9720 ) ;
+      + ROUTED M8 1600 + SHAPE STRIPE ( 0 6000 ) ( 12960 6000 )
+      NEW M9 1600 + SHAPE STRIPE ( 7080 0 ) ( 7080 9720 ) ;
 END SPECIALNETS
 NETS 16 ;
     - core_clk ( PIN core_clk ) ( u_lane0 core_clk ) ( u_lane1 core_clk ) ( u_lane2 core_clk ) ( u_lane3 core_clk ) ( u_passthru.valid_q CLK ) + USE SIGNAL ;
