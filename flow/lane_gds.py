@@ -1,6 +1,7 @@
 # ----------------------------------------------------------------------------
 # lane_gds.py  Stream a routed DEF to GDS with the kit's cells
 # ----------------------------------------------------------------------------
+import os
 import re
 import sys
 
@@ -18,12 +19,19 @@ def fail(message):
 # DEF with the LEF views
 # ============================================================================
 # The LEF paths of the .lyt count from the DEF's folder, and a DEF read
-# from elsewhere loses its vias with only a warning, so every LEF is named
-# here by its full path.
+# from elsewhere loses its vias with only a warning. A relative LEF path
+# also counts from there, and a block whose LEF is not found becomes an
+# empty stand-in placed without its mirror offset, again with a warning
+# only. Every LEF is therefore given by its absolute path.
+lef_paths = [os.path.abspath(lef) for lef in lefs.split()]
+absent = [lef for lef in lef_paths if not os.path.isfile(lef)]
+if absent:
+    fail(f"no LEF file {' '.join(absent)}")
+
 technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
-options.lefdef_config.lef_files = lefs.split()
+options.lefdef_config.lef_files = lef_paths
 options.lefdef_config.read_lef_with_def = False
 
 layout = pya.Layout()
@@ -34,16 +42,22 @@ if len(tops) != 1:
 top = tops[0]
 
 macros = set()
-for lef in lefs.split():
+for lef in lef_paths:
     with open(lef) as file:
         macros.update(re.findall(r"^MACRO\s+(\S+)", file.read(), re.M))
+
+# A master that the reader found in no LEF becomes an empty stand-in
+placed = {layout.cell(index).name: index for index in top.called_cells()}
+stand_ins = sorted(name for name, index in placed.items()
+                   if name not in macros and layout.cell(index).bbox().empty())
+if stand_ins:
+    fail(f"masters read without their LEF: {' '.join(stand_ins)}")
 
 # ============================================================================
 # Cells from the kit's GDS
 # ============================================================================
 # The LEF shapes of every placed master are dropped, and its drawn layout
 # from the kit takes their place.
-placed = {layout.cell(index).name: index for index in top.called_cells()}
 for name, index in placed.items():
     if name in macros:
         layout.cell(index).clear_shapes()
