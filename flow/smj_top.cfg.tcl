@@ -129,21 +129,24 @@ set cfg(pin_layers)     {{M4 M6} M7}
 # Rails on M1 and M2 and straps on M5 and M6 in the band and strips, M7
 # straps over everything, dropping onto the lanes' M6 supply pins, and an
 # M8 and M9 mesh for power alone. Straps are width, spacing, pitch and
-# offset. Each rail's M9 straps are 40 um apart, at the bump pitch.
+# offset. M8 and M9 carry no signal, so their straps are as wide as the
+# rules allow (2 um) and close together. With 1.6 um straps 20 and 40 um
+# apart the top dropped 8.9% on VDD and 4.6% on VSS. Each rail's M9
+# straps are 20 um apart, half the bump pitch.
 set cfg(rail_pitch)     0.54
 set cfg(m5_strap)       {0.12  0.072 5.40  0.30}
 set cfg(m6_strap)       {0.288 0.096 5.40  0.513}
 set cfg(m7_strap)       {0.544 0.480 10.80 2.00}
-set cfg(m8_strap)       {1.60  8.40  20.00 4.00}
-set cfg(m9_strap)       {1.60  18.40 40.00 10.00}
+set cfg(m8_strap)       {2.00  3.00  10.00 4.00}
+set cfg(m9_strap)       {2.00  8.00  20.00 10.00}
 
 # Via cut pitches that keep V6 and V8 apart by the rule spacing
 set cfg(m7_cut_pitch)   0.078
 set cfg(m9_cut_pitch)   0.114
 
-# The chip's bumps feed each rail at a 40 um pitch. Along the straps the
-# two rails' points are offset by half a pitch, counted from the strap's
-# south end.
+# The chip's bumps feed each rail at a 40 um pitch, over every other M9
+# strap of the rail. Along the straps the two rails' points are offset by
+# half a pitch, counted from the strap's south end.
 set cfg(bump_pitch)     40.0
 set cfg(bump_offsets)   {VDD 40.0 VSS 20.0}
 

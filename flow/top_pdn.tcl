@@ -54,9 +54,12 @@ check_power_grid -net VSS
 # ============================================================================
 # Bump feed points
 # ============================================================================
-# Points on every M9 strap of each rail, a bump pitch apart along it and
-# starting at the rail's offset from the strap's end, written in the form
-# of the sign-off configuration's [power] sources.
+# The bumps of each rail stand a bump pitch apart in both directions, over
+# every few M9 straps of the rail where the straps are closer. Points are
+# taken on those straps, a bump pitch apart along them and starting at the
+# rail's offset from the strap's end, and are written in the form of the
+# sign-off configuration's [power] sources.
+set strap_step [expr {round($cfg(bump_pitch) / [lindex $cfg(m9_strap) 2])}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lines {}
 foreach {net offset} $cfg(bump_offsets) {
@@ -77,8 +80,12 @@ foreach {net offset} $cfg(bump_offsets) {
         error "pdn: $net has no M9 strap"
     }
     lappend lines "sources.$net = \["
+    set index 0
     foreach point [lsort -real -index 0 $points] {
-        lappend lines "    [lindex $point 1],"
+        if {$index % $strap_step == 0} {
+            lappend lines "    [lindex $point 1],"
+        }
+        incr index
     }
     lappend lines "\]"
 }
