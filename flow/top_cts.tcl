@@ -113,6 +113,7 @@ if {![dict size $leaves]} {
     error "cts: no leaf net of core_clk found"
 }
 
+set memory_count 0
 foreach {iterm old} $memories {
     lassign [iterm_xy $iterm] x y
     set best ""
@@ -125,9 +126,32 @@ foreach {iterm old} $memories {
             set best $net
         }
     }
-    $iterm connect $best
-    puts [format "cts: %s/%s from %s onto %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$old getName] [$best getName] \
+    # A memory's clock pin and wire on the leaf itself slowed the edges of
+    # that leaf's flops past the clock slew limit. Each memory therefore
+    # gets a buffer of its own, beside the leaf's driver and on its input.
+    set driver [[$best getFirstOutput] getInst]
+    set parent ""
+    foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set parent [$input getNet]
+        }
+    }
+    set name "clkbuf_memory_[incr memory_count]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cfg(cts_buffer)] $name]
+    set net [odb::dbNet_create $block "clknet_memory_$memory_count"]
+    $net setSigType CLOCK
+    foreach output [$buffer getITerms] {
+        if {[$output isOutputSignal]} {
+            $output connect $net
+        } elseif {[$output isInputSignal]} {
+            $output connect $parent
+        }
+    }
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    $iterm connect $net
+    puts [format "cts: %s/%s from %s onto %s under %s, driver %.1f um away" [[$iterm getInst] getName] \
+        [[$iterm getMTerm] getName] [$old getName] [$net getName] [$parent getName] \
         [expr {$nearest / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
 }
 
