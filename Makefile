@@ -203,10 +203,12 @@ include flow/flat.mk
 # From a clean checkout: both levels to GDS, the sign-off command on the lane
 # and then on the top, and the project's own scripts on the final layouts.
 .PHONY: signoff
-signoff: lane-final top-final
+signoff: lane-final top-final top-views
 	signoff run signoff/smj_lane.toml -j $(THREADS) --out $(BUILD)/signoff/smj_lane
 	signoff run signoff/smj_top.toml -j $(THREADS) --out $(BUILD)/signoff/smj_top
-	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top check-lane-floorplan check-top-floorplan check-slvt
+	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top flat-timing
+	$(MAKE) --no-print-directory check-lane-floorplan check-top-floorplan check-slvt \
+	  LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final
 	tools/sim_xcheck.sh
 
 # ============================================================================

@@ -127,9 +127,32 @@ top-sources: $(TOP)/pdn.odb
 	@echo "sources: signoff/smj_top.toml feeds the grid as built"
 
 # ============================================================================
+# Top: hand-off views
+# ============================================================================
+# Abstract, pin order and one timing view a corner of the routed top, each
+# corner in a session of its own as for the lane, and the constraints of
+# each sign-off mode in two more. A failed session removes every view, so
+# that none is left newer than the stamp.
+TOP_HANDOFF       := $(TOP)/views
+TOP_HANDOFF_VIEWS := $(TOP_HANDOFF)/smj_top.lef $(TOP_HANDOFF)/smj_top_pins.txt \
+                     $(foreach corner,ss tt ff,$(TOP_HANDOFF)/smj_top_$(corner).lib) \
+                     $(foreach mode,func shift,$(TOP_HANDOFF)/smj_top_$(mode).sdc)
+
+$(TOP_HANDOFF)/views.sum: $(TOP)/final.odb $(LANE_VIEWS) $(MEMORY_LIST) FORCE
+	$(call fingerprint,flow/top_views.tcl $(TOP_FLOW) $(TOP)/final.odb $(TOP)/final.spef)
+
+$(TOP_HANDOFF_VIEWS) &: $(TOP_HANDOFF)/views.sum
+	@( for job in ss:flow tt:flow ff:flow ss:func ss:shift; do \
+	     corner=$${job%:*}; mode=$${job#*:}; \
+	     export $(TOP_ENV) HANDOFF_DIR=$(TOP_HANDOFF) CORNER=$$corner MODE=$$mode STAGE=views PREVIOUS=final; \
+	     $(call layout_line,flow/top_views.tcl,$(TOP)/logs/views_$${corner}_$${mode}.log); \
+	     grep -h '^views:' $(TOP)/logs/views_$${corner}_$${mode}.log; \
+	   done ) || { rm -f $(TOP_HANDOFF_VIEWS); exit 1; }
+
+# ============================================================================
 # Top: targets
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-layout top-early ci-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-layout top-early ci-top
 
 top-synth: $(TOP)/synth.v
 
@@ -145,6 +168,8 @@ top-route: $(TOP)/route.odb
 
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 	@cat $(TOP)/reports/final_clocks.rpt
+
+top-views: $(TOP_HANDOFF_VIEWS)
 
 # Sign-off of timing and layout on the final database only
 top-layout: top-final
