@@ -4,6 +4,10 @@
 include = "signoff/smj_top.limits.toml"
 design = "design.json"
 
+# The top's layout holds four lanes' GDS, so the layout checks get three
+# times the default time.
+patience = 3
+
 [vars]
 lane_lef     = "build/smj_lane/views/smj_lane.lef"
 lane_slow    = "build/smj_lane/views/smj_lane_ss.lib"
@@ -102,6 +106,35 @@ from   = ["u_core_ctrl.hold_*"]
 reason = "the status snapshot is held while the acknowledge is high and read after its synchronized copy"
 
 # ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["rw_addr[0]", "rw_addr[1]", "rw_addr[2]", "rw_addr[3]", "rw_addr[4]",
+          "rr_req_addr[0]", "rr_req_addr[1]", "rr_req_addr[2]", "rr_req_addr[3]", "rr_req_addr[4]"]
+reason = "fabric addresses step in 32-byte beats, so their bits 4:0 are always 0"
+
+[[allow]]
+what   = "constant_output"
+names  = ["rr_req_beats[3]", "rr_req_beats[4]", "rr_req_beats[5]", "rr_req_beats[6]"]
+reason = "a read request asks for at most the 4 beats of a lane's response buffer, so bits 6:3 of the 1 to 64 beat field stay 0"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_addr[0]", "csr_addr[1]"]
+reason = "the registers are 32 bits wide and bits 1:0 of their byte address are ignored"
+
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[3]", "csr_wdata[4]"]
+reason = "no writable register has bit 3 or 4: CTRL uses bits 2:0 and RUN_BASE bits 31:5"
+
+[[allow]]
+what   = "unread_input"
+names  = ["rr_rsp_last"]
+reason = "the run read adapter counts each request's beats itself, so the fabric's last flag carries nothing new"
+
+# ============================================================================
 # Scan
 # ============================================================================
 [[inserted]]
@@ -113,21 +146,21 @@ reason = "flip-flops take their scan twins after the floorplan and chains are st
 # ============================================================================
 # Power
 # ============================================================================
-# Bump feed points on every M9 strap, 40 um apart on each rail and offset
-# by 20 um between the rails. They are the list that the grid stage writes
+# Bump feed points on every other M9 strap of each rail, 40 um apart along
+# it and offset by 20 um between the rails. They are the list that the grid stage writes
 # to build/smj_top/reports/feed_points.toml, and make top-sources fails
 # until they are copied here again after the die has changed.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 31.08, 41.1], ["M9", 31.08, 81.1], ["M9", 31.08, 121.1], ["M9", 31.08, 161.1], ["M9", 31.08, 201.1], ["M9", 31.08, 241.1],
-    ["M9", 71.08, 41.1], ["M9", 71.08, 81.1], ["M9", 71.08, 121.1], ["M9", 71.08, 161.1], ["M9", 71.08, 201.1], ["M9", 71.08, 241.1],
-    ["M9", 111.08, 41.1], ["M9", 111.08, 81.1], ["M9", 111.08, 121.1], ["M9", 111.08, 161.1], ["M9", 111.08, 201.1], ["M9", 111.08, 241.1],
-    ["M9", 151.08, 41.1], ["M9", 151.08, 81.1], ["M9", 151.08, 121.1], ["M9", 151.08, 161.1], ["M9", 151.08, 201.1], ["M9", 151.08, 241.1],
-    ["M9", 191.08, 41.1], ["M9", 191.08, 81.1], ["M9", 191.08, 121.1], ["M9", 191.08, 161.1], ["M9", 191.08, 201.1], ["M9", 191.08, 241.1],
-    ["M9", 231.08, 41.1], ["M9", 231.08, 81.1], ["M9", 231.08, 121.1], ["M9", 231.08, 161.1], ["M9", 231.08, 201.1], ["M9", 231.08, 241.1],
-    ["M9", 271.08, 41.1], ["M9", 271.08, 81.1], ["M9", 271.08, 121.1], ["M9", 271.08, 161.1], ["M9", 271.08, 201.1], ["M9", 271.08, 241.1],
-    ["M9", 311.08, 41.1], ["M9", 311.08, 81.1], ["M9", 311.08, 121.1], ["M9", 311.08, 161.1], ["M9", 311.08, 201.1], ["M9", 311.08, 241.1],
+    ["M9", 21.08, 41.1], ["M9", 21.08, 81.1], ["M9", 21.08, 121.1], ["M9", 21.08, 161.1], ["M9", 21.08, 201.1], ["M9", 21.08, 241.1],
+    ["M9", 61.08, 41.1], ["M9", 61.08, 81.1], ["M9", 61.08, 121.1], ["M9", 61.08, 161.1], ["M9", 61.08, 201.1], ["M9", 61.08, 241.1],
+    ["M9", 101.08, 41.1], ["M9", 101.08, 81.1], ["M9", 101.08, 121.1], ["M9", 101.08, 161.1], ["M9", 101.08, 201.1], ["M9", 101.08, 241.1],
+    ["M9", 141.08, 41.1], ["M9", 141.08, 81.1], ["M9", 141.08, 121.1], ["M9", 141.08, 161.1], ["M9", 141.08, 201.1], ["M9", 141.08, 241.1],
+    ["M9", 181.08, 41.1], ["M9", 181.08, 81.1], ["M9", 181.08, 121.1], ["M9", 181.08, 161.1], ["M9", 181.08, 201.1], ["M9", 181.08, 241.1],
+    ["M9", 221.08, 41.1], ["M9", 221.08, 81.1], ["M9", 221.08, 121.1], ["M9", 221.08, 161.1], ["M9", 221.08, 201.1], ["M9", 221.08, 241.1],
+    ["M9", 261.08, 41.1], ["M9", 261.08, 81.1], ["M9", 261.08, 121.1], ["M9", 261.08, 161.1], ["M9", 261.08, 201.1], ["M9", 261.08, 241.1],
+    ["M9", 301.08, 41.1], ["M9", 301.08, 81.1], ["M9", 301.08, 121.1], ["M9", 301.08, 161.1], ["M9", 301.08, 201.1], ["M9", 301.08, 241.1],
 ]
 sources.VSS = [
     ["M9", 11.08, 21.1], ["M9", 11.08, 61.1], ["M9", 11.08, 101.1], ["M9", 11.08, 141.1], ["M9", 11.08, 181.1], ["M9", 11.08, 221.1],
