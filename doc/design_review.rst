@@ -83,14 +83,17 @@ R10   medium    The crossings were bounded with                 ``set_max_delay 
 R11   high      The scheduler's macros are 42 um tall and       A 20 um pass-through corridor without       The top's global route with no
                 block M1 to M4. In a 54 um band the 513         macros along the band's south side, a band  overflow in the band, and the
                 pass-through wires have only M6 over them (492  of 74 um, lanes of 150 x 80 um and a die    floorplan check, run r04; the top's
-                usable tracks) and share it with 536 lane       of about 320 x 246 um. The ``pw_`` and      global route is not run yet
-                stream wires. The stock macro halo does not     ``pe_`` pins are spread over the band's
-                fit either.                                     height.
+                usable tracks) and share it with 536 lane       of about 320 x 246 um. The ``pw_`` and      top routes with no overflow
+                stream wires. The stock macro halo does not     ``pe_`` pins are spread over the band's     with a corridor of 22 um,
+                fit either.                                     height.                                     runs r11 and r13
 R12   medium    The two-port macros' Liberty alone gives about  The drop is shared as 0.5% in the lane and  The ``signoff`` ir check at
                 4.4 mW each with both clocks running, and the   2.5% at the top. The lane's grid is sized   both levels, with the bump
                 specification's macro power is added to it.     for the sum of Liberty and specification    feed points as sources,
-                With 1.0% of the drop given to the lane, the    power.                                      the lane passes at 0.25%; the top's
-                top's 2.0% was at risk at a 40 um bump pitch.                                               drop is not measured (run r12)
+                With 1.0% of the drop given to the lane, the    power.                                      the lane passes at 0.25%; the top
+                top's 2.0% was at risk at a 40 um bump pitch.                                               reads 2.97% and 3.24% at the
+                                                                                                            lanes' centre nodes and at most
+                                                                                                            1.86% elsewhere, open (runs r12
+                                                                                                            and r14)
 ====  ========  ==============================================  ==========================================  ==============================
 
 2. Review of the plan and the interface specification

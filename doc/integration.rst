@@ -12,12 +12,12 @@ Dhahran-SMJ integration notes
 Dhahran-SMJ is delivered as one hard block, ``smj_top``, which the
 accelerator places eight times. It is built in ASAP7 and holds four copies of
 the hardened lane ``smj_lane`` and the top logic, with 26 SRAM macros in all.
-The die is a rectangle of about 320 x 246 um (*estimate*, fixed at RTL freeze),
-with its long side east-west. Ports, protocols and registers are specified in
+The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
+east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-No figure of the block has been measured on a routed database yet. Figures
-marked *not measured yet* will be replaced by the runs that measure them.
+The figures below come from the routed databases and the sign-off runs named
+beside them (records in runs/).
 
 2. Hand-off views
 =================
@@ -28,12 +28,14 @@ is kept in the repository. The views are listed below.
 =====================  ==========  =========================================================
 View                   Levels      Contents
 =====================  ==========  =========================================================
-GDS                    lane, top   Layout, with the lanes and macros merged into the top
-Verilog netlist        lane, top   Final netlist after routing and ECOs
+GDS                    lane, top   Layout, with the lanes merged into the top; the memories
+                                   stay empty cells, since the kit has no layout of them
+Verilog netlist        lane, top   Final netlist after routing (``final.v``)
 LEF                    lane, top   Abstract with pins, obstructions and supply pins
-Liberty                lane, top   Timing model for each sign-off corner (SS and FF)
-SPEF                   lane, top   Extracted parasitics for each corner
-SDC                    lane, top   Constraints for each mode (``func`` and ``shift``)
+Liberty                lane, top   Timing model for the SS, TT and FF corners, each written
+                                   in a session of its own
+SPEF                   lane, top   Extracted parasitics (``final.spef``)
+SDC                    top         Constraints for each mode (``func`` and ``shift``)
 Memory list script     top         Builds the list of macros from the installed kit and
                                    leaves out the withdrawn ``fakeram7_256x256``
 Pin order              top         Edge, layer and position of every top pin
@@ -140,9 +142,10 @@ run at 100 MHz, ``scan_en`` and ``test_mode`` are high, the reset synchronizers
 are bypassed and all clock gates are on. In ``func`` both pins are low.
 
 The engine has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. The
-chain numbers are listed below. Each chain holds one clock domain and is
-planned at no more than about 1,200 flops. The chain lengths are not measured
-yet.
+chain numbers are listed below. Each chain holds one clock domain and was
+planned at no more than about 1,200 flops. The 48 chains hold 261 to 1,291
+flops, the lanes' chains 1,290 or 1,291 each, so shift takes 1,291 cycles
+(runs r03 and r14).
 
 ===========  =========  ==========================================
 Chains       Domain     Registers
@@ -179,12 +182,14 @@ two drops add. The drop in the chip's bumps and package is outside this figure.
 
 The figures that the chip's power plan needs are listed below.
 
-================================  ===================
-Figure                            State
-================================  ===================
-Static drop, lane                 not measured yet
-Static drop, top                  not measured yet
-Engine power on the workload      not measured yet
-Die size                          320 x 246 um
-                                  (*estimate*)
-================================  ===================
+================================  ==========================================================
+Figure                            Value
+================================  ==========================================================
+Static drop, lane                 0.20% VDD, 0.25% VSS from its M6 pins (*estimate*, run r12)
+Static drop, top                  at most 1.86% VDD and 1.82% VSS at its own cells, 2.97% and
+                                  3.24% where sign-off draws each lane's power at one node
+                                  (*estimate*, run r14)
+Engine power on the workload      198.6 mW at TT, of which 37.26 mW in each lane
+                                  (*estimate*, run r14)
+Die size                          320.166 x 250.560 um
+================================  ==========================================================

@@ -458,8 +458,12 @@ die is 320.166 x 248.670 um (1.29:1) and the channel 10.03 um.
 
 Routing the top showed the corridor one track short under the directory
 memory, where the search logic was placed on top of the bus (run r11). The
-corridor is therefore 21 um, with a placement keep-out under ``u_dir_range``,
-which makes the band 75.06 um and the die 320.166 x 249.480 um (1.28:1).
+corridor was therefore widened to 21 um, with a placement keep-out under
+``u_dir_range``. Once the scheduler memories' clocks had been moved to leaves
+without a clock gate, the corridor and the channel of the first bitmap pair
+were again one track short in one to three gcells (run r13). The corridor is
+now 22 um, which makes the band 76.14 um and the die 320.166 x 250.560 um.
+
 
 9. Power grid
 =============
@@ -467,8 +471,24 @@ which makes the band 75.06 um and the die 320.166 x 249.480 um (1.28:1).
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes on
 M1 to M7, with M7 straps over the lanes dropping onto the lanes' M6 straps, and
 an M8 and M9 mesh that carries only power. Power enters at the chip's bump
-array, which is modelled as feed points on the M9 straps at a 40 um pitch for
-each rail, several points to a bump's footprint.
+array, which is modelled as one feed point for each bump on the M9 straps, at
+a 40 um pitch for each rail in both directions.
+
+Because M8 and M9 carry no signal, their straps are 2 um wide, the widest that
+the rules allow, and stand close together. Their sizes are listed below.
+
+=====  ==========  ======================  ======================================
+Layer  Width (um)  Pitch of one rail (um)  Purpose
+=====  ==========  ======================  ======================================
+M7     0.544       10.8                    Drops onto the lanes' M6 pins and the
+                                           band's M6 straps
+M8     2.0         10                      Spreads the current east-west
+M9     2.0         20                      Block supply pins, fed at every other
+                                           strap by the bumps
+=====  ==========  ======================  ======================================
+
+With 1.6 um straps 20 um (M8) and 40 um (M9) apart, the top dropped 8.9% on
+VDD and 4.6% on VSS at sign-off (run r14).
 
 The specification's limit of 3% static drop per rail is shared between the
 levels, because their drops add. The lane, which is fed over its own M6 pins at
@@ -589,3 +609,34 @@ Figure                          Definition                                      
 
 The request to grant time is counted as defined in doc/interface.rst,
 section 14.
+
+12. RTL freeze
+==============
+
+The RTL is frozen from this version on, together with the outline that it
+was placed and routed in. The outline follows from the specification's
+starting utilization of 54% and its rectangle of about 1.3:1, as derived in
+section 8.2 and listed below.
+
+=============================  ===================================================  ========================
+Item                           Derivation                                           Frozen value
+=============================  ===================================================  ========================
+Lane core                      5,098 um2 of cells at 54% of the area free of        147.85 x 78.84 um
+                               macros, plus 2,154 um2 of macros (run r02)
+Lane outline                   core with its margins, whole rows and sites          150.012 x 81.000 um
+Die width                      5 + 150.012 + 10 + 150.012 + 5 + 0.096 um for the    320.166 um
+                               lanes' pin tracks, up to whole sites
+Die height                     6.21 + 81.0 + 76.14 + 81.0 + 6.21 um, whole rows     250.560 um
+Aspect                         width over height, long side east-west               1.278:1
+Plain channel between lanes    lane spacing in a row                                10.03 um
+=============================  ===================================================  ========================
+
+The project's floorplan check holds both levels' placed dies to these
+outlines, and the aspect of the top to between 1.25 and 1.35. From freeze on,
+an RTL change needs a reason from a report, a review finding or a failing test,
+which is recorded in runs/ or in doc/design_review.rst, and CI runs the
+sign-off command's coverage check at both levels beside the testbench. The
+layout runs of the first full pass (runs r08 to r13) called for no RTL
+change. The coverage holes left at freeze are
+one branch of ``rtl/lane/smj_lane_reset.v`` and one case item of
+``rtl/top/smj_sched.v``, listed in doc/testplan.rst.

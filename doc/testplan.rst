@@ -389,3 +389,27 @@ its list does not append                    reused by the other sub-run while th
                                             entry numbers follow the free-entry order,
                                             which the ports cannot steer.
 ==========================================  ================================================
+
+9. Coverage
+===========
+
+The sign-off command measures line and branch coverage of the RTL over the
+testbench's runs at both levels, and CI runs it beside the testbench from RTL
+freeze on. No code is excluded. The figures and the items left uncovered are
+listed below (run r14).
+
+=====  ==========  ============  ======================================================
+Level  Lines       Branches      Not covered
+=====  ==========  ============  ======================================================
+top    923 of 924  454 of 456    ``rtl/lane/smj_lane_reset.v`` line 18, the
+       (99.9%)     (99.6%)       ``test_mode`` arm of the reset bypass.
+                                 ``rtl/top/smj_sched.v`` line 319, the ``default``
+                                 arm of the search state machine.
+lane   429 of 429  242 of 243    ``rtl/lane/smj_lane_reset.v`` line 18, as above.
+       (100%)      (99.6%)
+=====  ==========  ============  ======================================================
+
+Both holes are out of reach in mode ``func``. The reset bypass is taken only
+with ``test_mode`` high, which only the scan shift simulation drives. The
+state machine uses five of its eight codes, and no transition leads to the
+other three, so its ``default`` arm is never taken.

@@ -30,6 +30,9 @@ r09    top          clock trees         +19.6       0        +13.5 (FF)  19     
 r11    top          routed              +39.2       0        +5.6 (FF)   0         0      n/a
 r12    lane         whole sign-off,     +70.9       0        +13.2 (FF)  0         0      6,403
                     SIGNOFF PASS
+r13    top          routed              +23.6       0        +11.8 (FF)  0         0      n/a
+r14    top          whole sign-off,     +52.9       0        +6.9 (FF)   0         0      11,351
+                    SIGNOFF OPEN
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The top's WNS is ``core_clk``. Its ``fab_clk`` read -107.4 before the fix of
