@@ -16,3 +16,21 @@ smj_lane,setup_slack_ns,0.070927
 smj_lane,synth_cells,29099
 smj_lane,timed_endpoints,43290
 smj_lane,wire_length_um,171846
+smj_top,bench_ingest_peak_per_cycle,4
+smj_top,bench_ingest_sustained_per_cycle,4
+smj_top,bench_pair_issue_cycles,6
+smj_top,bench_result_peak_per_cycle,4
+smj_top,bench_result_sustained_per_cycle,4
+smj_top,cell_area_um2,11351
+smj_top,core_area_um2,78992.7
+smj_top,die_area_um2,80220.8
+smj_top,excepted_endpoints,1916
+smj_top,exceptions,20
+smj_top,hold_slack_ns,0.006931
+smj_top,max_delays_ns,12.25
+smj_top,period_ns,1.25
+smj_top,power_mw,198.559
+smj_top,setup_slack_ns,0.052855
+smj_top,synth_cells,33728
+smj_top,timed_endpoints,69207
+smj_top,wire_length_um,794000
