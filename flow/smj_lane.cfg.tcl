@@ -143,8 +143,9 @@ set cfg(cts_buffer)     BUFx12_ASAP7_75t_L
 set cfg(cts_max_skew)   40
 
 # Hold is repaired 15 ps past zero on estimated wires. Extraction after
-# routing takes about 5 ps of that at the fast corner, and hold inside the
-# lane reads 4 to 6 ps worse in the top's flat timing than in the lane.
+# routing takes about 5 ps of that at the fast corner, and the rest is kept
+# for flat timing at the top, where hold inside a block can read a few ps
+# worse than alone (in run r14 it read the same, +13.0 ps at FF).
 set cfg(hold_margin)    15
 
 # ============================================================================
