@@ -28,3 +28,10 @@ name = "core_clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.038]
+
+# Outline frozen at RTL freeze: 150.012 x 81.000 um, from the 54% starting
+# utilization
+[[goal]]
+figure = "die_area_um2"
+min = 12150.0
+max = 12152.0

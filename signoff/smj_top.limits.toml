@@ -134,3 +134,10 @@ min = 4.0
 [[goal]]
 figure = "bench_max_pair_issue_cycles"
 max = 7
+
+# Die frozen at RTL freeze: 320.166 x 250.560 um, about 1.3:1, long side
+# east-west
+[[goal]]
+figure = "die_area_um2"
+min = 80220.0
+max = 80222.0
