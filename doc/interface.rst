@@ -80,8 +80,8 @@ Port               Dir   Width  Clock       Budget    Function
 ``pe_data``        out   512    fab_clk     400 ps    Neighbor bus data, east
 ``scan_en``        in    1      static                Scan shift enable
 ``test_mode``      in    1      static                Test mode
-``scan_in``        in    48     scan                  Scan chain inputs
-``scan_out``       out   48     scan                  Scan chain outputs
+``scan_in``        in    52     scan                  Scan chain inputs
+``scan_out``       out   52     scan                  Scan chain outputs
 =================  ====  =====  ==========  ========  ============================================
 
 3. Clocks and resets
@@ -351,10 +351,10 @@ below.
 ===========  =========  ==============================================
 Chain        Domain     Registers
 ===========  =========  ==============================================
-8k to 8k+7   core_clk   Lane k (k = 0 to 3), eight chains each
-32 to 45     core_clk   Top logic
-46           fab_clk    Pass-through
-47           reg_clk    Register port
+9k to 9k+8   core_clk   Lane k (k = 0 to 3), nine chains each
+36 to 49     core_clk   Top logic
+50           fab_clk    Pass-through
+51           reg_clk    Register port
 ===========  =========  ==============================================
 
 In mode ``func``, ``scan_en`` and ``test_mode`` are low.
@@ -375,8 +375,8 @@ Port                Dir   Width  Function
 ``rst_n``           in    1      Synchronous reset from the top's core reset synchronizer
 ``scan_en``         in    1      Scan shift enable
 ``test_mode``       in    1      Test mode
-``scan_in``         in    8      Scan chain inputs
-``scan_out``        out   8      Scan chain outputs
+``scan_in``         in    9      Scan chain inputs
+``scan_out``        out   9      Scan chain outputs
 ``in_valid``        in    1      Tuple from the ingest distributor
 ``in_data``         in    64     Tuple, key not yet normalized
 ``in_side``         in    1      Relation of the tuple's run

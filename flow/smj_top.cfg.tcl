@@ -110,8 +110,8 @@ set cfg(corridor_keepout) {u_sched.u_dir_range.*}
 # band over the lanes. The pass-through pins are spread over the band's
 # height on M4 and M6, and its scan chain enters and leaves with them.
 set cfg(pin_groups) {
-    {scan_in\[46\]}                               left    band
-    {scan_out\[46\]}                              right   band
+    {scan_in\[50\]}                               left    band
+    {scan_out\[50\]}                              right   band
     {rw_*}                                       top     {0.22 0.50}
     {rr_*}                                       top     {0.50 0.78}
     {tin_*}                                      bottom  {0.18 0.44}
@@ -172,9 +172,9 @@ set cfg(timing_paths)   20
 # port index and the clock of their flops. Each chain snakes through bands
 # four rows high. The pattern marks a synchronizer's first stage, which is
 # kept away from the end of a chain.
-# Chains 0 to 31 pass through the lanes as the RTL wires them, and only the
+# Chains 0 to 35 pass through the lanes as the RTL wires them, and only the
 # top's own flops are stitched here.
-set cfg(scan_chains)    {{32 45 core_clk} {46 46 fab_clk} {47 47 reg_clk}}
+set cfg(scan_chains)    {{36 49 core_clk} {50 50 fab_clk} {51 51 reg_clk}}
 set cfg(scan_band)      1.08
 set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
 
@@ -215,3 +215,12 @@ set cfg(mode_ports)     {scan_en test_mode}
 set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.05 M5 0.10 M6 0.00 M7 0.10}
 set cfg(route_iters)    64
 set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The routed top is repaired where extracted wires leave less than these
+# margins. The flow read the top's hold as flat timing did and 2.3 ps
+# worse than sign-off (run r14), so the top keeps only a little in hand.
+set cfg(eco_setup_margin) 0
+set cfg(eco_hold_margin)  3

@@ -9,9 +9,9 @@ module smj_lane #(
     input  wire        scan_en,
     input  wire        test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [7:0]  scan_in,
+    input  wire [8:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [7:0]  scan_out,
+    output wire [8:0]  scan_out,
 
     input  wire        in_valid,
     input  wire [63:0] in_data,
@@ -61,7 +61,7 @@ module smj_lane #(
     );
 
     // chains stitched in layout
-    assign scan_out = 8'd0;
+    assign scan_out = 9'd0;
 
     // control input capture
     reg       grant_valid;

@@ -54,9 +54,9 @@ module smj_top (
     input  wire         scan_en,
     input  wire         test_mode,
     /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [47:0]  scan_in,
+    input  wire [51:0]  scan_in,
     /* verilator lint_on UNUSEDSIGNAL */
-    output wire [47:0]  scan_out
+    output wire [51:0]  scan_out
 );
 
     // ------------------------------------------------------------------------
@@ -269,8 +269,8 @@ module smj_top (
         .rst_n          (core_logic_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .scan_in        (scan_in[7:0]),
-        .scan_out       (scan_out[7:0]),
+        .scan_in        (scan_in[8:0]),
+        .scan_out       (scan_out[8:0]),
         .in_valid       (in_valid[0]),
         .in_data        (in_data[63:0]),
         .in_side        (in_side[0]),
@@ -303,8 +303,8 @@ module smj_top (
         .rst_n          (core_logic_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .scan_in        (scan_in[15:8]),
-        .scan_out       (scan_out[15:8]),
+        .scan_in        (scan_in[17:9]),
+        .scan_out       (scan_out[17:9]),
         .in_valid       (in_valid[1]),
         .in_data        (in_data[127:64]),
         .in_side        (in_side[1]),
@@ -337,8 +337,8 @@ module smj_top (
         .rst_n          (core_logic_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .scan_in        (scan_in[23:16]),
-        .scan_out       (scan_out[23:16]),
+        .scan_in        (scan_in[26:18]),
+        .scan_out       (scan_out[26:18]),
         .in_valid       (in_valid[2]),
         .in_data        (in_data[191:128]),
         .in_side        (in_side[2]),
@@ -371,8 +371,8 @@ module smj_top (
         .rst_n          (core_logic_rst_n),
         .scan_en        (scan_en),
         .test_mode      (test_mode),
-        .scan_in        (scan_in[31:24]),
-        .scan_out       (scan_out[31:24]),
+        .scan_in        (scan_in[35:27]),
+        .scan_out       (scan_out[35:27]),
         .in_valid       (in_valid[3]),
         .in_data        (in_data[255:192]),
         .in_side        (in_side[3]),
@@ -401,7 +401,7 @@ module smj_top (
     );
 
     // The top's own chains are stitched in layout
-    assign scan_out[47:32] = 16'd0;
+    assign scan_out[51:36] = 16'd0;
 
     // ------------------------------------------------------------------------
     // Data path
