@@ -44,6 +44,56 @@ add_pdn_connect -grid memories -layers {M5 M6}
 
 pdngen
 
+# ============================================================================
+# Memory bar vias
+# ============================================================================
+# pdngen fills the whole 0.096 um height of a supply bar with the M4 of its
+# V4 via. That height is an even multiple of the M4 width, which the M4
+# width rules forbid, and the memories have no layout to cover it in a GDS
+# without their pins. Each via is rebuilt with one cut in M4 of the
+# minimum width, 11 nm longer than the cut at both ends as in VIA45, which
+# is legal alone and stays within the bar. Two cuts span 0.082 um, and the
+# next legal height above that (0.120 um) would leave the bar.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set replaced [dict create]
+foreach via [$block getVias] {
+    if {![$via hasParams] || [[$via getBottomLayer] getName] ne "M4"} {
+        continue
+    }
+    set params [$via getViaParams]
+    $params setNumCutRows 1
+    $params setXBottomEnclosure [expr {round(0.011 * $dbu)}]
+    $params setYBottomEnclosure 0
+    $params setXTopEnclosure 0
+    $params setYTopEnclosure 0
+    set bar_via [odb::dbVia_create $block "via4_5_bar_[$params getXCutSize]_[dict size $replaced]"]
+    $bar_via setViaGenerateRule [$via getViaGenerateRule]
+    $bar_via setViaParams $params
+    dict set replaced $via $bar_via
+}
+
+set count 0
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || ![dict exists $replaced [$box getBlockVia]]} {
+                continue
+            }
+            lassign [$box getViaXY] x y
+            set type [$box getWireShapeType]
+            set bar_via [dict get $replaced [$box getBlockVia]]
+            odb::dbSBox_destroy $box
+            odb::dbSBox_create $swire $bar_via $x $y $type
+            incr count
+        }
+    }
+}
+if {!$count} {
+    error "pdn: no memory bar via to rebuild"
+}
+puts "pdn: $count memory bar vias rebuilt with one cut"
+
 check_power_grid -net VDD
 check_power_grid -net VSS
 
