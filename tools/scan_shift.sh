@@ -33,26 +33,7 @@ mkdir -p "$out"
 # ============================================================================
 # Cell models
 # ============================================================================
-# The kit has models of its RVT cells only. The LVT cells behave the same,
-# so their models are the RVT ones renamed, less the cells that have a
-# model of the project's own and the primitives, which are defined once.
-kit_models=$(ls "$platform"/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v 2> /dev/null)
-if [[ -z $kit_models ]]; then
-    echo "scan_shift: no cell models in $platform/verilog/stdcell" >&2
-    exit 1
-fi
-own_models=$(sed -n 's/^module \([A-Za-z0-9_]*\).*/\1/p' tb/models/*.v | tr '\n' ' ')
-awk -v own=" $own_models " '
-    /^primitive / { skip = 1 }
-    /^module / {
-        name = $2
-        sub(/\(.*/, "", name)
-        sub(/_R$/, "_L", name)
-        skip = index(own, " " name " ") > 0
-    }
-    !skip { gsub(/_ASAP7_75t_R/, "_ASAP7_75t_L"); print }
-    /^end(module|primitive)/ { skip = 0 }
-' $kit_models > "$out/cells_lvt.v"
+cell_list=$(PLATFORM_DIR=$platform tools/cell_models.sh "$out") || exit 1
 
 # ============================================================================
 # Bench
@@ -211,7 +192,8 @@ EOF
     echo "$out/scan_shift_tb.sv"
     echo "$netlist"
     [[ -n $block_netlist ]] && echo "$block_netlist"
-    for model in $kit_models "$out/cells_lvt.v" tb/models/*.v; do
+    echo "$cell_list"
+    for model in tb/models/*.v; do
         echo "-v $model"
     done
 } > "$out/files.f"

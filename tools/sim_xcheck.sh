@@ -3,7 +3,10 @@
 # sim_xcheck.sh  Four-state runs of the top testbench in Poppy
 # ----------------------------------------------------------------------------
 # Usage: tools/sim_xcheck.sh [DESIGN_LIST] [TEST ...]
-# DESIGN_LIST holds one source a line and defaults to rtl/smj_top.f.
+# DESIGN_LIST holds one source a line, or "-v FILE" for a cell library, and
+# defaults to rtl/smj_top.f. XCHECK_OUT moves the logs from build/tb/xcheck.
+# XCHECK_FLOPS=random starts the kit's flip-flops at random values, which a
+# stitched netlist needs: its scan outputs come from flops without a reset.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -11,7 +14,7 @@ cd "$(dirname "$0")/.."
 design_list=${1:-rtl/smj_top.f}
 shift || true
 tests=${*:-pairloop resets}
-out=build/tb/xcheck
+out=${XCHECK_OUT:-build/tb/xcheck}
 mkdir -p "$out"
 
 if [[ ! -f $design_list ]]; then
@@ -28,18 +31,22 @@ files=$out/files.f
     ls tb/smj_*.sv | grep -v smj_tb_pkg.sv
 } > "$files"
 while read -r source; do
-    if [[ ! -f $source ]]; then
+    if [[ ! -f ${source#-v } ]]; then
         echo "sim_xcheck: $source is listed but missing" >&2
         exit 1
     fi
 done < "$files"
 
 # Runs
+start=()
+if [[ ${XCHECK_FLOPS:-} == random ]]; then
+    start=(-initreg random:1)
+fi
 status=0
 for test in $tests; do
     log=$out/$test.log
-    poppy sim -f "$files" --top smj_tb --seed 1 --timescale 1ns/1ps \
-        +test="$test" +period_ns=1.25 > "$log" 2>&1
+    poppy sim -f "$files" --top smj_tb --seed 1 --timescale 1ns/1ps -nospecify --threads 4 --build-threads 4 \
+        "${start[@]}" +test="$test" +period_ns=1.25 > "$log" 2>&1
     code=$?
     unknown=$(sed -n 's/.* \([0-9]*\) edges with unknown control outputs/\1/p' "$log" | tail -1)
     verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
