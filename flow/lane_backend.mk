@@ -4,23 +4,26 @@
 
 LANE_BACKEND_FLOW := flow/lane_timing.tcl tools/tree_options.tcl $(LANE_FLOW)
 
-# $(call backend_stage,STAGE,PREVIOUS)
+# $(call backend_stage,STAGE,PREVIOUS[,SOURCED])
 define backend_stage
 $(LANE)/$(1).sum: $(2) FORCE
-	$$(call fingerprint,flow/$(1).tcl $(LANE_BACKEND_FLOW) $(2))
+	$$(call fingerprint,flow/$(1).tcl $(LANE_BACKEND_FLOW) $(2) $(3))
 
 $(LANE)/$(1).odb: $(LANE)/$(1).sum
 	@export $(LANE_ENV) STAGE=$(1) PREVIOUS=$(basename $(notdir $(2))); \
 	 $$(call layout_line,flow/$(1).tcl,$(LANE)/logs/$(1).log)
-	@grep -h '^timing:\|^cts:\|^route:' $(LANE)/logs/$(1).log || true
+	@grep -h '^timing:\|^cts:\|^route:\|^eco:' $(LANE)/logs/$(1).log || true
 endef
 
 # ============================================================================
-# Lane: clock tree and routing
+# Lane: clock tree, routing and ECO
 # ============================================================================
+# The ECO repairs the routed lane only where its extracted timing is below
+# the margins of its settings, and else passes the database on unchanged.
 $(eval $(call backend_stage,cts,$(LANE)/detail_place.odb))
 $(eval $(call backend_stage,route,$(LANE)/cts.odb))
-$(eval $(call backend_stage,final,$(LANE)/route.odb))
+$(eval $(call backend_stage,eco,$(LANE)/route.odb,tools/repair_options.tcl))
+$(eval $(call backend_stage,final,$(LANE)/eco.odb))
 
 # ============================================================================
 # Lane: GDS
@@ -93,12 +96,15 @@ lane-stream-selftest: $(LANE)/final.odb
 # ============================================================================
 # Lane: targets
 # ============================================================================
-.PHONY: lane-cts lane-route lane-final lane-views lane-layout
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views lane-layout
 
 lane-cts: $(LANE)/cts.odb
 	@sed -n '2,11p' $(LANE)/reports/cts_modes.rpt
 
 lane-route: $(LANE)/route.odb
+
+lane-eco: $(LANE)/eco.odb
+	@sed -n '2,8p' $(LANE)/reports/eco.rpt
 
 lane-views: $(HANDOFF_VIEWS)
 

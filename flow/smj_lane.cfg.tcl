@@ -82,12 +82,13 @@ set cfg(pin_groups) {
 # Memories. A fakeregfile_64x64 (8.36 x 28.0 um, 18 bars a net) draws
 # 6.44 mW, 9.2 mA a net at 0.7 V. Five M6 straps of each net cross it.
 # Seven straps of a net fit at a 1.08 um pitch, and a 0.216 um strap
-# holds 4 cuts of V5 at each M6 strap and 2 long cuts of V4 on each bar:
+# holds 4 cuts of V5 at each M6 strap and 1 long cut of V4 on each bar
+# (two need an M4 of an illegal height, see flow/pdn.tcl):
 #
 #   V5    11.8 / (7 x 5 x 4 cuts)    0.084 ohm   0.78 mV
-#   V4    11.8 / (7 x 18 x 2 cuts)   0.047 ohm   0.43 mV
+#   V4    11.8 / (7 x 18 x 1 cut)    0.094 ohm   0.86 mV
 #   M5    2.14 ohm/um x 5.4 um x 0.26 mA / 8     0.38 mV
-#   sum                                          1.6 mV (0.23%)
+#   sum                                          2.0 mV (0.29%)
 #
 # The larger memories draw less per um2 and drop less on the same straps.
 # The core's straps alone (two of 0.12 um, 2 cuts a crossing) would put
@@ -128,7 +129,7 @@ set cfg(timing_paths)   20
 # port index and the clock of their flops. Each chain snakes through bands
 # four rows high. The pattern marks a synchronizer's first stage, which is
 # kept away from the end of a chain.
-set cfg(scan_chains)    {{0 7 core_clk}}
+set cfg(scan_chains)    {{0 8 core_clk}}
 set cfg(scan_band)      1.08
 set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
 
@@ -160,3 +161,12 @@ set cfg(mode_ports)     {scan_en test_mode}
 set cfg(route_adjust)   {M2 0.30 M3 0.20 M4 0.15 M5 0.10 M6 0.10}
 set cfg(route_iters)    64
 set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+
+# ============================================================================
+# ECO
+# ============================================================================
+# The routed lane is repaired where extracted wires leave less than these
+# margins. Hold inside a block can read up to 6 ps worse in flat timing at
+# the top than in the block alone, so the lane keeps that much.
+set cfg(eco_setup_margin) 0
+set cfg(eco_hold_margin)  6

@@ -46,7 +46,7 @@ $(TOP)/$(1).sum: $(3) $(LANE_VIEWS) $(MEMORY_LIST) FORCE
 $(TOP)/$(1).odb: $(TOP)/$(1).sum
 	@export $(TOP_ENV) STAGE=$(1) PREVIOUS=$(basename $(notdir $(3))); \
 	 $$(call layout_line,$(2),$(TOP)/logs/$(1).log)
-	@grep -h '^timing:\|^cts:\|^route:' $(TOP)/logs/$(1).log || true
+	@grep -h '^timing:\|^cts:\|^route:\|^eco:' $(TOP)/logs/$(1).log || true
 endef
 
 # Flops take their scan twins before anything is grouped or placed, since
@@ -60,15 +60,16 @@ $(eval $(call top_stage,place,flow/top_place.tcl,$(TOP)/pdn.odb))
 $(eval $(call top_stage,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place.odb))
 $(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb))
 
-# Clock trees and repair, routing, and the final database with extraction.
-# Routing runs the lane's own script on the top's settings. The placement
-# areas are dropped between routing and the final database.
+# Clock trees and repair, routing, the ECO and the final database with
+# extraction. Routing and the ECO run the lane's own scripts on the top's
+# settings. The placement areas are dropped between routing and the ECO.
 TOP_TIMING := flow/lane_timing.tcl flow/top_timing.tcl
 
 $(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP)/detail_place.odb,$(TOP_TIMING) tools/tree_options.tcl))
 $(eval $(call top_stage,route,flow/route.tcl,$(TOP)/cts.odb,flow/lane_timing.tcl))
 $(eval $(call top_stage,routed,flow/top_routed.tcl,$(TOP)/route.odb))
-$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/routed.odb,$(TOP_TIMING) flow/final.tcl))
+$(eval $(call top_stage,eco,flow/eco.tcl,$(TOP)/routed.odb,tools/repair_options.tcl))
+$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/eco.odb,$(TOP_TIMING) flow/final.tcl))
 
 # ============================================================================
 # Top: timing by clock and picture
@@ -152,7 +153,7 @@ $(TOP_HANDOFF_VIEWS) &: $(TOP_HANDOFF)/views.sum
 # ============================================================================
 # Top: targets
 # ============================================================================
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-views top-layout top-early ci-top
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-eco top-final top-views top-layout top-early ci-top
 
 top-synth: $(TOP)/synth.v
 
@@ -165,6 +166,9 @@ top-cts: $(TOP)/cts.odb
 	@cat $(TOP)/reports/cts_clocks.rpt
 
 top-route: $(TOP)/route.odb
+
+top-eco: $(TOP)/eco.odb
+	@sed -n '2,8p' $(TOP)/reports/eco.rpt
 
 top-final: $(TOP)/final.odb $(TOP)/final.gds $(TOP)/final.png
 	@cat $(TOP)/reports/final_clocks.rpt
