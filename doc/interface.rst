@@ -122,7 +122,9 @@ Reset           Effect
                 started by the reset or its release.
 ``fab_rst_n``   Clears the two valid bits of the pass-through. Beats in flight
                 are lost.
-``por_n``       Clears the job counter. Asserted only at power-up.
+``por_n``       Clears the job counter, so that JOB reads 0 and the next job is
+                job 1. A running job goes on to its end, and its read requests
+                keep the job number that it started with.
 ==============  ================================================================
 
 4. Tuple ingest

@@ -212,6 +212,8 @@ test=stale      stale_long, stale_short, twice   Ready, read latency 12, stale r
 test=csr        config, single                   Ready 90%                                Register port
 test=backlog    sorted, backlog_deep,            Ready, read latency 1 to 12, pair_ready  R5, full sorters
                 backlog_front                    held low in the backlog jobs
+test=por        single, single, mixed_signed,    Ready 80%, read latency 1 to 12, all     ``por_n`` alone
+                single                           ready around the mid-job release
 ==============  ===============================  =======================================  ==========================
 
 test=overflow also runs late_runs, which joins runs in the last column bank of
@@ -255,6 +257,22 @@ once with the same RUN_BASE and key format. The first time both the core and
 the register port are reset, the second time the core alone. The run fails
 unless some stale read data reaches the design after the new job's first
 request, so that the hazard is always exercised.
+
+test=por pulses ``por_n`` alone, twice, for six ``reg_clk`` cycles each, which
+is at least four cycles of every clock. The first pulse comes with the engine
+idle after one job. ID must be read at the usual pace from the first
+``reg_clk`` cycle after the release, JOB must then read 0, and the next job
+must be number 1. The second pulse comes in the middle of a mixed_signed job,
+with every core port ready, a ``pw_`` beat in every cycle around the release
+and ID read again from the first cycle after it. The job must end with its
+exact result and JOB reading 0, and the next job must again be number 1. From
+the pulse to the job's end the fabric model takes read tags of the old and of
+the cleared job number as the job's own.
+
+design.json lists twelve runs, the most that the sign-off command takes, so
+test=por stands in signoff/smj_top.toml as an extra bench of the same
+testbench. The sign-off command then counts it in coverage and mutants, but
+not in its bench and gate-level checks.
 
 test=csr reads every register at its reset value, checks the write masks of
 CTRL and RUN_BASE, the ignored address bits 1:0, addresses without a register
@@ -355,6 +373,18 @@ It was shown to fail on a copy of a behavioural model of the engine with the
 reset of ``rw_last`` removed, where it reported 80 edges with ``rw_last``
 unknown, and to pass on the same model with that reset in place.
 
+``make bench-final`` runs test=pairloop through the same script on the top's
+final netlist with all four lanes as the lane's own final netlist, and with
+the kit's cell models (tools/cell_models.sh). There the flip-flops start at
+random values (``XCHECK_FLOPS=random``), because the stitched scan outputs
+come from flops without a reset and would stay unknown.
+
+.. r15: update
+
+With the flip-flops unknown as well, the run on the final netlists of r14 (top)
+and r12 (lane) failed only on ``scan_out``, at 967 edges. Every control output
+was known and the job ended with its exact result.
+
 8. Limits
 =========
 
@@ -413,3 +443,88 @@ Both holes are out of reach in mode ``func``. The reset bypass is taken only
 with ``test_mode`` high, which only the scan shift simulation drives. The
 state machine uses five of its eight codes, and no transition leads to the
 other three, so its ``default`` arm is never taken.
+
+10. Completeness against the specification
+===========================================
+
+The specification asks for the verification items listed below. Each is
+matched to the run or check that covers it, with its figure and the run that
+made it. The gate-level runs of the sign-off command hold one level as its
+final netlist and the other as RTL. The lane's sign-off runs this testbench
+with all four lanes as the lane's final netlist.
+
+.. r15: update
+
+=============================  ===================================  ======================================  ====================
+Item                           Checked by                           Figure and run                          Outcome
+=============================  ===================================  ======================================  ====================
+``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7), r14 and r12                Met
+``pair_issue_cycles``, top's   Sign-off gate-level runs,            6 from three random starts and all      Met
+final netlist                  final/test=pairloop, lanes as RTL    ones, r14
+``pair_issue_cycles``, lane's  Lane's sign-off gate-level runs,     6 from three random starts and all      Met
+final netlist                  final/test=pairloop, top as RTL      ones, r12
+``pair_issue_cycles``, both    ``make bench-final``                 6, netlists of r14 (top) and r12        Met
+final netlists                                                      (lane)
+``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
+                               second round                         final netlists, r14 and r12
+``fab_rst_n`` alone            test=resets step 7                   As above                                Met
+``reg_rst_n`` alone            test=resets step 3                   As above                                Met
+``por_n`` alone                test=por                             Failed at RTL, then passes after the    Met
+                                                                    fix of the job tag, r15
+Sustained workload for power   test=workload, taken by the sign-    Top 198.6 mW at TT, r14. Lane           Met (*estimate*)
+                               off command's power check            37.26 mW, r12
+Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of            Met
+                                                                    branches, r14. Lane 100% and 99.6%,
+                                                                    r12
+Mutants                        Sign-off mutants                     Top 28 of 30 and 18 of 20, r14. Lane    Met
+                                                                    30 of 30 and 20 of 20, r12
+Scan shift                     ``make scan-shift-lane``,            All 48 chains, 261 to 1,291 flops, r14  Met, chain length
+                               ``make scan-shift-top``                                                      open (r03)
+Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL, r15             Met at RTL
+                               and test=resets
+Flat timing                    ``make flat-timing``                 Setup +32.0 ps at SS, hold +4.6 ps at   Met
+                                                                    FF, r14
+=============================  ===================================  ======================================  ====================
+
+Each single reset is asserted in the middle of a job with traffic on the
+ports, and every port of its domain is driven from the first cycle after the
+release. After the core reset the next job's first beat waits on ``tin_`` and
+STATUS is read from the first ``reg_clk`` cycle. After the register reset ID is
+read from the first cycle. Around the pass-through reset a ``pw_`` beat comes
+in every cycle. In test=resets the fabric and result ports are ready 80% of
+the time and the source leaves 10% of the cycles empty, and in test=stale every
+port is ready.
+
+The clearing of the pass-through's two valid bits cannot be told apart at the
+ports from a stage that is held in reset, because the stages are refilled in
+every cycle. The bench checks that ``pe_valid`` stays low through the reset and
+the two release cycles, and that no beat arrives without its ``pw_`` beat
+afterwards.
+
+The power check of signoff/smj_top.toml names no workload, so the sign-off
+command takes the run named workload: test=workload on the final netlist, with
+every port ready and a read latency of 12, whose ingest and result rates are
+4.0 a cycle (r14). The activity is averaged over the whole run of about 5.0 us,
+reset and the drain after the job included. Each lane counts with the power of
+its own sign-off on the same run. The memories' power is only what their
+Liberty views give, so both figures are estimates.
+
+test=por failed in its second step when it was first run. The pulse with the
+engine idle passed: ID was answered at the usual pace, JOB read 0 and the next
+job was number 1. After the pulse in mid-job the job never ended, as the log
+of the run at RTL shows:
+
+.. code-block:: text
+
+    2342.925 ns por_n released with 32 pairs delivered and 1 read beats outstanding
+   15097.910 ns FAIL: job end: STATUS 00000001 after 250 reads
+   15097.910 ns scoreboard: 149 of 642 pairs missing
+   15097.910 ns scoreboard: 15 runs committed, 16 expected
+   30000.000 ns FAIL: watchdog: the run did not end within 30 us
+
+The job number that ``por_n`` cleared was also the job number of the read
+tags. Read data that the fabric returned under the old number was then dropped
+as that of another job, so the lanes waited for it without end. The same
+failure showed in the four-state simulator. The read tags now carry a copy of
+the job number taken at the job's start (doc/plan.rst, section 12), and the run
+passes in both simulators (r15).

@@ -174,6 +174,19 @@ sources.VSS = [
 ]
 
 # ============================================================================
+# Extra runs
+# ============================================================================
+# design.json holds twelve runs of the bench, the most it may list. The
+# power-on reset run is the same bench with a plusarg of its own.
+[[extra_bench]]
+top       = "smj_tb"
+files     = ["tb/smj_tb_pkg.sv", "tb/smj_fabric_model.sv", "tb/smj_tuple_source.sv", "tb/smj_pair_sink.sv",
+             "tb/smj_csr_host.sv", "tb/smj_neighbor_bus.sv", "tb/smj_port_monitor.sv", "tb/smj_scoreboard.sv",
+             "tb/smj_tb.sv"]
+plusargs  = ["+test=por"]
+timescale = "1ns/1ps"
+
+# ============================================================================
 # Goals of the project
 # ============================================================================
 # Sustained rates over consecutive full runs and groups, after the buffers

@@ -36,6 +36,8 @@ module smj_fabric_model
     int          gap_percent;
     bit          hold_stale;
     logic [3:0]  job_number;
+    logic [3:0]  job_earlier;
+    bit          renumbered;
     int          epoch;
     logic [31:0] random_state;
 
@@ -82,6 +84,8 @@ module smj_fabric_model
         gap_percent           = 0;
         hold_stale            = 1'b0;
         job_number            = '0;
+        job_earlier           = '0;
+        renumbered            = 1'b0;
         epoch                 = 0;
         random_state          = 32'hFAB0_0001;
         cycle                 = 0;
@@ -101,12 +105,25 @@ module smj_fabric_model
     // A new job: reads may only touch beats that this job wrote
     task automatic begin_job(logic [3:0] number);
         job_number = number;
+        renumbered = 1'b0;
         epoch      = epoch + 1;
         requests   = 0;
         for (int lane = 0; lane < LANES; lane++) begin
             outstanding[lane] = 0;
         end
     endtask
+
+    // The job counter cleared in mid-job: the running job owns the tags of
+    // its old number and of the new one until the next job begins.
+    task automatic renumber(logic [3:0] number);
+        job_earlier = job_number;
+        job_number  = number;
+        renumbered  = 1'b1;
+    endtask
+
+    function automatic bit own_job(logic [3:0] number);
+        return number == job_number || (renumbered && number == job_earlier);
+    endfunction
 
     function automatic void fail(string text);
         errors = errors + 1;
@@ -178,10 +195,10 @@ module smj_fabric_model
         // Read response transfer
         if (rr_rsp_valid && rr_rsp_ready) begin
             lane = int'(rr_rsp_tag[1:0]);
-            if (rr_rsp_tag[5:2] == job_number && outstanding[lane] > 0) begin
+            if (own_job(rr_rsp_tag[5:2]) && outstanding[lane] > 0) begin
                 outstanding[lane] = outstanding[lane] - 1;
             end
-            if (stale_waiting && requests > 0 && rr_rsp_tag[5:2] != job_number) begin
+            if (stale_waiting && requests > 0 && !own_job(rr_rsp_tag[5:2])) begin
                 stale_after_request = stale_after_request + 1;
             end
             read_beats = read_beats + 1;
@@ -193,7 +210,7 @@ module smj_fabric_model
             lane    = int'(rr_req_tag[1:0]);
             latency = next_in(latency_min, latency_max);
             requests = requests + 1;
-            if (rr_req_tag[5:2] != job_number) begin
+            if (!own_job(rr_req_tag[5:2])) begin
                 fail($sformatf("read tag %h does not carry job %0d", rr_req_tag, job_number));
             end
             if (rr_req_beats < 7'd1 || rr_req_beats > 7'd64) begin

@@ -46,7 +46,7 @@ module smj_port_monitor
     input  logic [31:0]  csr_rdata,
 
     input  logic         pe_valid,
-    input  logic [47:0]  scan_out
+    input  logic [51:0]  scan_out
 );
 
     int errors;
@@ -170,9 +170,9 @@ module smj_port_monitor
                 fail($sformatf("unknown core control output: tin_ready %b pair_valid %b pair_keep %b rw_valid %b rw_last %b rr_req_valid %b rr_rsp_ready %b",
                                tin_ready, pair_valid, pair_keep, rw_valid, rw_last, rr_req_valid, rr_rsp_ready));
             end
-            if ($isunknown(scan_out[45:0])) begin
+            if ($isunknown(scan_out[49:0])) begin
                 unknown_edges = unknown_edges + 1;
-                fail($sformatf("unknown core scan output %b", scan_out[45:0]));
+                fail($sformatf("unknown core scan output %b", scan_out[49:0]));
             end
         end
 
@@ -224,9 +224,9 @@ module smj_port_monitor
         end
 
         if (reg_acted && reg_high >= XCHECK_EDGES) begin
-            if ($isunknown({csr_ack, scan_out[47]})) begin
+            if ($isunknown({csr_ack, scan_out[51]})) begin
                 unknown_edges = unknown_edges + 1;
-                fail($sformatf("unknown register port output: csr_ack %b scan_out[47] %b", csr_ack, scan_out[47]));
+                fail($sformatf("unknown register port output: csr_ack %b scan_out[51] %b", csr_ack, scan_out[51]));
             end
         end
 
@@ -255,9 +255,9 @@ module smj_port_monitor
         if (quiet && pe_valid === 1'b1) begin
             fail("pe_valid high while fab_rst_n holds the pass-through in reset");
         end
-        if (fab_acted && fab_high >= XCHECK_EDGES && $isunknown({pe_valid, scan_out[46]})) begin
+        if (fab_acted && fab_high >= XCHECK_EDGES && $isunknown({pe_valid, scan_out[50]})) begin
             unknown_edges = unknown_edges + 1;
-            fail($sformatf("unknown pass-through output: pe_valid %b scan_out[46] %b", pe_valid, scan_out[46]));
+            fail($sformatf("unknown pass-through output: pe_valid %b scan_out[50] %b", pe_valid, scan_out[50]));
         end
     end
 

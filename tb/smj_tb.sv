@@ -98,8 +98,8 @@ module smj_tb;
 
     logic         scan_en;
     logic         test_mode;
-    logic [47:0]  scan_in;
-    logic [47:0]  scan_out;
+    logic [51:0]  scan_in;
+    logic [51:0]  scan_out;
 
     // ------------------------------------------------------------------------
     // Design and agents
@@ -490,7 +490,8 @@ module smj_tb;
         end
     endtask
 
-    // Drive a reset pin low at a random point inside a cycle of its clock
+    // Drive a reset pin low at a random point inside a cycle of its clock.
+    // por_n is counted in reg_clk cycles, the slowest clock.
     task automatic pulse_reset(string pin, int cycles);
         real period;
         period = (pin == "core") ? core_period : (pin == "fab") ? 1.0 : 10.0;
@@ -498,12 +499,14 @@ module smj_tb;
         case (pin)
             "core":  core_rst_n = 1'b0;
             "fab":   fab_rst_n  = 1'b0;
+            "por":   por_n      = 1'b0;
             default: reg_rst_n  = 1'b0;
         endcase
         #(period * real'(cycles));
         case (pin)
             "core":  core_rst_n = 1'b1;
             "fab":   fab_rst_n  = 1'b1;
+            "por":   por_n      = 1'b1;
             default: reg_rst_n  = 1'b1;
         endcase
     endtask
@@ -860,6 +863,51 @@ module smj_tb;
         finish_job();
     endtask
 
+    // Power-on reset alone clears the job counter and nothing else. It is
+    // held for six reg_clk cycles, which is at least four cycles of every
+    // clock.
+    task automatic test_por();
+        ports_random(10, 80);
+        latency(1, READ_LATENCY_MAX);
+
+        // Engine idle
+        run_job("single", 32'h0B00_0000);
+        note("power-on reset with the engine idle");
+        pulse_reset("por", 6);
+        csr_expect(REG_ID, ENGINE_ID, "ID right after a power-on reset");
+        reg_cycles(SNAPSHOT_AGE);
+        csr_expect(REG_JOB, 0, "JOB after a power-on reset");
+        expected_job = 0;
+        run_job("single", 32'h0B10_0000);
+
+        // In mid-traffic, with every core port ready and a pw_ beat in every
+        // cycle around the release. The running job keeps going under the
+        // cleared number, so its read tags may carry either number.
+        note("power-on reset in mid-job");
+        prepare_job("mixed_signed", 32'h0B20_0000);
+        start_job();
+        wait_traffic(40, 100000);
+        ports_ready();
+        u_bus.valid_percent = 100;
+        u_fabric.renumber(4'd0);
+        pulse_reset("por", 6);
+        expected_job = 0;
+        note($sformatf("por_n released with %0d pairs delivered and %0d read beats outstanding", u_score.delivered,
+                       u_fabric.queue.size()));
+        fork
+            begin
+                core_cycles(20);
+                ports_random(10, 80);
+                u_bus.valid_percent = 60;
+            end
+            csr_expect(REG_ID, ENGINE_ID, "ID right after a power-on reset in mid-job");
+        join
+        finish_job(8000);
+
+        // The next job is number 1.
+        run_job("single", 32'h0B30_0000);
+    endtask
+
     task automatic test_stale();
         ports_ready();
         latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
@@ -1094,6 +1142,7 @@ module smj_tb;
             "stale":    test_stale();
             "csr":      test_csr();
             "backlog":  test_backlog();
+            "por":      test_por();
             default:    fail($sformatf("unknown test %s", test_name));
         endcase
 
@@ -1113,6 +1162,7 @@ module smj_tb;
             "groups":   limit_us = 10.0;
             "backlog":  limit_us = 25.0;
             "stale":    limit_us = 20.0;
+            "por":      limit_us = 30.0;
             "csr":      limit_us = 45.0;
             "ranges":   limit_us = 20.0;
             "workload": limit_us = 30.0;

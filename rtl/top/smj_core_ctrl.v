@@ -74,6 +74,7 @@ module smj_core_ctrl (
     reg  [1:0]  key_format_q;
     reg  [31:5] run_base_q;
     reg  [3:0]  job_q;
+    reg  [3:0]  tag_job_q;
     reg         quiet_q;
     reg  [1:0]  quiet_count;
 
@@ -123,6 +124,14 @@ module smj_core_ctrl (
             job_q <= 4'd0;
         end else if (rst_n & begin_job) begin
             job_q <= job_q + 4'd1;
+        end
+    end
+
+    // The running job's read tags keep the number it started with, so that
+    // a power-on reset of the counter alone leaves its reads its own.
+    always @(posedge clk) begin
+        if (rst_n & begin_job) begin
+            tag_job_q <= job_q + 4'd1;
         end
     end
 
@@ -232,7 +241,7 @@ module smj_core_ctrl (
     assign snapshot_runs     = hold_runs;
     assign snapshot_loop_max = hold_loop_max;
     assign job_start         = start_pulse;
-    assign job_number        = job_q;
+    assign job_number        = tag_job_q;
     assign run_base          = run_base_q;
     assign cfg_key_format    = key_format_q;
     assign cfg_clear         = clear_pulse;

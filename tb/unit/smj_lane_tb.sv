@@ -50,7 +50,7 @@ module smj_lane_tb #(
     logic        cfg_clear;
     wire         stat_idle;
     wire  [7:0]  stat_loop_max;
-    wire  [7:0]  scan_out;
+    wire  [8:0]  scan_out;
 
     smj_lane #(
         .GROUP_DEPTH (GROUP_DEPTH)
@@ -59,7 +59,7 @@ module smj_lane_tb #(
         .rst_n          (rst_n),
         .scan_en        (1'b0),
         .test_mode      (1'b0),
-        .scan_in        (8'd0),
+        .scan_in        (9'd0),
         .scan_out       (scan_out),
         .in_valid       (in_valid),
         .in_data        (in_data),
@@ -465,7 +465,7 @@ module smj_lane_tb #(
         end
         if (!seen_busy) fail("stat_idle never fell");
         if (in_credits != 8 || old_credits != 8) fail("receive credits not all returned");
-        if (scan_out != 8'd0) fail("scan_out not tied low");
+        if (scan_out != 9'd0) fail("scan_out not tied low");
 
         // software join over the job's runs
         for (int run = job_first; run < runs_fed; run++) begin

@@ -62,7 +62,7 @@ module smj_top_smoke_tb;
     logic [511:0] pw_data      = '0;
     logic         pe_valid;
     logic [511:0] pe_data;
-    logic [47:0]  scan_out;
+    logic [51:0]  scan_out;
 
     smj_top u_dut (
         .core_clk     (core_clk),
@@ -109,7 +109,7 @@ module smj_top_smoke_tb;
         .pe_data      (pe_data),
         .scan_en      (1'b0),
         .test_mode    (1'b0),
-        .scan_in      (48'd0),
+        .scan_in      (52'd0),
         .scan_out     (scan_out)
     );
 
