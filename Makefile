@@ -138,6 +138,16 @@ check-selftest: $(LANE)/place.odb
 	  && { echo "selftest: withdrawn shape in the memory list"; exit 1; } || echo "selftest: memory list asked for the withdrawn shape fails as it should"
 	@python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.v > /dev/null \
 	  && { echo "selftest: withdrawn shape not found"; exit 1; } || echo "selftest: withdrawn shape fails as it should"
+	@python3 scripts/module_cells.py tests/cases/module_cells_bad.v --lib tests/cases/module_cells.lib > /dev/null 2>&1 \
+	  && { echo "selftest: cells counted in a bad netlist"; exit 1; } || echo "selftest: cell count of a bad netlist fails as it should"
+	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass.json --lane tests/cases/ir_total/lane_pass.json > /dev/null \
+	  || { echo "selftest: drops within their shares fail the total"; exit 1; }
+	@for case in top_high:lane_high top_pass:lane_unparsed top_pass:lane_one_rail; do \
+	   python3 scripts/check_ir_total.py --top tests/cases/ir_total/$${case%%:*}.json \
+	     --lane tests/cases/ir_total/$${case#*:}.json > /dev/null 2>&1 \
+	     && { echo "selftest: drop total passed $$case"; exit 1; }; \
+	   echo "selftest: drop total of $$case fails as it should"; \
+	 done
 	@for item in unconstrained:missing unmatched:not.found macro_overlap:overlap macro_off_grid:off.the.macro.grid \
 	            macro_outside:outside.the.core supply_open:not.on.a.POWER.net; do \
 	   case=$${item%%:*}; expected=$${item#*:}; log=$(LANE)/logs/selftest_$$case.log; \
@@ -189,6 +199,7 @@ test-bench-lane:
 .PHONY: help
 help:
 	@echo "lane-synth lane-floorplan lane-place lane-checks lane-equiv lane-early ci-lane check-selftest"
+	@echo "handoff handoff-readback handoff-selftest"
 	@echo "variables: THREADS=$(THREADS) GROUP_DEPTH=$(GROUP_DEPTH) LANE_RTL_LIST=$(LANE_RTL_LIST)"
 
 include flow/smj_top.mk
@@ -196,6 +207,25 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/lane_backend.mk
 include flow/flat.mk
+include flow/handoff.mk
+
+# ============================================================================
+# Testbench on both final netlists
+# ============================================================================
+# The pair loop run on the top's final netlist with every lane as the lane's
+# own final netlist. The sign-off command simulates each level's netlist
+# with the other level as RTL, so only this run has both. The flip-flops
+# start at random values, because the stitched scan outputs come from
+# flops without a reset and would stay unknown.
+FINAL_BENCH := $(BUILD)/tb/final
+
+.PHONY: bench-final
+bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
+	@mkdir -p $(FINAL_BENCH)
+	@{ echo $(TOP_NETLIST); echo $(LANE_NETLIST); \
+	   PLATFORM_DIR=$(PLATFORM_DIR) tools/cell_models.sh $(FINAL_BENCH); } > $(FINAL_BENCH)/design.f
+	@XCHECK_OUT=$(FINAL_BENCH) XCHECK_FLOPS=random tools/sim_xcheck.sh $(FINAL_BENCH)/design.f pairloop
+	@grep -h '^FIGURE' $(FINAL_BENCH)/pairloop.log
 
 # ============================================================================
 # Sign-off of every level
@@ -206,6 +236,8 @@ include flow/flat.mk
 signoff: lane-final top-final top-views
 	signoff run signoff/smj_lane.toml -j $(THREADS) --out $(BUILD)/signoff/smj_lane
 	signoff run signoff/smj_top.toml -j $(THREADS) --out $(BUILD)/signoff/smj_top
+	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/report.json \
+	  --lane $(BUILD)/signoff/smj_lane/report.json
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top flat-timing
 	$(MAKE) --no-print-directory check-lane-floorplan check-top-floorplan check-slvt \
 	  LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final

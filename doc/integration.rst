@@ -22,29 +22,117 @@ beside them (records in runs/).
 2. Hand-off views
 =================
 
-The Makefile builds all hand-off views from a clean checkout, and none of them
-is kept in the repository. The views are listed below.
+``make handoff`` writes the views of both levels from their final databases
+into build/handoff/. It runs after ``make signoff``, and from a clean checkout
+it builds every stage that it needs first. It then writes a manifest and reads
+every view back. It fails on a missing or empty view, on a file in the folder
+that is no view, and on any fault that the read-back finds. None of the views is kept in the repository. The files
+are listed below, where ``LEVEL`` stands for ``smj_lane`` and ``smj_top``.
 
-=====================  ==========  =========================================================
-View                   Levels      Contents
-=====================  ==========  =========================================================
-GDS                    lane, top   Layout, with the lanes merged into the top; the memories
-                                   stay empty cells, since the kit has no layout of them
-Verilog netlist        lane, top   Final netlist after routing (``final.v``)
-LEF                    lane, top   Abstract with pins, obstructions and supply pins
-Liberty                lane, top   Timing model for the SS, TT and FF corners, each written
-                                   in a session of its own
-SPEF                   lane, top   Extracted parasitics (``final.spef``)
-SDC                    top         Constraints for each mode (``func`` and ``shift``)
-Memory list script     top         Builds the list of macros from the installed kit and
-                                   leaves out the withdrawn ``fakeram7_256x256``
-Pin order              top         Edge, layer and position of every top pin
-=====================  ==========  =========================================================
+==============================  ==============================================  =============================  ======================
+File                            Contents                                        Made by                        Rebuilt by
+==============================  ==============================================  =============================  ======================
+``LEVEL.gds``                   Layout. The top holds the four lanes' own       flow/lane_gds.py               ``make lane-final``,
+                                layout, and the memories stay empty cells,                                     ``make top-final``
+                                since the kit has no layout of them
+``LEVEL.lef``                   Abstract with signal and supply pins, every     flow/lane_views.tcl,           ``make lane-views``,
+                                layer in use blocked over the outline           flow/top_views.tcl             ``make top-views``
+``LEVEL.v``                     Final netlist with every instance and the       flow/handoff_views.tcl         ``make handoff``
+                                supply connections
+``LEVEL_logic.v``               Final netlist without physical-only cells       flow/handoff_views.tcl         ``make handoff``
+``LEVEL_all_corners.spef``      Parasitics of the final database, for the SS,   flow/final.tcl,                ``make lane-final``,
+                                TT and FF corners alike                         flow/top_final.tcl             ``make top-final``
+``LEVEL_func_ss.lib``,          Timing model in ``func`` mode, one a corner     flow/handoff_views.tcl         ``make handoff``
+``_tt.lib``, ``_ff.lib``
+``LEVEL_func.sdc``,             Constraints of each mode                        flow/handoff_views.tcl         ``make handoff``
+``LEVEL_shift.sdc``
+``LEVEL_pins.txt``              Pin order (section 2.1)                         flow/handoff_views.tcl         ``make handoff``
+``memory_list.py``,             Memory list script and its list for the         scripts/memory_list.py         ``make handoff``
+``memories.txt``                installed kit
+``MANIFEST.txt``                Every file above with the stage and commit      scripts/handoff_manifest.py    ``make handoff``
+                                that made it, its size and its SHA-256
+``readback.rpt``                Result of the read-back (section 2.2)           flow/handoff_readback.tcl,     ``make handoff-readback``
+                                                                                flow/handoff_gds.py
+==============================  ==============================================  =============================  ======================
+
+Sign-off extracts ASAP7 with one set of RC rules at every corner, so each level
+has a single SPEF, which serves the SS, TT and FF corners. The physical-only
+cells are those whose every pin is a supply pin: fill, tap and decap cells.
+Tie cells drive logic and stay in both netlists.
+
+The timing models are written in ``func`` mode, with ``scan_en`` and
+``test_mode`` held low by case analysis, each corner in a session of its own.
+They are timed from the constraints without their driving cells, which would
+otherwise be counted into every arc, and the derates are left to the chip. The
+top's models are built on the lane's models of the same corner. No ``shift``
+model is written, because the kit's scan flip-flops check their scan input
+against the clock whatever the scan enable holds, so every ``scan_in`` and
+``scan_out`` pin has the same arcs in both modes. Models of both modes written
+from the databases of run r14 differed only at the reset pins, whose paths
+``test_mode`` takes past the synchronizers, and in the clock pins' pulse width.
+``scan_en`` and ``test_mode`` have no arcs in the model, because they are
+static in both modes. The read-back fails if a scan port loses its arcs.
+
+The constraints are written by the timer from constraints/LEVEL.sdc in each
+mode. The port budgets are resolved to their reference pins, so the files need
+no helper script, and they keep the driving cells, loads and derates.
 
 The SRAM macros have Liberty views for the typical corner only, and the flow
 uses them at every corner. Timing near the macros in the Liberty and SPEF views
-is therefore an estimate. The chip flow should use the memory list script
-so that no netlist names the withdrawn shape.
+is therefore an estimate. The chip flow should use the memory list script, so
+that no netlist names the withdrawn ``fakeram7_256x256``.
+
+2.1 Pin order
+-------------
+
+The pin order file has one line for each shape of a signal pin, sorted by edge
+(north, east, south, west) and then by position along the edge. Supply pins are
+given by the LEF alone. Lines that start with ``#`` are comments, and the first
+names the level and the database that the file was written from. The columns
+are separated by spaces and are listed below.
+
+======  =======================================================================
+Column  Contents
+======  =======================================================================
+port    Port name, with the bit of a bus in brackets (``in_data[11]``)
+edge    ``north``, ``east``, ``south`` or ``west``
+layer   Metal layer of the shape
+x_um    X of the shape's centre from the die's lower left corner, in um
+y_um    Y of the shape's centre from the die's lower left corner, in um
+======  =======================================================================
+
+2.2 Read-back
+-------------
+
+Every view is read back in fresh sessions, each of which lists its checks in
+readback.rpt with PASS or FAIL. The checks are listed below.
+
+==================  =============================================================
+Session             Checks
+==================  =============================================================
+Timer, each mode    The logic netlist links against the kit's, the memories' and
+                    the lane's timing models at SS, TT and FF. The SPEF annotates
+                    every net that has a load. The mode's SDC reads with no
+                    object unmatched and no other warning. In ``func`` each
+                    timing model loads, its pins equal the netlist's ports, and
+                    every scan port has its arcs.
+Layout              The abstracts load, as blocks of the frozen outline. The
+                    physical netlist links against the LEFs, and its ports equal
+                    the abstract's signal pins. Each line of the pin order names
+                    a shape of the abstract on the given layer and edge, and
+                    every signal pin is listed. The memory list is the script's
+                    output for the installed kit, and leaves out
+                    ``fakeram7_256x256``, which the kit holds.
+GDS                 One top cell of the level, of the frozen outline. Only the
+                    memories are empty, and the top places each lane's own
+                    layout four times.
+Netlists            No netlist names ``fakeram7_256x256``.
+==================  =============================================================
+
+``make handoff-selftest`` runs the read-back on copies of the folder with a
+truncated Liberty file and with an SDC that names a missing port, and the
+manifest on a copy with an empty LEF, from tests/cases. Each must fail on the
+view that was replaced.
 
 3. Clocks and resets
 ====================

@@ -49,44 +49,220 @@ Lane ports are registered on both sides of the boundary. A registered valid and
 ready handshake would take four cycles to turn round, and the data ports
 therefore use valid with a registered credit return (section 7).
 
-The units are listed below in data-flow order with their planned cell counts
-(*estimate*). The lane's total is fixed at the first synthesis by the group
-buffer depth ``GROUP_DEPTH`` (planned at 16, accepted from 8 to 32), which is
-the only sizing parameter. The first synthesis gave 29,948 lane cells at 16 and
-29,191 at 8, and ``GROUP_DEPTH`` is set to 8, which comes nearest the planned
-27,000 (run r01).
+The only sizing parameter is the group buffer depth ``GROUP_DEPTH``, planned at
+16 and accepted from 8 to 32. The first synthesis gave 29,948 lane cells at 16
+and 29,191 at 8, and ``GROUP_DEPTH`` is set to 8, which comes nearest the
+planned lane of 27,000 cells (run r01).
 
-======================  =====  ============================================================  ======
-Unit                    Level  Function                                                      Cells
-======================  =====  ============================================================  ======
-Ingest distributor      top    Sends slot k of each beat to lane k with the beat's side       1,500
+2.1 Cells per unit
+------------------
+
+The units are listed below in data-flow order with their planned cells
+(*estimate*) and with the standard cells, flip-flops and cell area of the
+synthesis of commit 033acbe at ``GROUP_DEPTH`` = 8. Macros are not counted.
+The flat netlist keeps the module path only in the names of registers and
+clock gates. The counts per unit therefore come from a second synthesis of the
+same commit, made for counting only, that keeps the units as modules. It comes
+to the same 29,099 cells as the flat lane and to 24 cells more than the flat
+top. Logic at a module border is counted where synthesis left it, so the split
+between neighbouring units is approximate (the join's pair select, for example,
+counts under the result sender). ``scripts/module_cells.py`` makes the counts
+from either netlist.
+
+======================  =====  ============================================================  ======  ======  ======  ==========
+Unit                    Level  Function                                                      Plan    Cells   Flops   Area (um2)
+======================  =====  ============================================================  ======  ======  ======  ==========
+Ingest distributor      top    Sends slot k of each beat to lane k with the beat's side       1,500   2,282     928       356.2
                                and last flag, and reserves a fabric slot for each run
                                that opens
-Key normalizer          lane   Maps unsigned, signed and IEEE single keys to                    400
+Key normalizer          lane   Maps unsigned, signed and IEEE single keys to                    400     374      67        62.5
                                order-preserving unsigned keys
-Merge sorter            lane   Eight merge cells, each doubling the run length, at one       17,500
+Merge sorter            lane   Eight merge cells, each doubling the run length, at one       17,500  23,840   7,918     4,103.9
                                tuple per cycle
-Run store               lane   Two 256x64 banks, one filled by the sorter while the other       800
+Run store               lane   Two 256x64 banks, one filled by the sorter while the other       800     239      70        36.1
                                is joined
-Merge-join unit         lane   Merges the fresh run against an older run from the fabric,     5,500
+Merge-join unit         lane   Merges the fresh run against an older run from the fabric,     5,500   1,780     883       353.2
                                with two duplicate-key group buffers used in turn
-Lane interfaces         lane   Credit-based receive FIFOs and registered outputs on the       2,800
+Lane interfaces         lane   Credit-based receive FIFOs and registered outputs on the       2,800   1,928   1,344       458.0
                                lane ports
-Run write adapter       top    Packs each lane's sorted run into 256-bit beats and writes     3,000
+Lane control            lane   Pair request and grant, side queue of the runs in the            n/a     938      42        85.9
+                               sorter, request to grant timer, idle status and reset
+Run write adapter       top    Packs each lane's sorted run into 256-bit beats and writes     3,000   9,799   4,713     1,923.8
                                it to the fabric
-Run read adapter        top    Fetches older runs in requests that fit the lane's free        3,500
+Run read adapter        top    Fetches older runs in requests that fit the lane's free        3,500   8,992   4,928     1,887.7
                                response buffer, and unpacks them at one tuple per cycle
-Run-pair scheduler      top    Run directory, completion bitmap, fresh-run table and the      4,500
+Run-pair scheduler      top    Run directory, completion bitmap, fresh-run table and the      4,500   4,673   1,196       723.2
                                pair loop
-Result arbiter          top    Places lane k's pair in slot k of the result beat              1,500
-Register port           top    Control and status registers on ``reg_clk``, with the          2,500
+Result arbiter          top    Places lane k's pair in slot k of the result beat              1,500   5,659   2,911     1,109.9
+Register port           top    Control and status registers on ``reg_clk``, with the          2,500   1,237     423       188.6
                                crossings to ``core_clk``
-Pass-through pipeline   top    Two ``fab_clk`` register stages on the neighbor engine's       1,500
+Resets and glue         top    Reset synchronizers, pair request registers at the lane          n/a      78      20         9.4
+                               boundary and tie cells of the top's scan outputs
+Pass-through pipeline   top    Two ``fab_clk`` register stages on the neighbor engine's       1,500   1,032   1,026       300.0
                                512-bit bus
-======================  =====  ============================================================  ======
+======================  =====  ============================================================  ======  ======  ======  ==========
 
-The lane is planned at 27,000 cells and the top at 18,000, which gives
-4 x 27,000 + 18,000 = 126,000 cells for the engine.
+The lane comes to 29,099 cells against its plan of 27,000, and the top to
+33,752 against 18,000. The large differences from the plan have the following
+causes:
+
+* Merge sorter, 6,340 cells over. Merge cells 1 to 5 keep their buffers in
+  flip-flops with two slot read multiplexers each, and cells 7 and 8 keep the
+  free-entry FIFO and the next-entry lists in flip-flops (r01). The estimate
+  counted the buffer bits but not their multiplexers and lists. Cells 1 to 8
+  hold 1,135, 1,321, 1,725, 2,494, 3,994, 1,960, 4,100 and 6,853 cells.
+* Merge-join unit, 3,720 cells under. It was estimated at ``GROUP_DEPTH`` =
+  16, and at 8 each of its two group buffers holds 295 flip-flops.
+* Run store, 561 cells under. Both banks are macros, and only the bank and
+  address logic is left in cells.
+* Ingest distributor, 782 cells over. Each lane holds one tuple until the
+  close of its run is known and drives a registered output, which costs 128
+  flip-flops a lane beside the 262-bit beat capture register.
+* Run write adapter, 6,799 cells over. Its four receive FIFOs hold 2,388
+  flip-flops, its four beat packers 1,024 and its output stage 570, and the
+  284-bit beat is selected from four lanes.
+* Run read adapter, 5,492 cells over. Its response buffers hold 4,096
+  flip-flops, and each lane selects one 64-bit word of four from one entry of
+  four.
+* Result arbiter, 4,159 cells over. Its four receive FIFOs hold 2,352
+  flip-flops and its output stage 522.
+* Register port, 1,263 cells under. Its registers and crossings need 423
+  flip-flops, fewer than planned.
+
+2.2 Cells per level
+-------------------
+
+Each level is listed below with its plan, the synthesis of commit 033acbe and
+the routed netlist. The counts are standard cells. The 26 macros and the tap
+and boundary cells are not counted, and the lanes stand in the top netlist as
+black boxes. Areas are standard cell areas.
+
+.. r15: update
+
+=================================  =======  ===========  =======  ======  ===========  =========  ========
+Level                              Plan     Synthesized  Routed   Flops   Synthesized  Routed     Routed
+                                   (cells)  (cells)      (cells)          (um2)        (um2)      run
+=================================  =======  ===========  =======  ======  ===========  =========  ========
+Lane                                27,000       29,099   33,969  10,324      5,099.6    6,403.2  r12
+Top                                 18,000       33,728   73,083  16,144      6,531.3   11,351.1  r14
+Engine, top and four lanes         126,000      150,124  208,959  57,440     26,929.7   36,963.9  r12, r14
+=================================  =======  ===========  =======  ======  ===========  =========  ========
+
+The routed counts include the cells that layout adds and that belong to no RTL
+module. They are listed below, grouped by the names that layout gives them.
+
+.. r15: update
+
+=====================================  ==========  ==========  ======
+Cells added in layout                  Lane (r12)  Top (r14)   Engine
+=====================================  ==========  ==========  ======
+Clock tree buffers                            367         979   2,447
+Hold buffers                                2,672      11,024  21,712
+Repair buffers and remapped gates           1,374      25,746  31,242
+Port buffers                                  304       1,747   2,963
+Total                                       4,717      39,496  58,364
+Tap and boundary cells, not counted         1,598       3,308   9,700
+=====================================  ==========  ==========  ======
+
+.. r15: update
+
+Layout adds 4,717 cells to the lane (16%) and 39,496 to the top, which more
+than doubles it. Hold is repaired to 15 ps past zero on estimated wires at
+both levels, which cost about 2,500 of the lane's hold buffers (r08). The
+top's repair after global routing added 15,314 buffers on 14,037 nets, most of
+them nets that enter or cross the lanes and need sharper edges there, and
+3,487 long wires (r14). The scan swap puts a scan flip-flop in place of every
+flip-flop (``SDFHx1`` at 0.3645 um2 for ``DFFHQNx1`` at 0.2916 um2). It adds
+no cell but a quarter to the flip-flop area, 753 um2 in the lane and 1,177 um2
+in the top. The remaining cells of the routed netlists are within 0.6% of the
+synthesized counts.
+
+2.3 Flip-flop FIFOs of the top
+------------------------------
+
+Every FIFO of the top is built from flip-flops. The depth that each needs
+follows from its round trip, counted in registers, and from what its consumer
+needs to sustain one beat per cycle. A credit port has six registers in its
+loop: the sender's output register, the receiver's capture register, the FIFO
+entry, the credit register, and the sender's credit capture register and
+credit counter. A credit spent in cycle 0 can be spent again in cycle 6, so six
+entries keep one beat per cycle flowing. The loop is two cycles longer than the
+four-cycle turn-round of a registered valid and ready handshake, because the
+receiver's capture and entry registers lie inside it.
+
+The top's FIFOs are listed below with their depth in the RTL and the depth
+derived from their loops. Flip-flops are given for each instance and include
+pointers and capture registers.
+
+================================  ====================================  =====  =====  =======  =====  ===============================================================
+FIFO                              RTL file                              Width  Depth  Derived  Flops  Derivation
+================================  ====================================  =====  =====  =======  =====  ===============================================================
+Run write receive FIFO, one a     ``rtl/lane/smj_credit_fifo.v``           65      8        6    597  Credit loop of six registers. Once the lanes' beats are
+lane (``u_write``)                                                                                    staggered, the packer takes one tuple per cycle
+Result receive FIFO, one a lane   ``rtl/lane/smj_credit_fifo.v``           64      8        6    588  Credit loop of six registers. The output stage takes the
+(``u_arb``)                                                                                           heads of all four FIFOs in one cycle
+Response buffer, one a lane       ``rtl/top/smj_run_read_lane.v``         256      4        5  1,024  An entry turns in 19 cycles at the fabric's 12-cycle latency
+(``u_read``)                                                                                          (request register 1, fabric 12, capture 1, entry 1, four words
+                                                                                                      4), and a lane unpacks one beat every 4 cycles
+Slot FIFO, one a lane             ``rtl/top/smj_run_write_lane.v``          9      8        6     81  Three runs a lane between opening and their last beat at 256
+(``u_write``)                                                                                         tuples, plus three pushes while the full flag takes effect
+Commit queue (``u_write``)        ``rtl/top/smj_run_write.v``              84      2        4    174  One entry a lane, because the four lanes close their runs in
+                                                                                                      consecutive cycles and a commit waits while a trip runs.
+                                                                                                      Three suffice while the scheduler is idle
+Run write output stage            ``rtl/top/smj_top_output_stage.v``      284      2        2    570  Output register, and one skid entry for the beat sent while the
+(``u_write``)                                                                                         registered ``in_ready`` falls
+Run read request output stage     ``rtl/top/smj_top_output_stage.v``       36      2        2     74  As the run write output stage
+(``u_read``)
+Result output stage (``u_arb``)   ``rtl/top/smj_top_output_stage.v``      260      2        2    522  As the run write output stage
+================================  ====================================  =====  =====  =======  =====  ===============================================================
+
+The FIFOs hold 10,500 of the top's 16,144 flip-flops (synthesis of commit
+033acbe). The run write and result receive FIFOs are two entries deeper than
+their loops. Their depth is the starting credit count of the lane's senders
+(section 7), which is fixed in the hardened lane, so it can change only
+together with the lane. The two spare entries of a run write FIFO also absorb
+two of the three cycles by which the round-robin holds back the last of four
+lanes that fill their packers in the same cycle, so that lane's sender pauses
+once for one cycle rather than three. The slot FIFOs are two entries deeper
+than the full-run case, and the spare entries serve shorter runs, of which a
+lane holds more at a time.
+
+The entries beyond the derivation are listed below as area. A flip-flop is
+counted at 0.2916 um2 as synthesized and at 0.3645 um2 as a scan flip-flop, and
+each entry of a receive FIFO also has its own clock gate. The read multiplexers
+would shrink as well and are not counted.
+
+=========================  =======  ===========  ===========  ============
+FIFO                       Entries  Flip-flops   Synthesized  Scan, routed
+                                                 (um2)        (um2)
+=========================  =======  ===========  ===========  ============
+Run write receive FIFOs      4 x 2          520        153.7         191.6
+Result receive FIFOs         4 x 2          512        151.4         188.7
+Slot FIFOs                   4 x 2           72         21.0          26.2
+Total                           24        1,104        326.1         406.5
+=========================  =======  ===========  ===========  ============
+
+.. r15: update
+
+The total is 3.6% of the top's routed cell area (r14).
+
+Two FIFOs are shallower than their derivation. The response buffer of 4 beats
+is part of the interface (doc/interface.rst, section 6.2), and at the 12-cycle
+latency bound it streams an older run at 16 tuples in 19 cycles rather than one
+per cycle. The
+commit queue of 2 entries holds back the third of four lanes that close runs
+together by one cycle while the scheduler is idle, and the later ones until a
+trip ends. Neither changes a result, and the testbench measures 4.0 for both
+sustained rates (r06, r14).
+
+The lane's own receive FIFOs sit on the same loops. The ``old_`` FIFO needs 6.
+The ``in_`` FIFO needs 7, because the distributor's credit counter uses a
+returned credit in the cycle after its capture, a loop of five, and decides
+``tin_ready`` two cycles ahead with three credits in hand. The top holds no
+other FIFO. The ingest has no buffer beyond the beat capture register and each
+lane's held tuple and output register. The clock crossings carry held data
+under a synchronized request and acknowledge, and the two pass-through stages
+have no flow control.
 
 3. Memories
 ===========
@@ -323,9 +499,9 @@ cell behind the wrapper ``smj_clock_gate``, with its test enable on
 own entry, because the bypass takes the raw reset pin to all flops.
 
 Scan chains hold one clock domain each, none ends on a synchronizer's first
-stage, and each holds at most about 1,200 flops. The lane has 8 chains. The top
-adds 16 of its own (14 on ``core_clk``, 1 on ``fab_clk`` and 1 on
-``reg_clk``), 48 in all. Their numbering is given in
+stage, and each holds at most about 1,200 flops. The lane has 9 chains, since
+8 would hold 1,291 flops each (section 12). The top adds 16 of its own (14 on
+``core_clk``, 1 on ``fab_clk`` and 1 on ``reg_clk``), 52 in all. Their numbering is given in
 doc/interface.rst, section 13.
 
 7. Ports
@@ -631,12 +807,31 @@ Aspect                         width over height, long side east-west           
 Plain channel between lanes    lane spacing in a row                                10.03 um
 =============================  ===================================================  ========================
 
+The lane core rests on the cell area of run r02. The cells and areas as built
+are given in section 2.2.
+
 The project's floorplan check holds both levels' placed dies to these
 outlines, and the aspect of the top to between 1.25 and 1.35. From freeze on,
 an RTL change needs a reason from a report, a review finding or a failing test,
 which is recorded in runs/ or in doc/design_review.rst, and CI runs the
 sign-off command's coverage check at both levels beside the testbench. The
 layout runs of the first full pass (runs r08 to r13) called for no RTL
-change. The coverage holes left at freeze are
+change.
+
+One change of ports followed freeze. The chain report of run r03 showed the
+lane's 10,324 flops in eight chains of 1,290 or 1,291 flops, above the plan's
+limit of about 1,200. The lane therefore has nine chains (``scan_in[8:0]``,
+about 1,148 flops each) and the top 52 scan ports, of which 0 to 35 pass
+through the lanes. The logic, the outline and the other ports are unchanged,
+and the change is recorded in run r15.
+
+One change of logic followed freeze, for a failing test. The testbench run
+``test=por`` asserts ``por_n`` alone in the middle of a job. The job counter was
+also the job number in the read tags, so the clear made the read adapter drop
+the job's own read data as another job's, and the job never ended. The read
+tags now carry a copy of the number taken when the job starts, and ``por_n``
+clears only the counter that JOB reads (``rtl/top/smj_core_ctrl.v``, run r15).
+
+The coverage holes left at freeze are
 one branch of ``rtl/lane/smj_lane_reset.v`` and one case item of
 ``rtl/top/smj_sched.v``, listed in doc/testplan.rst.
