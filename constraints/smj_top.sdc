@@ -119,10 +119,10 @@ set_input_delay  {*}$fab_outside -min 0        $bus_in
 set_output_delay {*}$fab_outside -max $bus_max $bus_out
 set_output_delay {*}$fab_outside -min 0        $bus_out
 
-# scan chains: 0 to 45 on core_clk, 46 on fab_clk, 47 on reg_clk
+# scan chains: 0 to 49 on core_clk, 50 on fab_clk, 51 on reg_clk
 set scan_core_in  {}
 set scan_core_out {}
-for {set chain 0} {$chain < 46} {incr chain} {
+for {set chain 0} {$chain < 50} {incr chain} {
     lappend scan_core_in  scan_in\[$chain\]
     lappend scan_core_out scan_out\[$chain\]
 }
@@ -133,15 +133,15 @@ set_input_delay  {*}$core_outside -min 0                           $scan_core_in
 set_output_delay {*}$core_outside -max [expr {0.6 * $core_period}] $scan_core_out
 set_output_delay {*}$core_outside -min 0                           $scan_core_out
 
-set_input_delay  {*}$fab_outside -max [expr {0.6 * $fab_period}] [get_ports {scan_in[46]}]
-set_input_delay  {*}$fab_outside -min 0                          [get_ports {scan_in[46]}]
-set_output_delay {*}$fab_outside -max [expr {0.6 * $fab_period}] [get_ports {scan_out[46]}]
-set_output_delay {*}$fab_outside -min 0                          [get_ports {scan_out[46]}]
+set_input_delay  {*}$fab_outside -max [expr {0.6 * $fab_period}] [get_ports {scan_in[50]}]
+set_input_delay  {*}$fab_outside -min 0                          [get_ports {scan_in[50]}]
+set_output_delay {*}$fab_outside -max [expr {0.6 * $fab_period}] [get_ports {scan_out[50]}]
+set_output_delay {*}$fab_outside -min 0                          [get_ports {scan_out[50]}]
 
-set_input_delay  {*}$reg_outside -max [expr {0.6 * $reg_period}] [get_ports {scan_in[47]}]
-set_input_delay  {*}$reg_outside -min 0                          [get_ports {scan_in[47]}]
-set_output_delay {*}$reg_outside -max [expr {0.6 * $reg_period}] [get_ports {scan_out[47]}]
-set_output_delay {*}$reg_outside -min 0                          [get_ports {scan_out[47]}]
+set_input_delay  {*}$reg_outside -max [expr {0.6 * $reg_period}] [get_ports {scan_in[51]}]
+set_input_delay  {*}$reg_outside -min 0                          [get_ports {scan_in[51]}]
+set_output_delay {*}$reg_outside -max [expr {0.6 * $reg_period}] [get_ports {scan_out[51]}]
+set_output_delay {*}$reg_outside -min 0                          [get_ports {scan_out[51]}]
 
 # ============================================================================
 # Resets
