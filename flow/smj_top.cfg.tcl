@@ -123,6 +123,10 @@ set cfg(pin_groups) {
 }
 set cfg(pin_layers)     {{M4 M6} M7}
 
+# West pin and the name of its east partner, which is put at the same
+# height on the same layer
+set cfg(pin_mirror)     {{^pw_(.*)$} {pe_\1} {^scan_in\[50\]$} {scan_out[50]}}
+
 # ============================================================================
 # Power grid
 # ============================================================================
@@ -211,8 +215,10 @@ set cfg(mode_ports)     {scan_en test_mode}
 # The corridor carries the pass-through bus east-west on M2, M4 and M6,
 # which keep more of their tracks than in the lane. With the lane's
 # adjustments the corridor overflowed by one track in 17 gcells, and with
-# 0.10 on M4 and 0.05 on M6 by one track in a few gcells.
-set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.05 M5 0.10 M6 0.00 M7 0.10}
+# 0.10 on M4 and 0.05 on M6 by one track in a few gcells. With 0.05 on M4,
+# one or two gcells at the mouth of the directory pair's channel were full
+# once the lanes had nine chains, and M4 keeps all its tracks since.
+set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
 set cfg(route_iters)    64
 set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

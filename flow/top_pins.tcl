@@ -63,4 +63,34 @@ if {[llength $loose]} {
 lassign $cfg(pin_layers) horizontal vertical
 place_pins -hor_layers $horizontal -ver_layers $vertical
 
+# ============================================================================
+# Pass-through pins
+# ============================================================================
+# Each east pin takes the height and layer of its west partner, so that two
+# engines placed side by side abut pin to pin.
+set moved 0
+foreach {west_pattern east_name} $cfg(pin_mirror) {
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![regexp $west_pattern $name]} {
+            continue
+        }
+        set partner [regsub $west_pattern $name $east_name]
+        if {[$block findBTerm $partner] eq "NULL"} {
+            error "pins: $name has no east partner $partner"
+        }
+        set box [[lindex [$bterm getBPins] 0] getBoxes]
+        set box [lindex $box 0]
+        set layer [[$box getTechLayer] getName]
+        set width  [expr {double([$box xMax] - [$box xMin]) / $dbu}]
+        set height [expr {double([$box yMax] - [$box yMin]) / $dbu}]
+        set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
+        set x [expr {double([$die xMax]) / $dbu - $width / 2}]
+        place_pin -pin_name $partner -layer $layer -location [list $x $y] \
+            -pin_size [list $width $height] -force_to_die_boundary
+        incr moved
+    }
+}
+puts "pins: $moved east pins mirror their west partners"
+
 save_stage
