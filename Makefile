@@ -234,8 +234,8 @@ bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
 # and then on the top, and the project's own scripts on the final layouts.
 .PHONY: signoff
 signoff: lane-final top-final top-views
-	signoff run signoff/smj_lane.toml -j $(THREADS) --out $(BUILD)/signoff/smj_lane
-	signoff run signoff/smj_top.toml -j $(THREADS) --out $(BUILD)/signoff/smj_top
+	signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane
+	signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/report.json \
 	  --lane $(BUILD)/signoff/smj_lane/report.json
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top flat-timing
