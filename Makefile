@@ -140,10 +140,11 @@ check-selftest: $(LANE)/place.odb
 	  && { echo "selftest: withdrawn shape not found"; exit 1; } || echo "selftest: withdrawn shape fails as it should"
 	@python3 scripts/module_cells.py tests/cases/module_cells_bad.v --lib tests/cases/module_cells.lib > /dev/null 2>&1 \
 	  && { echo "selftest: cells counted in a bad netlist"; exit 1; } || echo "selftest: cell count of a bad netlist fails as it should"
-	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass.json --lane tests/cases/ir_total/lane_pass.json > /dev/null \
+	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass --lane tests/cases/ir_total/lane_pass.json > /dev/null \
 	  || { echo "selftest: drops within their shares fail the total"; exit 1; }
-	@for case in top_high:lane_high top_pass:lane_unparsed top_pass:lane_one_rail; do \
-	   python3 scripts/check_ir_total.py --top tests/cases/ir_total/$${case%%:*}.json \
+	@for case in top_high:lane_pass top_pass:lane_high_over top_no_blocks:lane_pass top_unparsed:lane_pass \
+	             top_pass:lane_unparsed top_pass:lane_one_rail; do \
+	   python3 scripts/check_ir_total.py --top tests/cases/ir_total/$${case%%:*} \
 	     --lane tests/cases/ir_total/$${case#*:}.json > /dev/null 2>&1 \
 	     && { echo "selftest: drop total passed $$case"; exit 1; }; \
 	   echo "selftest: drop total of $$case fails as it should"; \
@@ -236,7 +237,7 @@ bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
 signoff: lane-final top-final top-views
 	signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane
 	signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top
-	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/report.json \
+	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/ir \
 	  --lane $(BUILD)/signoff/smj_lane/report.json
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top flat-timing
 	$(MAKE) --no-print-directory check-lane-floorplan check-top-floorplan check-slvt \

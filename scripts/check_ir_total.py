@@ -4,35 +4,85 @@
 # ----------------------------------------------------------------------------
 """Add the lane's worst static drop to the top's, rail by rail.
 
-The sign-off reports of the two levels each give the worst drop of one level
-from its own supply pins or feed points. A lane cell sees both, so their sum
-is held to the specification's 3% and each level to its share of the plan.
+The top's sign-off analysis draws each hardened block's whole current at one
+node, so the block instances' own rows in its voltage map stand for no real
+pin. The top's figure is therefore its worst drop at every other instance
+pin, read from the voltage maps of the top's sign-off run. The lane's figure
+is the worst drop of the lane's own sign-off run. A lane cell sees both, so
+their sum is held to the specification's 3% and each level to its share.
 """
 
 import argparse
+import csv
+import fnmatch
 import json
+import os
 import re
 import sys
 
 TOTAL_PCT = 3.0
 SHARES_PCT = {"top": 2.5, "lane": 0.5}
-RAILS = ("VDD", "VSS")
+RAILS = {"VDD": "power", "VSS": "ground"}
+COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 ITEM = re.compile(r"^\s*([0-9.]+) % \(at most ([0-9.]+)\), ([0-9.]+) mV at (\S+) \(([-0-9.]+), ([-0-9.]+)\)")
 
 
-def drops(path, level):
-    """Worst drop a rail from one level's sign-off report."""
+def fail(message):
+    sys.exit(f"ir_total: {message}")
+
+
+def top_drops(folder, blocks, supply):
+    """Worst drop a rail over the top's instance pins, blocks apart."""
+    found = {}
+    for rail, kind in RAILS.items():
+        path = os.path.join(folder, f"{rail}.voltage.csv")
+        try:
+            with open(path, newline="") as file:
+                reader = csv.reader(file)
+                header = next(reader, None)
+                if header != COLUMNS:
+                    fail(f"top: {path} has the header {header}, not {COLUMNS}")
+                worst = None
+                lumped = []
+                for number, row in enumerate(reader, start=2):
+                    if len(row) != len(COLUMNS):
+                        fail(f"top: unparsed line {number} of {path}: {row}")
+                    try:
+                        volts = float(row[5])
+                        x, y = float(row[3]), float(row[4])
+                    except ValueError:
+                        fail(f"top: unparsed line {number} of {path}: {row}")
+                    drop = supply - volts if kind == "power" else volts
+                    pct = 100.0 * drop / supply
+                    if any(fnmatch.fnmatchcase(row[0], block) for block in blocks):
+                        lumped.append((pct, row[0]))
+                        continue
+                    if worst is None or pct > worst["pct"]:
+                        worst = {"pct": pct, "mv": 1000.0 * drop, "at": f"{row[0]} ({x:.3f}, {y:.3f})"}
+        except OSError as error:
+            fail(f"top: cannot read {path}: {error}")
+        if worst is None:
+            fail(f"top: {path} holds no instance pin outside the blocks")
+        if not lumped:
+            fail(f"top: {path} holds no row of the blocks {' '.join(blocks)}")
+        worst["lumped"] = sorted(lumped, reverse=True)
+        found[rail] = worst
+    return found
+
+
+def lane_drops(path):
+    """Worst drop a rail from the lane's sign-off report."""
     try:
         with open(path) as file:
             report = json.load(file)
     except (OSError, ValueError) as error:
-        sys.exit(f"ir_total: {level}: cannot read {path}: {error}")
+        fail(f"lane: cannot read {path}: {error}")
 
     check = report.get("checks", {}).get("ir")
     if not check:
-        sys.exit(f"ir_total: {level}: {path} holds no ir check")
+        fail(f"lane: {path} holds no ir check")
     if check.get("status") != "pass":
-        sys.exit(f"ir_total: {level}: the ir check in {path} is {check.get('status')}, not pass")
+        fail(f"lane: the ir check in {path} is {check.get('status')}, not pass")
 
     found = {}
     for item in check.get("items", []):
@@ -41,23 +91,26 @@ def drops(path, level):
             continue
         match = ITEM.match(item.get("text", ""))
         if not match:
-            sys.exit(f"ir_total: {level}: unparsed item {name}: {item.get('text')!r}")
-        rail = name.split("/", 1)[1]
-        found[rail] = {"pct": float(match[1]), "mv": float(match[3]), "at": match[4]}
+            fail(f"lane: unparsed item {name}: {item.get('text')!r}")
+        found[name.split("/", 1)[1]] = {"pct": float(match[1]), "mv": float(match[3]),
+                                        "at": f"{match[4]} ({match[5]}, {match[6]})"}
 
     missing = [rail for rail in RAILS if rail not in found]
     if missing:
-        sys.exit(f"ir_total: {level}: {path} has no drop item for {' '.join(missing)}")
+        fail(f"lane: {path} has no drop item for {' '.join(missing)}")
     return found
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--top", required=True, help="report.json of the top's sign-off")
-    parser.add_argument("--lane", required=True, help="report.json of the lane's sign-off")
+    parser.add_argument("--top", required=True, help="ir folder of the top's sign-off run")
+    parser.add_argument("--lane", required=True, help="report.json of the lane's sign-off run")
+    parser.add_argument("--blocks", default="u_lane*", help="instance patterns of the hardened blocks")
+    parser.add_argument("--supply", type=float, default=0.7, help="supply voltage")
     args = parser.parse_args()
 
-    levels = {"top": drops(args.top, "top"), "lane": drops(args.lane, "lane")}
+    blocks = args.blocks.split(",")
+    levels = {"top": top_drops(args.top, blocks, args.supply), "lane": lane_drops(args.lane)}
 
     failed = False
     print(f"ir_total: {'rail':<5} {'top %':>7} {'lane %':>7} {'sum %':>7} {'limit':>6}  verdict")
@@ -74,9 +127,12 @@ def main():
         failed |= bool(faults)
         verdict = "FAIL " + ", ".join(faults) if faults else "PASS"
         print(f"ir_total: {rail:<5} {top:7.3f} {lane:7.3f} {total:7.3f} {TOTAL_PCT:6.1f}  {verdict}")
-    for level in ("top", "lane"):
-        worst = ", ".join(f"{rail} at {levels[level][rail]['at']}" for rail in RAILS)
-        print(f"ir_total: worst {level} nodes: {worst}")
+    for rail in RAILS:
+        for level in ("top", "lane"):
+            worst = levels[level][rail]
+            print(f"ir_total: {rail} worst {level} pin {worst['at']}, {worst['mv']:.2f} mV")
+        lumped = ", ".join(f"{name} {pct:.3f}%" for pct, name in levels["top"][rail]["lumped"])
+        print(f"ir_total: {rail} block nodes left out: {lumped}")
 
     sys.exit(1 if failed else 0)
 
