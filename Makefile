@@ -138,6 +138,8 @@ check-selftest: $(LANE)/place.odb
 	  && { echo "selftest: withdrawn shape in the memory list"; exit 1; } || echo "selftest: memory list asked for the withdrawn shape fails as it should"
 	@python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.v > /dev/null \
 	  && { echo "selftest: withdrawn shape not found"; exit 1; } || echo "selftest: withdrawn shape fails as it should"
+	@python3 scripts/drc_windows.py --total 1 bad=tests/cases/drc_windows_bad > /dev/null 2>&1 \
+	  && { echo "selftest: DRC windows read from a folder without windows"; exit 1; } || echo "selftest: DRC windows of a bad folder fail as it should"
 	@python3 scripts/module_cells.py tests/cases/module_cells_bad.v --lib tests/cases/module_cells.lib > /dev/null 2>&1 \
 	  && { echo "selftest: cells counted in a bad netlist"; exit 1; } || echo "selftest: cell count of a bad netlist fails as it should"
 	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass --lane tests/cases/ir_total/lane_pass.json > /dev/null \
