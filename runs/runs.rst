@@ -33,7 +33,17 @@ r12    lane         whole sign-off,     +70.9       0        +13.2 (FF)  0      
 r13    top          routed              +23.6       0        +11.8 (FF)  0         0      n/a
 r14    top          whole sign-off,     +52.9       0        +6.9 (FF)   0         0      11,351
                     SIGNOFF OPEN
+r15    lane         routed, ECO         +40.5       0        +8.1 (FF)   0         0      6,374
+r15    top          routed, ECO         +20.0       0        +9.7 (FF)   0         0      11,244
+r16    both         clean make          lane +51.3  0        +8.2 (FF)   0         0      n/a
+                    signoff, top FAIL
+                    on ir
+r17    lane         run of record,      +51.3       0        +8.2 (FF)   0         0      6,374
+                    SIGNOFF PASS
+r17    top          run of record,      +34.8       0        +11.3 (FF)  0         0      11,244
+                    SIGNOFF OPEN
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
-The top's WNS is ``core_clk``. Its ``fab_clk`` read -107.4 before the fix of
+The r15 rows give the flow's own timer after the ECO stage, which reads setup
+10 to 15 ps lower than sign-off. The top's WNS is ``core_clk``. Its ``fab_clk`` read -107.4 before the fix of
 r04 and +135.6 after it.
