@@ -85,15 +85,15 @@ R11   high      The scheduler's macros are 42 um tall and       A 20 um pass-thr
                 pass-through wires have only M6 over them (492  of 74 um, lanes of 150 x 80 um and a die    floorplan check, run r04; the top's
                 usable tracks) and share it with 536 lane       of about 320 x 246 um. The ``pw_`` and      top routes with no overflow
                 stream wires. The stock macro halo does not     ``pe_`` pins are spread over the band's     with a corridor of 22 um,
-                fit either.                                     height.                                     runs r11 and r13
+                fit either.                                     height.                                     runs r11, r13, r15 and r17
 R12   medium    The two-port macros' Liberty alone gives about  The drop is shared as 0.5% in the lane and  The ``signoff`` ir check at
                 4.4 mW each with both clocks running, and the   2.5% at the top. The lane's grid is sized   both levels, with the bump
                 specification's macro power is added to it.     for the sum of Liberty and specification    feed points as sources,
-                With 1.0% of the drop given to the lane, the    power.                                      the lane passes at 0.25%; the top
-                top's 2.0% was at risk at a 40 um bump pitch.                                               reads 2.97% and 3.24% at the
-                                                                                                            lanes' centre nodes and at most
-                                                                                                            1.86% elsewhere, open (runs r12
-                                                                                                            and r14)
+                With 1.0% of the drop given to the lane, the    power.                                      the lane passes at 0.22%; the top
+                top's 2.0% was at risk at a 40 um bump pitch.                                               is open (``tool:``), and
+                                                                                                            scripts/check_ir_total.py adds
+                                                                                                            the two levels' drops per rail,
+                                                                                                            2.12% at most, run r17
 ====  ========  ==============================================  ==========================================  ==============================
 
 2. Review of the plan and the interface specification
@@ -160,8 +160,9 @@ I1    high      Synthesis built each reset synchronizer's       The bypass is bu
                 test-mode bypass with a redundant term, so the  two AND-OR cells under ``dont_touch``, and  run r05
                 raw ``core_rst_n`` pin reached 620 registers    synthesis keeps the synchronizer's
                 even with ``test_mode`` held low.               borders.
-I2    medium    The lane has 10,324 flops, so its eight chains  None within the plan, which fixes eight     The floorplan check reports it,
-                hold 1,291 flops each against about 1,200.      lane chains. Shift time is 1,291 cycles.    listed as pending, run r03
+I2    medium    The lane has 10,324 flops, so its eight chains  The lane has nine chains and the top 52     The floorplan check and the scan
+                hold 1,291 flops each against about 1,200.      scan ports, a port change after freeze for  shift through all 61 chains,
+                                                                the chain report of r03.                    runs r15 and r17
 I3    low       "Two cycles after the access starts" had two    The interface gives the edge at which       test=csr, run r06
                 readings, and the bench and the RTL took        ``csr_ack`` rises.
                 different ones.
@@ -184,4 +185,20 @@ I8    medium    The lane's grid drops 1.01% at the two-port     Each memory has 
                 memories, against its 0.5% share, because an    their own cuts, and the core's M5 straps    lane: 0.25%, run r12
                 8.36 um memory meets one or two M5 straps of    are 2.7 um apart.
                 each net.
+I9    medium    The lane memory grid's V4 vias filled the       Each bar via is rebuilt with one cut and    The kit's deck on the memory
+                0.096 um supply bars with M4, an even multiple  an M4 of the minimum width inside the       grid (r15) and the top's drc
+                of the M4 width. Hidden by the memories' pins   bar.                                        check, run r17
+                in the lane, they broke M4.W.3 2,086 times in
+                the top's GDS (r14).
+I10   high      ``por_n`` alone in mid-job cleared the job      The read tags carry a copy of the job       test=por at RTL (r15) and in the
+                number of the read tags, so the read adapter    number taken at the job's start, and        sign-off coverage and mutants,
+                dropped the job's own data and the job never    ``por_n`` clears only the counter that JOB  run r17
+                ended (test=por, r15).                          reads.
+I11   high      After the scan ports moved, the SDC still       The SDC numbers the chains as the ports     The ECO stage failed on it (r15);
+                timed ports 46 and 47 on ``fab_clk`` and        now run.                                    the top's sign-off timing, run
+                ``reg_clk`` and left 48 to 51 without a                                                     r17
+                budget.
+I12   medium    The east pass-through pins were placed apart    Each ``pe_`` pin is put at the height and   The pin order of the top, run
+                from their west partners, so two engines side   on the layer of its ``pw_`` partner.        r17
+                by side could not abut.
 ====  ========  ==============================================  ==========================================  ==============================

@@ -16,8 +16,25 @@ The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
 east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-The figures below come from the routed databases and the sign-off runs named
-beside them (records in runs/).
+The main figures of the block are listed below from the run of record r17
+(runs/r17_run_of_record.rst), which is release 1.0. Figures that rest on the
+memories' typical-only views are marked as estimates.
+
+===============================  ======================================================
+Item                             Value
+===============================  ======================================================
+Die                              320.166 x 250.560 um, 80,220.8 um2
+Standard cells, routed           208,080 (4 x 34,061 in the lanes, 71,836 in the
+                                 top), and 26 macros
+Setup slack, SS, ``func``        top +34.8 ps and lane +51.3 ps at sign-off, +21.5 ps
+                                 flat
+Hold slack, FF, ``func``         top +11.3 ps and lane +8.2 ps at sign-off, +9.7 ps
+                                 flat
+Power on the workload, TT        198.2 mW (*estimate*)
+Static drop, both levels added   2.12% VDD, 2.00% VSS (*estimate*)
+Sign-off                         lane SIGNOFF PASS, top SIGNOFF OPEN on the drop
+                                 (``tool:``, section 10)
+===============================  ======================================================
 
 2. Hand-off views
 =================
@@ -26,8 +43,18 @@ beside them (records in runs/).
 into build/handoff/. It runs after ``make signoff``, and from a clean checkout
 it builds every stage that it needs first. It then writes a manifest and reads
 every view back. It fails on a missing or empty view, on a file in the folder
-that is no view, and on any fault that the read-back finds. None of the views is kept in the repository. The files
-are listed below, where ``LEVEL`` stands for ``smj_lane`` and ``smj_top``.
+that is no view, and on any fault that the read-back finds. None of the views
+is kept in the repository, and from a clean checkout they are rebuilt with the
+two commands below. The first builds both levels to GDS and signs them off
+(README.rst, section 2), so that the views come from signed-off databases.
+
+.. code-block:: text
+
+   make signoff
+   make handoff
+
+The files are listed below, where ``LEVEL`` stands for ``smj_lane`` and
+``smj_top``.
 
 ==============================  ==============================================  =============================  ======================
 File                            Contents                                        Made by                        Rebuilt by
@@ -134,12 +161,161 @@ truncated Liberty file and with an SDC that names a missing port, and the
 manifest on a copy with an empty LEF, from tests/cases. Each must fail on the
 view that was replaced.
 
-3. Clocks and resets
+3. Placement
+============
+
+3.1 Outline and orientation
+---------------------------
+
+The engine is a rectangle of 320.166 x 250.560 um with its origin at the lower
+left corner (doc/plan.rst, section 12). The abstract and the GDS have exactly
+this outline, and the read-back checks both against it (section 2.2). Inside
+it the lanes stand in two rows of two, with the top band between them, as
+listed below. The port strips of 6.21 um lie along the north and south edges,
+and a margin of 5 um lies inside the west and east edges, where the
+pass-through pins enter.
+
+============  ==========  ===========
+Instance      Position    Orientation
+============  ==========  ===========
+``u_lane0``   north-west  R0
+``u_lane1``   north-east  MY
+``u_lane2``   south-west  MX
+``u_lane3``   south-east  R180
+============  ==========  ===========
+
+The views and every analysis are made with the engine in R0. The engine may
+also be placed MX, MY or R180, which keep the direction of every layer. Its
+pins and feed points (section 8) then move with it, and in MY and R180 the
+pass-through runs from east to west. A quarter turn is not allowed, because
+the edge pins of the west and east sides are on the horizontal layers M4 and
+M6, the north and south pins on the vertical M7, and the supply pins are
+vertical M9 straps.
+
+3.2 Layers and keep-outs
+------------------------
+
+The engine uses every metal layer of the kit, as listed below
+(flow/smj_top.cfg.tcl, flow/smj_lane.cfg.tcl).
+
+=====  ==========  ============================================================
+Layer  Direction   Use
+=====  ==========  ============================================================
+M1     vertical    Cell pins and rails
+M2     horizontal  Rails and signal routing at both levels
+M3     vertical    Signal routing at both levels
+M4     horizontal  Signal routing, memory pins, west and east pins
+M5     vertical    Signal routing and power straps, the lanes' pins
+M6     horizontal  Signal routing and power straps, the lanes' supply pins,
+                   west and east pins
+M7     vertical    Top signal routing, north and south pins, power straps over
+                   the lanes
+M8     horizontal  Power mesh only
+M9     vertical    Power mesh only, and the engine's supply pins
+=====  ==========  ============================================================
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so no
+layer is left free and the chip routes nothing across the engine. Chip wires
+reach the engine only at its pins on the edges. The engine needs no halo of
+its own, because its strips and margins are inside the outline and no shape of
+the engine lies outside it. The chip's usual spacing between a hard block and
+its own cells and wires applies.
+
+3.3 Neighbouring engines
+------------------------
+
+In the accelerator the ``pe_`` pins of one engine drive the ``pw_`` pins of
+the next. The neighbor engine's 512-bit bus enters at the west edge
+(``pw_valid``, ``pw_data``) and leaves at the east edge (``pe_valid``,
+``pe_data``) exactly two ``fab_clk`` cycles later, with no flow control
+(doc/interface.rst, section 12). A ``fab_rst_n`` reset clears the two valid
+bits, and ``pe_valid`` stays low while it lasts. Beats in flight are lost.
+
+The 513 pins of each side are spread over the height of the band, from
+y = 87.21 um to y = 163.35 um, on M4 and M6. The ``fab_clk`` scan chain enters
+and leaves with them, on ``scan_in[50]`` at the west edge and ``scan_out[50]``
+at the east edge. Each east pin is placed at the height and on the layer of its
+west partner (bit i of ``pe_data`` beside bit i of ``pw_data``, ``pe_valid``
+beside ``pw_valid`` and ``scan_out[50]`` beside ``scan_in[50]``), so two engines
+of the same orientation placed side by side abut pin to pin, and the chip can
+join them with straight wires on the same layer across any channel it leaves
+between them (``pin_mirror`` in flow/smj_top.cfg.tcl, run r15).
+
+Each of the two engines uses 400 ps of the 1000 ps ``fab_clk`` period between
+its pin and its register. The wire between them must therefore fit in the
+remaining 200 ps less the 30 ps setup uncertainty, which is 170 ps, including
+the chip's clock skew between the two engines. Both engines must take the same
+``fab_clk``, because the bus has no crossing. Both sides are constrained with
+a least outside delay of 0, so the chip must keep the receiving engine's clock
+from arriving later than the sending engine's by more than the least delay of
+the wire.
+
+The spacing between neighbours is the chip's choice. On a bump array of
+uniform 40 um pitch the feed points of section 8 fall on the bumps of every
+engine only when engines of the same orientation have origins a multiple of
+40 um apart. That gives a pitch of 360 um and a channel of 39.834 um between
+neighbours.
+
+4. Ports
+========
+
+The ports are specified in doc/interface.rst, section 2. They lie on the edges
+as listed below (``pin_groups`` in flow/smj_top.cfg.tcl), and the pin order
+gives the position of every pin (section 2.1). Spans are measured from the
+die's lower left corner.
+
+=========================================  ======  ======  =====================
+Ports                                      Edge    Layer   Span (um)
+=========================================  ======  ======  =====================
+``rw_``                                    north   M7      x 70.44 to 160.08
+``rr_``                                    north   M7      x 160.08 to 249.73
+``tin_``                                   south   M7      x 57.63 to 140.87
+Clocks, resets, ``csr_``, ``scan_en``,     south   M7      x 140.87 to 185.70
+``test_mode``, scan chains other than 50
+``pair_``                                  south   M7      x 185.70 to 262.54
+``pw_``, ``scan_in[50]``                   west    M4, M6  y 87.21 to 163.35
+``pe_``, ``scan_out[50]``                  east    M4, M6  y 87.21 to 163.35
+=========================================  ======  ======  =====================
+
+Every port is registered inside the engine. Each input is taken into a
+register of its clock domain and each output is driven from one, and no input
+reaches an output without a register. The chip therefore sees one setup and
+hold check at each input and one clock-to-output at each output, as the timing
+views give them. The budgets of mode ``func`` are listed below as the part of
+the period that the engine uses between the pin and its register, and the part
+left to the outside (constraints/smj_top.sdc, signoff/smj_top.limits.toml).
+
+==========================  ===============  ==========  ======  =======
+Ports                       Clock            Period      Engine  Outside
+==========================  ===============  ==========  ======  =======
+``rw_``, ``rr_``            ``core_clk``     1250 ps     560 ps  690 ps
+``tin_``                    ``core_clk``     1250 ps     500 ps  750 ps
+``pair_``                   ``core_clk``     1250 ps     625 ps  625 ps
+``csr_``                    ``reg_clk``      10 ns       5 ns    5 ns
+``pw_``                     ``fab_clk``      1000 ps     400 ps  600 ps
+``pe_``                     ``fab_clk``      1000 ps     400 ps  600 ps
+``scan_in``, ``scan_out``   chain's clock    its period  40%     60%
+==========================  ===============  ==========  ======  =======
+
+The outside's part is counted from the mean arrival of the clock at the
+engine's own registers. The engine's clock insertion delay therefore lies
+outside the budgets, and the chip balances its clock tree against it as the
+timing views give it. Every least outside delay is 0. The budgets assume a
+``BUFx4_ASAP7_75t_L`` driver on each input and a 10 fF load on each output. In
+mode ``shift`` every clock runs at 10 ns and every port leaves 6 ns to the
+outside.
+
+The reset pins are asynchronous. Each is bounded by one period of its clock
+from the pin to its synchronizer and has no hold requirement. ``scan_en`` and
+``test_mode`` are static, and they may change only while the clocks are
+stopped.
+
+5. Clocks and resets
 ====================
 
 The engine takes three clocks, which are asynchronous to each other and need
-no phase relation. They are listed below with the uncertainty that the engine's
-timing already includes.
+no phase relation. They are listed below with the uncertainty that the
+engine's timing already includes.
 
 ============  =========  ============  ========================  =====================
 Clock         Frequency  Shift mode    Setup uncertainty (ps)    Hold uncertainty (ps)
@@ -149,20 +325,43 @@ Clock         Frequency  Shift mode    Setup uncertainty (ps)    Hold uncertaint
 ``reg_clk``   100 MHz    100 MHz       300                       8
 ============  =========  ============  ========================  =====================
 
-Each domain has its own active-low reset (``core_rst_n``, ``fab_rst_n``,
-``reg_rst_n``). The pins may be asserted and released at any time, because the
-engine synchronizes both edges. A reset must be held low for at least four
-cycles of its domain's clock, and that clock must run during the reset. Any
-domain can be reset alone during operation, with the effects given in
-doc/interface.rst, section 3.
+Every reset pin is taken through a two-flop synchronizer on its clock for
+assertion as well as release, so it may be asserted and released at any time.
+When a synchronized reset asserts, the domain's handshake outputs fall from
+their registers one cycle before the logic behind them is reset, and they stay
+low until the logic is released. The chip thus sees only registered edges, and
+a transfer on the edge at which the outputs fall is taken as usual. A reset
+must be held low for at least four cycles of its clock while that clock runs.
+The resets are listed below with the effect of each one alone, which
+doc/interface.rst, section 3 gives in full.
 
-The power-on reset ``por_n`` clears the job counter. It must be asserted at
-power-up together with the three domain resets, and it must not be asserted at
-any other time. The job counter keeps a stale read response of an aborted job
-from reaching the next job, and it can do so only if it survives the domain
-resets.
+==============  ============  ===============  ================================================
+Reset           Synchronizer  Least pulse      Effect alone
+==============  ============  ===============  ================================================
+``core_rst_n``  ``core_clk``  4 cycles, 5 ns   Aborts the running job and drops every tuple,
+                                               run and pair in the core. The register port
+                                               reports ABORTED, and later read responses of
+                                               the aborted job are discarded. JOB keeps its
+                                               value.
+``fab_rst_n``   ``fab_clk``   4 cycles, 4 ns   Clears the two valid bits of the pass-through.
+                                               Beats in flight are lost.
+``reg_rst_n``   ``reg_clk``   4 cycles, 40 ns  Returns every register to its reset value. A
+                                               running job goes on to its end with the
+                                               configuration it started with.
+``por_n``       ``core_clk``  4 cycles, 5 ns   Clears the job counter, so that JOB reads 0 and
+                                               the next job is job 1. A running job goes on to
+                                               its end.
+==============  ============  ===============  ================================================
 
-4. Memory fabric
+At power-up ``por_n`` and the three domain resets must be asserted together.
+The testbench holds all four low for 100 ns from time zero (doc/testplan.rst,
+section 1). ``por_n`` is needed only at power-up. Asserted alone later, it
+clears no more than the counter that JOB reads, because the read tags carry a
+copy of the job number taken when the job starts (doc/plan.rst, section 12).
+This changed after freeze for the failing run ``test=por``, which passes since
+run r15.
+
+6. Memory fabric
 ================
 
 The engine reads and writes its runs on the ``rw_`` and ``rr_`` ports at the
@@ -181,103 +380,210 @@ A longer latency lowers the join rate but never changes the result. The engine
 keeps ``rr_rsp_ready`` high while it is out of reset, so the fabric need not
 hold back response beats.
 
+Each lane's response buffer holds 4 beats, one fewer than its round trip needs
+at the latency bound. An entry turns in the latency plus 7 cycles, and a lane
+unpacks one beat in 4 cycles (doc/plan.rst, section 2.3). At 12 cycles an
+older run streams at 16 tuples in 19 cycles, and a latency of 9 cycles or less
+keeps one tuple per cycle in every lane.
+
 A job uses 256 fabric slots of 2,048 bytes from ``RUN_BASE``, which is
 512 KiB. The eight engines of the accelerator must therefore be given
 ``RUN_BASE`` values whose regions do not overlap.
-
-5. Port budgets
-===============
-
-The fabric ports (``rw_``, ``rr_``) lie on the north edge, and the ingest port
-(``tin_``), the result port (``pair_``) and the register port (``csr_``) on the
-south edge. The port budgets are listed below as the part of the period that
-the engine uses between the pin and its register, and the part left to the
-outside.
-
-==========  ==========  ======  =======
-Ports       Period      Engine  Outside
-==========  ==========  ======  =======
-``rw_``     1250 ps     560 ps  690 ps
-``rr_``     1250 ps     560 ps  690 ps
-``tin_``    1250 ps     500 ps  750 ps
-``pair_``   1250 ps     625 ps  625 ps
-``csr_``    10 ns       5 ns    5 ns
-``pw_``     1000 ps     400 ps  600 ps
-``pe_``     1000 ps     400 ps  600 ps
-==========  ==========  ======  =======
-
-The budgets assume a ``BUFx4_ASAP7_75t_L`` driver on each input and a 10 fF
-load on each output.
-
-6. Pass-through
-===============
-
-The neighbor engine's 512-bit bus enters at the west edge (``pw_valid``,
-``pw_data``) and leaves at the east edge (``pe_valid``, ``pe_data``) exactly
-two ``fab_clk`` cycles later, with no flow control. In the accelerator the
-``pe_`` pins of one engine drive the ``pw_`` pins of the next. Each of the two
-engines uses 400 ps of that 1000 ps path, so the wire between them must fit in
-the remaining 200 ps, less the 30 ps setup uncertainty. The pins are spread
-over the height of the top band on M4 and M6, and their positions are given in
-the pin order. A ``fab_rst_n`` reset clears the two valid bits, and
-``pe_valid`` stays low while it lasts. Beats in flight are lost.
 
 7. Scan and test
 ================
 
 The engine has the modes ``func`` and ``shift``. In ``shift`` all three clocks
 run at 100 MHz, ``scan_en`` and ``test_mode`` are high, the reset synchronizers
-are bypassed and all clock gates are on. In ``func`` both pins are low.
+are bypassed and every clock gate is on. In ``func`` both pins are low, and the
+timing views are written in that mode.
 
-The engine has 48 scan chains on ``scan_in[47:0]`` and ``scan_out[47:0]``. The
-chain numbers are listed below. Each chain holds one clock domain and was
-planned at no more than about 1,200 flops. The 48 chains hold 261 to 1,291
-flops, the lanes' chains 1,290 or 1,291 each, so shift takes 1,291 cycles
-(runs r03 and r14).
+The engine has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
+of which holds one clock domain. They are listed below. The lanes' chains
+pass through the top unchanged, and their lengths follow from the lane's
+10,324 flops in nine chains. The lengths are those of the run of record r17.
 
-===========  =========  ==========================================
-Chains       Domain     Registers
-===========  =========  ==========================================
-0 to 31      core_clk   Lane k on chains 8k to 8k+7 (k = 0 to 3)
-32 to 45     core_clk   Top logic
-46           fab_clk    Pass-through
-47           reg_clk    Register port
-===========  =========  ==========================================
+===========  ============  ================================  ===================
+Chains       Domain        Registers                         Flops a chain
+===========  ============  ================================  ===================
+9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,148 on 9k, 1,147
+                                                             on the others
+36 to 49     ``core_clk``  Top logic                         1,061 or 1,062
+50           ``fab_clk``   Pass-through                      1,029
+51           ``reg_clk``   Register port                     261
+===========  ============  ================================  ===================
 
-8. Floorplan and power
-======================
+A full load therefore takes as many ``shift`` cycles as the longest lane chain,
+1,148 cycles or 11.48 us at 100 MHz (r17).
 
-The lanes stand in two rows of two, with the top band between them. Their
-placement is listed below, which turns the join-side pins of all four lanes
-toward the centre of the die.
+The kit's scan flip-flops have only an inverted output. The chains are
+stitched from each flop's ``QN`` to the scan input of the next, with no
+inverter added (flow/scan_stitch.tcl), so every flop inverts the bit that it
+passes on. A chain of N flops returns ``scan_in`` on ``scan_out`` N cycles
+later, inverted when N is odd. The stitch also counts any inverter between the
+top's scan ports and a lane's, and writes each chain with its length and
+every link's inversion to build/smj_lane/scan_chains.txt and
+build/smj_top/scan_chains.txt. The pattern tool must take each chain's length
+and polarity from these files, which are not among the hand-off views.
 
-============  ==========  ===========
-Instance      Position    Orientation
-============  ==========  ===========
-``u_lane0``   north-west  R0
-``u_lane1``   north-east  MY
-``u_lane2``   south-west  MX
-``u_lane3``   south-east  R180
-============  ==========  ===========
+The scan shift simulation (``make scan-shift-lane``, ``make scan-shift-top``)
+shifts a pattern of its own through every chain of the stitched netlist, with
+each lane as its own stitched netlist at the top, for 100 cycles beyond the
+longest chain at 10 ns. A chain fails if ``scan_out`` carries a known value
+before the chain's length, or if any later bit differs from ``scan_in`` of
+that many cycles before with the chain's polarity applied.
+``make scan-shift-selftest`` crosses the input of one lane chain and must fail
+on that chain alone. In the run of record r17 all 9 lane chains and all 52
+chains of the top pass.
 
-The lanes route on M1 to M6 and the top on M1 to M7. M8 and M9 carry only the
-engine's power mesh. The chip feeds the M9 straps from its bump array, and the
-engine's drop analysis assumes feed points at a pitch of 40 um on each rail.
+In ``func`` every ``scan_out`` carries the state of its chain's last flop,
+which has no reset. The ports are therefore unknown after reset in a
+four-state simulation of the final netlists (967 edges, runs r12 and r14,
+doc/testplan.rst, section 7), and the chip must not use them in ``func``.
+Capture and pattern generation were not run (r03).
 
-The engine's static drop is at most 3% per rail, counted from those feed
-points. It is shared as 0.5% inside each lane and 2.5% in the top, because the
-two drops add. The drop in the chip's bumps and package is outside this figure.
+8. Power
+========
 
-The figures that the chip's power plan needs are listed below.
+The lanes route on M1 to M6 and carry their supply pins on M6. The top's M7
+straps drop onto the lanes' M6 pins and the band's M6 straps, and an M8 and M9
+mesh carries only power. The M9 straps are the engine's supply pins. The
+straps of the upper layers are listed below (flow/smj_top.cfg.tcl). The
+spacing is that between a VDD strap and the VSS strap beside it, and the
+pitch is that of one rail.
 
-================================  ==========================================================
-Figure                            Value
-================================  ==========================================================
-Static drop, lane                 0.20% VDD, 0.25% VSS from its M6 pins (*estimate*, run r12)
-Static drop, top                  at most 1.86% VDD and 1.82% VSS at its own cells, 2.97% and
-                                  3.24% where sign-off draws each lane's power at one node
-                                  (*estimate*, run r14)
-Engine power on the workload      198.6 mW at TT, of which 37.26 mW in each lane
-                                  (*estimate*, run r14)
-Die size                          320.166 x 250.560 um
-================================  ==========================================================
+=====  ==========  ============  ==========  ===========  ==========
+Layer  Direction   Width (um)    Spacing     Pitch (um)   Offset
+                                 (um)                     (um)
+=====  ==========  ============  ==========  ===========  ==========
+M7     vertical    0.544         0.480       10.8         2.0
+M8     horizontal  2.0           3.0         10.0         4.0
+M9     vertical    2.0           8.0         20.0         10.0
+=====  ==========  ============  ==========  ===========  ==========
+
+The chip feeds the M9 straps from its bumps. The drop analysis takes one feed
+point for each bump, on every other M9 strap of each rail, 40 um apart along
+the strap, which is a 40 um pitch for each rail in both directions
+(``[power]`` sources in signoff/smj_top.toml). The feed points are listed
+below in the engine's own coordinates, 48 for each rail. The grid stage
+writes them to build/smj_top/reports/feed_points.toml, and
+``make top-sources`` fails until the sign-off configuration holds the same
+list. The drop figures hold only if the chip's bumps land on these points.
+
+=====  =============================  =============================
+Rail   x of the straps (um)           y along each strap (um)
+=====  =============================  =============================
+VDD    21.08 + 40k, k = 0 to 7        41.1 + 40j, j = 0 to 5
+VSS    11.08 + 40k, k = 0 to 7        21.1 + 40j, j = 0 to 5
+=====  =============================  =============================
+
+The engine's static drop is at most 3% per rail, counted from the feed points.
+The two levels' drops add, so the 3% is shared as listed below.
+The sign-off command draws each lane's whole current at one node at the lane's
+centre, so its own figure for the top is open in signoff/pending.
+``scripts/check_ir_total.py``, which ``make signoff`` runs, stands in. It takes
+the top's worst drop at every instance pin but the lanes' nodes from the top's
+sign-off voltage maps, adds the lane's worst drop from the lane's sign-off
+report, and fails when the sum exceeds 3% or a level exceeds its share, and
+when an input is missing, holds no lane node or has a line that it cannot
+read. Its bad inputs are in
+tests/cases/ir_total. Drops are given in % of 0.7 V (r17), and the drop in the
+chip's bumps and package is outside this figure.
+
+=====  =====  ============================================================  ========
+Level  Share  Static drop (*estimate*)                                      Run
+=====  =====  ============================================================  ========
+Lane   0.5%   0.22% VDD, 0.18% VSS from its M6 pins                         r17
+Top    2.5%   1.90% VDD, 1.82% VSS at every pin but the lanes' nodes, and   r17
+              2.97% and 3.24% at the nodes where the analysis draws each
+              lane's power
+Sum    3%     2.12% VDD, 2.00% VSS                                          r17
+=====  =====  ============================================================  ========
+
+For the drop analysis the specification gives 3 mW for each 256x64 macro and
+2 mW for each two-port macro. This is added to the power that the macros'
+Liberty views give for their clock pins (doc/plan.rst, section 9), as listed
+below. The sums are estimates, because the Liberty views are typical-only.
+
+======================  ==================  ==============  ===============
+Macro                   Specification (mW)  Liberty (mW)    Total (mW)
+======================  ==================  ==============  ===============
+``fakeram_256x64``      3.0                 about 2.3       about 5.3
+``fakeregfile_64x64``   2.0                 about 4.4       about 6.4
+``fakeregfile_128x64``  2.0                 about 4.4       about 6.4
+======================  ==================  ==============  ===============
+
+The engine draws 198.2 mW at TT on the sign-off workload (*estimate*, run
+r17), of which each lane counts with the 37.2 mW of its own sign-off (r17).
+The workload keeps every port ready at a read latency of 12, and it accepts
+4.0 tuples and delivers 4.0 pairs a cycle. The figure is an estimate, because
+the memories' power is only what their typical Liberty views give.
+
+9. Memory list
+==============
+
+The memories come from the ASAP7 memory set in the installed kit, which the
+chip flow reads by way of ``scripts/memory_list.py`` (``memory_list.py`` in the
+hand-off). The script lists every ``fakeram`` and ``fakeregfile`` macro under
+``$FLOW_HOME/platforms/asap7``, or the folder given with ``--platform``, that
+has both a LEF and a Liberty view, one line each with its name, LEF path and
+Liberty path. It fails when the kit has no such macro or lacks one named with
+``--need``, and it rewrites its output only when the content changes. The engine uses ``fakeram_256x64``,
+``fakeregfile_64x64`` and ``fakeregfile_128x64``, so the chip flow should call
+it as follows.
+
+.. code-block:: text
+
+   python3 memory_list.py --need fakeram_256x64 --need fakeregfile_64x64 \
+       --need fakeregfile_128x64 -o memories.txt
+
+The script always leaves out ``fakeram7_256x256``. The memory release in use
+withdraws that 256x256 single-port shape, which was first planned for the
+completion bitmap, and the bitmap is built from four 256x64 banks instead
+(doc/plan.rst, section 3). Leaving it out of the list keeps synthesis from
+binding it as a cell, and ``scripts/check_withdrawn.py`` fails any netlist
+that names it. For the installed kit the script lists the 17 macros below
+(``memories.txt`` in the hand-off, run r17).
+
+=========================  ==================================================================
+Family                     Macros
+=========================  ==================================================================
+``fakeram7``               ``fakeram7_128x64``, ``fakeram7_2048x39``, ``fakeram7_256x32``,
+                           ``fakeram7_256x34``, ``fakeram7_64x21``, ``fakeram7_64x25``,
+                           ``fakeram7_64x256``, ``fakeram7_64x28``
+``fakeram``                ``fakeram_256x128``, ``fakeram_256x64``, ``fakeram_32x46``,
+                           ``fakeram_512x8``, ``fakeram_64x20``, ``fakeram_64x22``
+``fakeregfile``            ``fakeregfile_128x64``, ``fakeregfile_32x46``, ``fakeregfile_64x64``
+=========================  ==================================================================
+
+10. Open items
+==============
+
+signoff/pending holds one open item of the top's sign-off, with a reason that
+starts with ``tool:``. Its figure and those of the engine's known weaknesses
+are listed below with the run or file that gave them.
+
+=============================  ==============================================  =======  =================================
+Item                           Figure                                          Source   Status
+=============================  ==============================================  =======  =================================
+Static drop of the top         2.97% VDD, 3.24% VSS at the nodes where the     r17      Open, ``tool:``. The sum of both
+                               analysis draws each lane's power, at most                levels at every other pin,
+                               1.90% and 1.82% at every other pin                       2.12% and 2.00%, stands in
+                               (*estimate*)                                             (section 8)
+Typical-only memory views      Timing at the memories with a 10% derate,       r17      Estimates
+                               memory power and static drop
+DRC deck coverage              36 of 144 windows in the lane and 172 of 858    r17      Three more draws a level
+                               in the top in each run                                   (runs/r17_run_of_record.rst)
+Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 28,970
+                               the specification's 27,000 and 18,000                    cells and the top to 34,127
+                                                                                        (r17)
+Response buffer                4 beats against 5 derived, 16 tuples in 19      plan,    Lowers the join rate, never the
+                               cycles at a 12-cycle latency                    2.3      result (section 6)
+Unknown ``scan_out`` in        566 edges of ``scan_out[7]`` unknown in         r17      Listed miss, doc/testplan.rst;
+``make bench-final``           ``func`` on the final netlists                           ``scan_out`` is used in
+                                                                                        ``shift`` only
+Scan capture                   Capture and pattern generation not run          r03      Open
+=============================  ==============================================  =======  =================================
+
+The cell limits are those of signoff/smj_lane.limits.toml and
+signoff/smj_top.limits.toml.

@@ -132,41 +132,38 @@ causes:
 2.2 Cells per level
 -------------------
 
-Each level is listed below with its plan, the synthesis of commit 033acbe and
-the routed netlist. The counts are standard cells. The 26 macros and the tap
-and boundary cells are not counted, and the lanes stand in the top netlist as
-black boxes. Areas are standard cell areas.
+Each level is listed below with its plan, the synthesis and the routed
+netlist of the run of record r17 (commit c49103d). The counts are standard
+cells. The 26 macros and the tap and boundary cells are not counted, and the
+lanes stand in the top netlist as black boxes. Areas are standard cell areas.
+The synthesis of commit 033acbe (section 2.1) gave 29,099 lane and 33,728 top
+cells; the lane's nine scan ports took 129 cells off it and the top's job tag
+and 52 scan ports added 399.
 
-.. r15: update
-
-=================================  =======  ===========  =======  ======  ===========  =========  ========
-Level                              Plan     Synthesized  Routed   Flops   Synthesized  Routed     Routed
-                                   (cells)  (cells)      (cells)          (um2)        (um2)      run
-=================================  =======  ===========  =======  ======  ===========  =========  ========
-Lane                                27,000       29,099   33,969  10,324      5,099.6    6,403.2  r12
-Top                                 18,000       33,728   73,083  16,144      6,531.3   11,351.1  r14
-Engine, top and four lanes         126,000      150,124  208,959  57,440     26,929.7   36,963.9  r12, r14
-=================================  =======  ===========  =======  ======  ===========  =========  ========
+=================================  =======  ===========  =======  ======  ===========  =========
+Level                              Plan     Synthesized  Routed   Flops   Synthesized  Routed
+                                   (cells)  (cells)      (cells)          (um2)        (um2)
+=================================  =======  ===========  =======  ======  ===========  =========
+Lane                                27,000       28,970   34,061  10,324      5,095.4    6,373.9
+Top                                 18,000       34,127   71,836  16,148      6,550.7   11,243.9
+Engine, top and four lanes         126,000      150,007  208,080  57,444     26,932.3   36,739.5
+=================================  =======  ===========  =======  ======  ===========  =========
 
 The routed counts include the cells that layout adds and that belong to no RTL
 module. They are listed below, grouped by the names that layout gives them.
 
-.. r15: update
-
 =====================================  ==========  ==========  ======
-Cells added in layout                  Lane (r12)  Top (r14)   Engine
+Cells added in layout                  Lane (r17)  Top (r17)   Engine
 =====================================  ==========  ==========  ======
-Clock tree buffers                            367         979   2,447
-Hold buffers                                2,672      11,024  21,712
-Repair buffers and remapped gates           1,374      25,746  31,242
-Port buffers                                  304       1,747   2,963
-Total                                       4,717      39,496  58,364
+Clock tree buffers                            367         837   2,305
+Hold buffers                                2,825       9,242  20,542
+Repair buffers and remapped gates           1,521      26,030  32,114
+Port buffers                                  306       1,712   2,936
+Total                                       5,019      37,821  57,897
 Tap and boundary cells, not counted         1,598       3,308   9,700
 =====================================  ==========  ==========  ======
 
-.. r15: update
-
-Layout adds 4,717 cells to the lane (16%) and 39,496 to the top, which more
+Layout adds 5,019 cells to the lane (17%) and 37,821 to the top, which more
 than doubles it. Hold is repaired to 15 ps past zero on estimated wires at
 both levels, which cost about 2,500 of the lane's hold buffers (r08). The
 top's repair after global routing added 15,314 buffers on 14,037 nets, most of
@@ -242,15 +239,12 @@ Slot FIFOs                   4 x 2           72         21.0          26.2
 Total                           24        1,104        326.1         406.5
 =========================  =======  ===========  ===========  ============
 
-.. r15: update
-
-The total is 3.6% of the top's routed cell area (r14).
+The total is 3.6% of the top's routed cell area (11,243.9 um2, r17).
 
 Two FIFOs are shallower than their derivation. The response buffer of 4 beats
 is part of the interface (doc/interface.rst, section 6.2), and at the 12-cycle
 latency bound it streams an older run at 16 tuples in 19 cycles rather than one
-per cycle. The
-commit queue of 2 entries holds back the third of four lanes that close runs
+per cycle. The commit queue of 2 entries holds back the third of four lanes that close runs
 together by one cycle while the scheduler is idle, and the later ones until a
 trip ends. Neither changes a result, and the testbench measures 4.0 for both
 sustained rates (r06, r14).
@@ -446,7 +440,8 @@ cannot change a running job.
 
 The job number is a 4-bit counter in the core. It is incremented at every start
 and cleared only by the power-on reset ``por_n``, not by a domain reset. The
-read request and response tags carry the lane and the job number, and the run
+read request and response tags carry the lane and a copy of the job number
+taken at the job's start, and the run
 read adapter discards any response of another job or of a lane with no beat
 outstanding. Data that the fabric returns for an aborted job can thus never be
 taken by the next job, even after a reset of both domains.
@@ -484,8 +479,9 @@ Reset           Effect
                 cleared, and a falling level never starts a job. A running job
                 finishes with the configuration it captured.
 ``fab_rst_n``   The two valid bits of the pass-through are cleared.
-``por_n``       The job counter is cleared. It is asserted only at power-up,
-                together with the three domain resets.
+``por_n``       The job counter is cleared. A running job goes on to its end,
+                since its read tags keep the number taken at its start. At
+                power-up it is asserted together with the three domain resets.
 ==============  ==============================================================
 
 6.4 Modes and scan

@@ -379,8 +379,6 @@ the kit's cell models (tools/cell_models.sh). There the flip-flops start at
 random values (``XCHECK_FLOPS=random``), because the stitched scan outputs
 come from flops without a reset and would stay unknown.
 
-.. r15: update
-
 With the flip-flops unknown as well, the run on the final netlists of r14 (top)
 and r12 (lane) failed only on ``scan_out``, at 967 edges. Every control output
 was known and the job ended with its exact result.
@@ -453,38 +451,47 @@ made it. The gate-level runs of the sign-off command hold one level as its
 final netlist and the other as RTL. The lane's sign-off runs this testbench
 with all four lanes as the lane's final netlist.
 
-.. r15: update
+The figures are those of the run of record r17 unless another run is named.
 
 =============================  ===================================  ======================================  ====================
 Item                           Checked by                           Figure and run                          Outcome
 =============================  ===================================  ======================================  ====================
-``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7), r14 and r12                Met
+``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels, r17         Met
 ``pair_issue_cycles``, top's   Sign-off gate-level runs,            6 from three random starts and all      Met
-final netlist                  final/test=pairloop, lanes as RTL    ones, r14
+final netlist                  final/test=pairloop, lanes as RTL    ones, r17
 ``pair_issue_cycles``, lane's  Lane's sign-off gate-level runs,     6 from three random starts and all      Met
-final netlist                  final/test=pairloop, top as RTL      ones, r12
-``pair_issue_cycles``, both    ``make bench-final``                 6, netlists of r14 (top) and r12        Met
-final netlists                                                      (lane)
+final netlist                  final/test=pairloop, top as RTL      ones, r17
+``pair_issue_cycles``, both    ``make bench-final``                 6 on the netlists of r17, but the run   Figure met, run
+final netlists                                                      fails on unknown ``scan_out`` (below)   listed as a miss
 ``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
-                               second round                         final netlists, r14 and r12
+                               second round                         final netlists, r17
 ``fab_rst_n`` alone            test=resets step 7                   As above                                Met
 ``reg_rst_n`` alone            test=resets step 3                   As above                                Met
-``por_n`` alone                test=por                             Failed at RTL, then passes after the    Met
-                                                                    fix of the job tag, r15
-Sustained workload for power   test=workload, taken by the sign-    Top 198.6 mW at TT, r14. Lane           Met (*estimate*)
-                               off command's power check            37.26 mW, r12
+``por_n`` alone                test=por                             Failed at RTL before the fix of the     Met at RTL
+                                                                    job tag (r15). Passes at RTL in the
+                                                                    sign-off coverage and mutants runs,
+                                                                    r17; not run on the netlists
+Sustained workload for power   test=workload, taken by the sign-    Top 198.2 mW at TT, each lane 37.2 mW   Met (*estimate*)
+                               off command's power check
 Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of            Met
-                                                                    branches, r14. Lane 100% and 99.6%,
-                                                                    r12
-Mutants                        Sign-off mutants                     Top 28 of 30 and 18 of 20, r14. Lane    Met
-                                                                    30 of 30 and 20 of 20, r12
-Scan shift                     ``make scan-shift-lane``,            All 48 chains, 261 to 1,291 flops, r14  Met, chain length
-                               ``make scan-shift-top``                                                      open (r03)
-Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL, r15             Met at RTL
+                                                                    branches. Lane 100% and 99.6%
+Mutants                        Sign-off mutants                     Top 28 of 30 and 18 of 20. Lane 30 of   Met
+                                                                    30 and 20 of 20
+Scan shift                     ``make scan-shift-lane``,            All 9 lane chains and all 52 top        Met
+                               ``make scan-shift-top``              chains, 261 to 1,148 flops
+Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL                  Met at RTL
                                and test=resets
-Flat timing                    ``make flat-timing``                 Setup +32.0 ps at SS, hold +4.6 ps at   Met
-                                                                    FF, r14
+Flat timing                    ``make flat-timing``                 Setup +21.5 ps at SS, hold +9.7 ps at   Met
+                                                                    FF
 =============================  ===================================  ======================================  ====================
+
+``make bench-final`` on the final netlists of r17 gave ``pair_issue_cycles``
+6, and the job ended with its exact result, but the run failed on 566 edges at
+which ``scan_out[7]`` was unknown from 113 ns on. Lane 0's chain 7 ends on
+``u_res_sender.data[24]``, a flop without reset, which in ``func`` loads a value
+that is unknown at the start of the netlist run although every flop starts at
+a random value. The cause was not traced further. The run stays in as a miss;
+on the netlists of r14 and r12, whose chains ended elsewhere, it passed.
 
 Each single reset is asserted in the middle of a job with traffic on the
 ports, and every port of its domain is driven from the first cycle after the
