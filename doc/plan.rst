@@ -753,6 +753,34 @@ The expected critical paths are the following:
 The pair loop's six cycles (section 4.3) leave one cycle of margin against the
 specification's seven.
 
+10.5 Repair margins and the ECO stage
+-------------------------------------
+
+Placement, the clock tree and routing repair hold to 15 ps past zero on
+estimated wires at both levels. After routing, the ECO stage (flow/eco.tcl)
+extracts the routed database, times both modes at SS and FF, and repairs only
+what lies below the margins listed below, with unchanged cells locked and an
+incremental route. It fails when any slack stays negative or any slew,
+capacitance or fanout limit is broken after it.
+
+=====  ======  =====  ===========================================================
+Level  Setup   Hold   Reason
+=====  ======  =====  ===========================================================
+Lane   0 ps    6 ps   Hold inside a block can read 4 to 6 ps worse in flat timing
+                      than in the block alone. The flow's extraction reads the
+                      lane's hold within 0.2 ps of sign-off, so no further
+                      allowance is needed.
+Top    0 ps    3 ps   The flow reads the top's hold as flat timing does, so only
+                      a guard is kept for what the flow does not time (the TT
+                      corner, and wires that the ECO's own route moves).
+=====  ======  =====  ===========================================================
+
+Setup needs no margin, because the flow reads setup 10 to 15 ps lower than
+sign-off at both levels (runs r15 and r17). In the run of record r17 every
+figure was above these margins and the stage changed nothing. Its repair path
+was exercised on the routed lane of r14 with the hold margin forced to 15 ps
+and 25 ps (r15).
+
 11. Figures measured by the testbench
 =====================================
 
