@@ -67,7 +67,10 @@ The limitations listed below are known at release. None of them fails a check.
 * The memories have typical Liberty views only, so power, the static drop and
   the timing at the memories' pins are estimates.
 * The DRC deck of the sign-off command checks a share of the die's windows.
-  Three further draws of windows per level are recorded in r17.
+  With three further draws a level, 95 of the lane's 144 windows and 313 of
+  the top's 858 were checked, all clean (r17).
+* ``make bench-final`` gives ``pair_issue_cycles`` 6 on both final netlists,
+  but fails on an unknown ``scan_out`` in ``func`` (doc/testplan.rst).
 * The locked cells limits (54,000 for the lane and 36,000 for the top) are
   twice the specification's 27,000 and 18,000.
 * The run read adapter's response buffer of four beats keeps one tuple a cycle
