@@ -141,3 +141,13 @@ max = 7
 figure = "die_area_um2"
 min = 80220.0
 max = 80222.0
+
+# Release 1.1 area and power recovery of the top: standard-cell area and
+# workload power (release 1.0: 11,243.8 um2 and 198.2 mW)
+[[goal]]
+figure = "cell_area_um2"
+max = 9500.0
+
+[[goal]]
+figure = "power_mw"
+max = 195.0
