@@ -42,6 +42,8 @@ r17    lane         run of record,      +51.3       0        +8.2 (FF)   0      
                     SIGNOFF PASS
 r17    top          run of record,      +34.8       0        +11.3 (FF)  0         0      11,244
                     SIGNOFF OPEN
+r18    top          cells of r17 by     n/a         n/a      n/a         n/a       n/a    3,466 added
+                    cause
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The r15 rows give the flow's own timer after the ECO stage, which reads setup
