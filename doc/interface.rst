@@ -347,8 +347,8 @@ asserted, ``pe_valid`` is low.
 In mode ``shift`` all three clocks run at 100 MHz, ``scan_en`` and
 ``test_mode`` are high, the reset synchronizers are bypassed and every clock
 gate is forced on. Each scan chain holds registers of one clock domain and
-none ends on a synchronizer's first stage. The chains are numbered as listed
-below.
+ends on a register that the reset sets, never on a synchronizer's first
+stage. The chains are numbered as listed below.
 
 ===========  =========  ==============================================
 Chain        Domain     Registers

@@ -495,7 +495,11 @@ cell behind the wrapper ``smj_clock_gate``, with its test enable on
 own entry, because the bypass takes the raw reset pin to all flops.
 
 Scan chains hold one clock domain each, none ends on a synchronizer's first
-stage, and each holds at most about 1,200 flops. The lane has 9 chains, since
+stage, and each holds at most about 1,200 flops. Every chain ends on a flop
+that the reset sets, because ``scan_out`` must be known in ``func`` once the
+reset has been applied. A flop without a reset, one that holds its value or
+one behind a clock gate can keep a value taken before the reset (an unknown
+memory word in simulation) until it is next loaded. The lane has 9 chains, since
 8 would hold 1,291 flops each (section 12). The top adds 16 of its own (14 on
 ``core_clk``, 1 on ``fab_clk`` and 1 on ``reg_clk``), 52 in all. Their numbering is given in
 doc/interface.rst, section 13.

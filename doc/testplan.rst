@@ -487,10 +487,18 @@ Flat timing                    ``make flat-timing``                 Setup +21.5 
 
 ``make bench-final`` on the final netlists of r17 gave ``pair_issue_cycles``
 6, and the job ended with its exact result, but the run failed on 566 edges at
-which ``scan_out[7]`` was unknown from 113 ns on. Lane 0's chain 7 ends on
-``u_res_sender.data[24]``, a flop without reset, which in ``func`` loads a value
-that is unknown at the start of the netlist run although every flop starts at
-a random value. The cause was not traced further. The run stays in as a miss;
+which ``scan_out[7]`` was unknown, from 109.4 ns on. Lane 0's chain 7 ended on
+``u_res_sender.data[24]``, a flop without reset behind the clock gate
+``u_res_sender.u_data_gate.u_icg``. The memory models' outputs start unknown
+and only the kit's flops start at random values, so in the first cycles,
+before the lane's reset had arrived, ``u_join.entry0`` loaded unknown words
+from ``u_store.u_bank0.u_mem`` at 1.875 ns. Through the join's comparison they
+made the gate's enable unknown at 2.5 ns, the gated clock rose to an unknown
+level at 3.125 ns, and the flop took an unknown ``D`` and held it until the
+first pair was sent. At RTL ``scan_out`` is tied low, so no run there could
+show it. Started from other random values, the same netlists of r17 also
+failed on lane 3's chain 7. The stitch now ends every chain on a flop that the
+reset sets (doc/plan.rst, section 6.4). The run stays in as a miss for r17;
 on the netlists of r14 and r12, whose chains ended elsewhere, it passed.
 
 Each single reset is asserted in the middle of a job with traffic on the

@@ -106,6 +106,11 @@ proc trace_back {net} {
     }
 }
 
+proc output_pin {inst} {
+    set master [$inst getMaster]
+    expr {[$master findMTerm QN] ne "NULL" ? "QN" : "Q"}
+}
+
 proc scan_port {direction index} {
     set bterm [$::block findBTerm "scan_${direction}\[$index\]"]
     if {$bterm eq "NULL"} {
@@ -139,6 +144,69 @@ dict for {clock flops} $flops_by_clock {
         set names [lmap flop [lrange $flops 0 4] { [lindex $flop 0] getName }]
         error "scan_stitch: [llength $flops] scan flops on $clock, which has no chains: $names"
     }
+}
+
+# ============================================================================
+# Flops set by the reset
+# ============================================================================
+# The reset ports and the mode ports are held low, as in func with the
+# reset applied, and the constants are carried through the flops one clock
+# edge at a time. Only flops of an ungated clock take part, because a gated
+# one need not load while the reset is applied.
+set held {}
+foreach name [concat $cfg(scan_resets) $cfg(mode_ports)] {
+    if {[$block findBTerm $name] eq "NULL"} {
+        error "scan_stitch: no port $name"
+    }
+    lappend held [get_ports $name]
+}
+set_case_analysis 0 $held
+
+set open {}
+dict for {clock flops} $flops_by_clock {
+    foreach flop $flops {
+        set inst [lindex $flop 0]
+        if {[lindex [trace_back [[$inst findITerm CLK] getNet]] 0] eq "port"} {
+            lappend open $inst
+        }
+    }
+}
+
+set reset_flops [dict create]
+set fixed {}
+while {[llength $open]} {
+    set loads {0 {} 1 {}}
+    set waiting {}
+    foreach inst $open {
+        set value [sta::pin_sim_logic_value [sta::db_to_sta_pin [$inst findITerm D]]]
+        if {$value ni {0 1}} {
+            lappend waiting $inst
+            continue
+        }
+        dict set reset_flops [$inst getName] 1
+        set output [output_pin $inst]
+        set pin [sta::db_to_sta_pin [$inst findITerm $output]]
+        dict lappend loads [expr {$output eq "QN" ? !$value : $value}] $pin
+        lappend fixed $pin
+    }
+    if {[llength $waiting] == [llength $open]} {
+        break
+    }
+    dict for {value pins} $loads {
+        if {[llength $pins]} {
+            set_case_analysis $value $pins
+        }
+    }
+    set open $waiting
+}
+unset_case_analysis [concat $held $fixed]
+
+dict for {clock flops} $flops_by_clock {
+    set count 0
+    foreach flop $flops {
+        incr count [dict exists $reset_flops [[lindex $flop 0] getName]]
+    }
+    puts [format "scan_stitch: %-9s %5d of %5d flops set by the reset" $clock $count [llength $flops]]
 }
 
 # ============================================================================
@@ -184,22 +252,50 @@ proc serpentine {flops chains} {
     return $result
 }
 
-# A synchronizer's first stage may sit inside a chain but never at its end,
-# so it changes place with the nearest plain flop before it.
-proc clear_end {order} {
-    set last [expr {[llength $order] - 1}]
-    if {![regexp $::cfg(scan_sync) [[lindex $order $last 0] getName]]} {
-        return $order
-    }
-    for {set index [expr {$last - 1}]} {$index >= 0} {incr index -1} {
-        if {![regexp $::cfg(scan_sync) [[lindex $order $index 0] getName]]} {
-            set flop [lindex $order $index]
-            lset order $index [lindex $order $last]
-            lset order $last $flop
-            return $order
+# A chain ends on a flop that the reset sets, so that scan_out is known in
+# func mode once the reset has been applied. A flop that holds its value or
+# sits behind a clock gate can keep an unknown from before the reset until
+# it is next enabled. A synchronizer's first stage may sit inside a chain but
+# never at its end. A chain that ends otherwise takes the nearest flop that
+# may end it, from its own or another chain of the clock, as its last.
+proc ends_chain {inst} {
+    set name [$inst getName]
+    expr {[dict exists $::reset_flops $name] && ![regexp $::cfg(scan_sync) $name]}
+}
+
+set moved 0
+proc clear_ends {orders clock} {
+    for {set chain 0} {$chain < [llength $orders]} {incr chain} {
+        lassign [lindex $orders $chain end] last x y
+        if {[ends_chain $last]} {
+            continue
         }
+        set nearest {}
+        set best 1e9
+        set index 0
+        foreach order $orders {
+            set position 0
+            foreach flop [lrange $order 0 end-1] {
+                lassign $flop inst flop_x flop_y
+                set distance [expr {abs($flop_x - $x) + abs($flop_y - $y)}]
+                if {$distance < $best && [ends_chain $inst]} {
+                    set nearest [list $index $position]
+                    set best $distance
+                }
+                incr position
+            }
+            incr index
+        }
+        if {$nearest eq ""} {
+            error "scan_stitch: no flop on $clock is set by the reset"
+        }
+        lassign $nearest from position
+        set flop [lindex $orders $from $position]
+        lset orders $from [lreplace [lindex $orders $from] $position $position]
+        lset orders $chain [concat [lindex $orders $chain] [list $flop]]
+        incr ::moved
     }
-    error "scan_stitch: a chain holds only synchronizer first stages"
+    return $orders
 }
 
 # ============================================================================
@@ -224,11 +320,6 @@ proc remove_tie {bterm} {
     odb::dbNet_destroy $net
 }
 
-proc output_pin {inst} {
-    set master [$inst getMaster]
-    expr {[$master findMTerm QN] ne "NULL" ? "QN" : "Q"}
-}
-
 set chains [dict create]
 foreach range $cfg(scan_chains) {
     lassign $range first last clock
@@ -238,8 +329,7 @@ foreach range $cfg(scan_chains) {
     }
     set flops [dict get $flops_by_clock $clock]
     set index $first
-    foreach order [serpentine $flops $count] {
-        set order [clear_end $order]
+    foreach order [clear_ends [serpentine $flops $count] $clock] {
         set scan_in [scan_port in $index]
         set net [$scan_in getNet]
         if {$net eq "NULL"} {
@@ -350,6 +440,7 @@ dict for {clock counts} $lengths {
 if {$through} {
     puts "scan_stitch: $through chains pass through hardened blocks"
 }
+puts "scan_stitch: $moved chain ends moved onto flops set by the reset"
 
 write_verilog $build/$stage.v
 save_stage

@@ -127,11 +127,13 @@ set cfg(timing_paths)   20
 # ============================================================================
 # Chains are stitched after global placement, given as the first and last
 # port index and the clock of their flops. Each chain snakes through bands
-# four rows high. The pattern marks a synchronizer's first stage, which is
-# kept away from the end of a chain.
+# four rows high. A chain ends on a flop that the reset ports set, and the
+# pattern marks a synchronizer's first stage, which is kept away from the end
+# of a chain.
 set cfg(scan_chains)    {{0 8 core_clk}}
 set cfg(scan_band)      1.08
 set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
+set cfg(scan_resets)    {rst_n}
 
 # ============================================================================
 # Clock tree

@@ -174,13 +174,15 @@ set cfg(timing_paths)   20
 # ============================================================================
 # Chains are stitched after global placement, given as the first and last
 # port index and the clock of their flops. Each chain snakes through bands
-# four rows high. The pattern marks a synchronizer's first stage, which is
-# kept away from the end of a chain.
+# four rows high. A chain ends on a flop that the reset ports set, and the
+# pattern marks a synchronizer's first stage, which is kept away from the end
+# of a chain.
 # Chains 0 to 35 pass through the lanes as the RTL wires them, and only the
 # top's own flops are stitched here.
 set cfg(scan_chains)    {{36 49 core_clk} {50 50 fab_clk} {51 51 reg_clk}}
 set cfg(scan_band)      1.08
 set cfg(scan_sync)      {sync[^./]*\.stage1(?![0-9])}
+set cfg(scan_resets)    {core_rst_n fab_rst_n reg_rst_n por_n}
 
 # ============================================================================
 # Clock tree
