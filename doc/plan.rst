@@ -760,12 +760,13 @@ specification's seven.
 10.5 Repair margins and the ECO stage
 -------------------------------------
 
-Placement, the clock tree and routing repair hold to 15 ps past zero on
-estimated wires at both levels. After routing, the ECO stage (flow/eco.tcl)
-extracts the routed database, times both modes at SS and FF, and repairs only
-what lies below the margins listed below, with unchanged cells locked and an
-incremental route. It fails when any slack stays negative or any slew,
-capacitance or fanout limit is broken after it.
+The lane repairs hold to 15 ps past zero on estimated wires after the tree and
+on global routes. The top repairs hold once, on global routes, to 10 ps past
+zero (section 10.6). After routing, the ECO stage (flow/eco.tcl) extracts the
+routed database, times both modes at SS and FF, and repairs only what lies
+below the margins listed below, with unchanged cells locked and an incremental
+route. It fails when any slack stays negative or any slew, capacitance or
+fanout limit is broken after it.
 
 =====  ======  =====  ===========================================================
 Level  Setup   Hold   Reason
@@ -780,10 +781,58 @@ Top    0 ps    3 ps   The flow reads the top's hold as flat timing does, so only
 =====  ======  =====  ===========================================================
 
 Setup needs no margin, because the flow reads setup 10 to 15 ps lower than
-sign-off at both levels (runs r15 and r17). In the run of record r17 every
-figure was above these margins and the stage changed nothing. Its repair path
-was exercised on the routed lane of r14 with the hold margin forced to 15 ps
-and 25 ps (r15).
+sign-off at both levels (runs r15 and r17). Its repair path was exercised on
+the routed lane of r14 with the hold margin forced to 15 ps and 25 ps (r15).
+
+10.6 Repair by stage
+--------------------
+
+Each repair of the top answers a limit that sign-off checks or a slack, and
+nothing else. The stages and what they repair are listed below.
+
+================  ==============================================================
+Stage             Repair
+================  ==============================================================
+Global placement  Nets are weighted by timing. The netlist is left alone, with no
+                  buffering and no sizing.
+Detailed          A buffer at each port, then slew and capacitance to the
+placement         libraries' limits and the lane views' pin limits, with no
+                  margin, then setup with pins and logic kept.
+Clock tree        The tree, from buffers of four sizes, then slew, capacitance
+                  and setup with propagated clocks. Hold is not repaired here.
+Global route      Slew, capacitance and setup on global routes, then hold to
+                  10 ps with the kit's delay cells allowed.
+ECO               Setup below 0 ps and hold below 3 ps on extracted wires.
+================  ==============================================================
+
+The router can also buffer nets that run into or over a hardened block
+against crosstalk. The top turns this off, from detailed placement on. In
+release 1.0 it put 15,978 buffers into 14,631 nets in the route stage, and
+only 5,281 of those that remained sat on nets that end at a lane pin or run
+over a lane (run r18). Sign-off times without coupling, so the
+clocks' uncertainty (38 ps and 30 ps for setup, 8 ps for hold) is the
+allowance for it. The nets over the lanes cross them on M7, two layers above
+the lane's own vertical wires on M5 with the lane's M6 between. Of those nets
+300 run 20 um or more beside one other net on the next track of the same
+layer, and the longest such runs are of the order of the lane's height
+(81 um). No net was judged to need a crosstalk buffer, and no crosstalk
+analysis was run (doc/release.rst lists this among the limitations).
+
+The placer's own buffering made 11,499 repeaters on estimated wires in
+release 1.0, of which the later repairs removed a third. Buffering waits for
+detailed placement, where the repair has legal places and the same limits.
+
+Hold is repaired once, on global routes, because wires there are near the
+final ones. The margin is derived from the sign-off corners. Global routes
+read the FF hold of the top 3.7 ps better than sign-off in the run of record
+of release 1.0, and up to 5.2 ps better than the flow's extraction in run r19.
+Adding the ECO stage's 3 ps gives 8.2 ps, taken as 10 ps. Most of the top's
+hold need is inherent. At the ``pw_`` inputs the least input delay of 0 counts
+from the registers' mean clock arrival, while the capture clock comes later by
+the 5% derate on its whole latency and the 8 ps uncertainty. At scan links
+the need is the spread of the tree's own leaves (27 to 33 ps on ``core_clk``).
+A tree built to a 20 ps bound with no skew spent on setup needed 44% more hold
+cells (run r19), so the tree's settings stay as in release 1.0.
 
 11. Figures measured by the testbench
 =====================================

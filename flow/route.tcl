@@ -41,7 +41,13 @@ report_modes $build/reports/${stage}_global.rpt "on global routes, before repair
 global_route -start_incremental
 repair_design
 repair_timing -setup
+if {[info exists cfg(hold_cells)]} {
+    unset_dont_use $cfg(hold_cells)
+}
 repair_timing -hold -hold_margin $cfg(hold_margin)
+if {[info exists cfg(hold_cells)]} {
+    set_dont_use $cfg(hold_cells)
+}
 detailed_placement
 global_route -end_incremental
 check_overflow $congestion "after repair"

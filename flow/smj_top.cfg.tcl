@@ -166,7 +166,10 @@ set cfg(scan_enable)    scan_en
 # ============================================================================
 # Placement
 # ============================================================================
-set cfg(density)        0.60
+# With no buffering in global placement the cells take a fifth less room, and
+# at 0.60 the register port's logic packed into the corridor, where global
+# routing then came out one track short (run r19).
+set cfg(density)        0.50
 set cfg(timing_paths)   20
 
 # ============================================================================
@@ -191,19 +194,25 @@ set cfg(scan_resets)    {core_rst_n fab_rst_n reg_rst_n por_n}
 # lane. The lanes' clock pins are balanced to their own tree's latency,
 # which the builder reads from the clock tree paths of the lane's views.
 set cfg(cts_wire_layer) M5
+# The root is a BUFx12, and the builder sizes the rest by load. A tree of
+# BUFx12 alone spent 1.2 mW inside its 888 leaf buffers (run r19).
 set cfg(cts_buffer)     BUFx12_ASAP7_75t_L
+set cfg(cts_buffers)    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cfg(cts_max_skew)   40
 
 # The scheduler memories are taken off core_clk while the tree is built,
 # and each is then hung on the leaf net nearest to its clock pin.
 set cfg(tree_memories)  {u_sched.*.u_mem}
 
-# Hold is repaired 15 ps past zero on estimated wires, as in the lane.
-# The repair may use the kit's delay cells, which the dont_use list bars
-# elsewhere. Buffers alone took 7,500 cells, and with the delay cells the
-# repair takes 6,700.
-set cfg(hold_margin)    15
+# Hold is repaired once, on global routes, to 10 ps past zero, with the
+# kit's delay cells, which the dont_use list bars elsewhere. The margin is
+# derived in doc/plan.rst, section 10.6.
+set cfg(hold_margin)    10
 set cfg(hold_cells)     {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+
+# Repairs buffer for the limits and for timing alone (doc/plan.rst, section
+# 10.6), not against crosstalk near the lanes
+set cfg(crosstalk_repair) off
 
 # ============================================================================
 # Timing by mode
@@ -219,8 +228,10 @@ set cfg(mode_ports)     {scan_en test_mode}
 # adjustments the corridor overflowed by one track in 17 gcells, and with
 # 0.10 on M4 and 0.05 on M6 by one track in a few gcells. With 0.05 on M4,
 # one or two gcells at the mouth of the directory pair's channel were full
-# once the lanes had nine chains, and M4 keeps all its tracks since.
-set cfg(route_adjust)   {M2 0.20 M3 0.20 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
+# once the lanes had nine chains, and M4 keeps all its tracks since. With a
+# fifth fewer cells than release 1.0, M2 keeps nine tenths of its tracks
+# (run r19).
+set cfg(route_adjust)   {M2 0.10 M3 0.20 M4 0.00 M5 0.10 M6 0.00 M7 0.10}
 set cfg(route_iters)    64
 set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 

@@ -58,7 +58,7 @@ $(eval $(call top_stage,pins,flow/top_pins.tcl,$(TOP)/macros.odb))
 $(eval $(call top_stage,pdn,flow/top_pdn.tcl,$(TOP)/pins.odb))
 $(eval $(call top_stage,place,flow/top_place.tcl,$(TOP)/pdn.odb))
 $(eval $(call top_stage,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place.odb))
-$(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb))
+$(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb,tools/repair_options.tcl))
 
 # Clock trees and repair, routing, the ECO and the final database with
 # extraction. Routing and the ECO run the lane's own scripts on the top's

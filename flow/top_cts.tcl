@@ -63,7 +63,7 @@ set_wire_rc -clock -layer $cfg(cts_wire_layer)
 # The skew bound is an option of the tool's own, which tools/ supplies.
 clock_tree_synthesis \
     -root_buf  $cfg(cts_buffer) \
-    -buf_list  $cfg(cts_buffer) \
+    -buf_list  $cfg(cts_buffers) \
     {*}[tree_options $cfg(cts_max_skew)]
 
 # ============================================================================
@@ -166,7 +166,6 @@ set file [open $tree_report w]
 puts $file [format "%-14s %s" "wire layer" $cfg(cts_wire_layer)]
 puts $file [format "%-14s %s" "buffer" $cfg(cts_buffer)]
 puts $file [format "%-14s %s ps" "skew bound" $cfg(cts_max_skew)]
-puts $file [format "%-14s %s ps" "hold margin" $cfg(hold_margin)]
 close $file
 foreach corner {ss ff} {
     report_clock_latency -include_internal_latency -corner $corner -digits 1 >> $tree_report
@@ -214,12 +213,10 @@ report_modes $build/reports/${stage}_before_repair.rpt "after the tree, before r
 # ============================================================================
 # Repair
 # ============================================================================
-# Pins and logic stay as synthesized, as at placement.
+# Pins and logic stay as synthesized, as at placement. Hold is repaired
+# once, on global routes, where the wires are nearer to the final ones.
 repair_design
 repair_timing -setup -skip_pin_swap
-unset_dont_use $cfg(hold_cells)
-repair_timing -hold -hold_margin $cfg(hold_margin)
-set_dont_use $cfg(hold_cells)
 
 detailed_placement
 optimize_mirroring

@@ -3,11 +3,16 @@
 # ----------------------------------------------------------------------------
 
 source flow/load.tcl
+source tools/repair_options.tcl
 load_stage
 
 # ============================================================================
 # Repair and legalization
 # ============================================================================
+# The repairs of this and every later stage buffer for the Liberty and SDC
+# limits and for timing, not against crosstalk, which sign-off does not
+# time and the clocks' uncertainty covers (doc/plan.rst, settings by stage).
+crosstalk_repair $cfg(crosstalk_repair)
 estimate_parasitics -placement
 buffer_ports
 

@@ -53,7 +53,11 @@ foreach pattern $cfg(corridor_keepout) {
 # ============================================================================
 # Placement
 # ============================================================================
-global_placement -timing_driven -routability_driven -density $cfg(density)
+# Placement weights nets by timing but leaves the netlist alone. Its own
+# buffering put 11,499 buffers on the first placement (release 1.0), most
+# of which the repairs after it took out again.
+global_placement -timing_driven -routability_driven -density $cfg(density) \
+    -keep_resize_below_overflow 0
 detailed_placement
 
 foreach blockage $blockages {
