@@ -130,6 +130,9 @@ ci-lane: lane-checks
 # Check self-test
 # ============================================================================
 # Each own check is run once on a bad input from tests/cases and must fail.
+SELFTEST_FEEDS = --config signoff/smj_top.toml --limits signoff/smj_top.limits.toml \
+                 --lane-report tests/cases/ir_total/lane_pass.json --out $(LANE)/selftest_feeds
+
 .PHONY: check-selftest
 check-selftest: $(LANE)/place.odb
 	@python3 scripts/memory_list.py --platform tests/cases -o $(LANE)/selftest_memories.txt 2> /dev/null \
@@ -142,14 +145,30 @@ check-selftest: $(LANE)/place.odb
 	  && { echo "selftest: DRC windows read from a folder without windows"; exit 1; } || echo "selftest: DRC windows of a bad folder fail as it should"
 	@python3 scripts/module_cells.py tests/cases/module_cells_bad.v --lib tests/cases/module_cells.lib > /dev/null 2>&1 \
 	  && { echo "selftest: cells counted in a bad netlist"; exit 1; } || echo "selftest: cell count of a bad netlist fails as it should"
-	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass --lane tests/cases/ir_total/lane_pass.json > /dev/null \
+	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass --connections tests/cases/ir_total/connections_pass.rpt \
+	   --lane tests/cases/ir_total/lane_pass.json > /dev/null \
 	  || { echo "selftest: drops within their shares fail the total"; exit 1; }
-	@for case in top_high:lane_pass top_pass:lane_high_over top_no_blocks:lane_pass top_unparsed:lane_pass \
-	             top_pass:lane_unparsed top_pass:lane_one_rail; do \
-	   python3 scripts/check_ir_total.py --top tests/cases/ir_total/$${case%%:*} \
-	     --lane tests/cases/ir_total/$${case#*:}.json > /dev/null 2>&1 \
+	@for case in top_high:connections_pass:lane_pass top_pass:connections_pass:lane_high_over \
+	             top_no_blocks:connections_pass:lane_pass top_unparsed:connections_pass:lane_pass \
+	             top_pass:connections_pass:lane_unparsed top_pass:connections_pass:lane_one_rail \
+	             top_pass:connections_high:lane_pass top_pass:connections_unparsed:lane_pass \
+	             top_pass:connections_one_rail:lane_pass top_pass:connections_no_points:lane_pass \
+	             top_pass:connections_missing:lane_pass; do \
+	   IFS=: read top connections lane <<< "$$case"; \
+	   python3 scripts/check_ir_total.py --top tests/cases/ir_total/$$top \
+	     --connections tests/cases/ir_total/$$connections.rpt --lane tests/cases/ir_total/$$lane.json > /dev/null 2>&1 \
 	     && { echo "selftest: drop total passed $$case"; exit 1; }; \
 	   echo "selftest: drop total of $$case fails as it should"; \
+	 done
+	@python3 scripts/lane_feeds.py $(SELFTEST_FEEDS) --powers tests/cases/ir_total/top_powers.tsv \
+	   --lane-ir tests/cases/ir_total/lane_ir_pass > /dev/null \
+	  || { echo "selftest: lane feeds of a good current map fail"; exit 1; }
+	@for case in top_powers:lane_ir_no_via top_powers:lane_ir_unparsed top_powers:lane_ir_missing \
+	             top_powers_no_lane:lane_ir_pass; do \
+	   python3 scripts/lane_feeds.py $(SELFTEST_FEEDS) --powers tests/cases/ir_total/$${case%%:*}.tsv \
+	     --lane-ir tests/cases/ir_total/$${case#*:} > /dev/null 2>&1 \
+	     && { echo "selftest: lane feeds written from $$case"; exit 1; }; \
+	   echo "selftest: lane feeds of $$case fail as they should"; \
 	 done
 	@for item in unconstrained:missing unmatched:not.found macro_overlap:overlap macro_off_grid:off.the.macro.grid \
 	            macro_outside:outside.the.core supply_open:not.on.a.POWER.net; do \
@@ -239,8 +258,9 @@ bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
 signoff: lane-final top-final top-views
 	signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane
 	signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top
+	$(MAKE) --no-print-directory top-lane-drop
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/ir \
-	  --lane $(BUILD)/signoff/smj_lane/report.json
+	  --connections $(LANE_DROP_REPORT) --lane $(BUILD)/signoff/smj_lane/report.json
 	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top flat-timing
 	$(MAKE) --no-print-directory check-lane-floorplan check-top-floorplan check-slvt \
 	  LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final

@@ -31,7 +31,8 @@ Setup slack, SS, ``func``        top +34.8 ps and lane +51.3 ps at sign-off, +21
 Hold slack, FF, ``func``         top +11.3 ps and lane +8.2 ps at sign-off, +9.7 ps
                                  flat
 Power on the workload, TT        198.2 mW (*estimate*)
-Static drop, both levels added   2.12% VDD, 2.00% VSS (*estimate*)
+Static drop, both levels added   3.94% VDD, 2.97% VSS at the lanes' pins (*estimate*),
+                                 over 3% on VDD
 Sign-off                         lane SIGNOFF PASS, top SIGNOFF OPEN on the drop
                                  (``tool:``, section 10)
 ===============================  ======================================================
@@ -481,23 +482,36 @@ The engine's static drop is at most 3% per rail, counted from the feed points.
 The two levels' drops add, so the 3% is shared as listed below.
 The sign-off command draws each lane's whole current at one node at the lane's
 centre, so its own figure for the top is open in signoff/pending.
-``scripts/check_ir_total.py``, which ``make signoff`` runs, stands in. It takes
-the top's worst drop at every instance pin but the lanes' nodes from the top's
-sign-off voltage maps, adds the lane's worst drop from the lane's sign-off
-report, and fails when the sum exceeds 3% or a level exceeds its share, and
-when an input is missing, holds no lane node or has a line that it cannot
-read. Its bad inputs are in
-tests/cases/ir_total. Drops are given in % of 0.7 V (r17), and the drop in the
-chip's bumps and package is outside this figure.
+
+``make top-lane-drop`` measures the top's drop where the lanes take their
+current instead. The lane's sign-off run holds its M6 pins at the supply, and
+the current in each via from a pin down to M5 is what the lane draws at that
+point, 1,025 points on VDD and 1,027 on VSS. ``scripts/lane_feeds.py`` splits
+the lane's power over these points in proportion to that current.
+``flow/top_lane_drop.tcl`` then loads the top's final database, places a
+small block on the lane's pin at each point of each lane, with only a piece of
+that pin as its own pin, and gives it the point's share of the lane's power.
+Every other cell takes its power from the top's sign-off run, and the sources
+are the feed points above. The router's grid analysis of each rail gives the
+worst drop at these points, written to build/smj_top/reports/lane_drop.rpt.
+
+``scripts/check_ir_total.py``, which ``make signoff`` runs, stands in for the
+open item. It adds the lane's worst drop from the lane's sign-off report to the
+top's worst drop at the lanes' pins, and fails when that sum exceeds 3%, when
+the top's drop at the lanes' pins or at any other instance pin of the top's
+sign-off voltage maps exceeds the top's share, or when the lane exceeds its
+own. It also fails when an input is missing, holds no lane node or point, or
+has a line that it cannot read. Its bad inputs, and those of
+``scripts/lane_feeds.py``, are in tests/cases/ir_total. Drops are given in % of
+0.7 V, and the drop in the chip's bumps and package is outside this figure.
 
 =====  =====  ============================================================  ========
 Level  Share  Static drop (*estimate*)                                      Run
 =====  =====  ============================================================  ========
 Lane   0.5%   0.22% VDD, 0.18% VSS from its M6 pins                         r17
-Top    2.5%   1.90% VDD, 1.82% VSS at every pin but the lanes' nodes, and   r17
-              2.97% and 3.24% at the nodes where the analysis draws each
-              lane's power
-Sum    3%     2.12% VDD, 2.00% VSS                                          r17
+Top    2.5%   3.72% VDD, 2.79% VSS at the lanes' pins, and 1.90% and 1.82%  r17
+              at every other pin of the sign-off maps
+Sum    3%     3.94% VDD, 2.97% VSS at the lanes' pins                       r17
 =====  =====  ============================================================  ========
 
 For the drop analysis the specification gives 3 mW for each 256x64 macro and
@@ -566,10 +580,10 @@ are listed below with the run or file that gave them.
 =============================  ==============================================  =======  =================================
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
-Static drop of the top         2.97% VDD, 3.24% VSS at the nodes where the     r17      Open, ``tool:``. The sum of both
-                               analysis draws each lane's power, at most                levels at every other pin,
-                               1.90% and 1.82% at every other pin                       2.12% and 2.00%, stands in
-                               (*estimate*)                                             (section 8)
+Static drop of the top         2.97% VDD, 3.24% VSS at the nodes where the     r17      Open, ``tool:``. The stand-in
+                               analysis draws each lane's power, 3.72% and              fails. The top exceeds its share
+                               2.79% at the lanes' pins, at most 1.90% and              at the lanes' pins, and the VDD
+                               1.82% at every other pin (*estimate*)                    sum is 3.94% (section 8)
 Typical-only memory views      Timing at the memories with a 10% derate,       r17      Estimates
                                memory power and static drop
 DRC deck coverage              36 of 144 windows in the lane and 172 of 858    r17      With three more draws a level,
