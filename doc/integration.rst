@@ -31,8 +31,8 @@ Setup slack, SS, ``func``        top +34.8 ps and lane +51.3 ps at sign-off, +21
 Hold slack, FF, ``func``         top +11.3 ps and lane +8.2 ps at sign-off, +9.7 ps
                                  flat
 Power on the workload, TT        198.2 mW (*estimate*)
-Static drop, both levels added   3.94% VDD, 2.97% VSS at the lanes' pins (*estimate*),
-                                 over 3% on VDD
+Static drop, both levels added   3.32% VDD, 3.09% VSS at the lanes' pins (*estimate*),
+                                 over 3% on both rails
 Sign-off                         lane SIGNOFF PASS, top SIGNOFF OPEN on the drop
                                  (``tool:``, section 10)
 ===============================  ======================================================
@@ -488,12 +488,15 @@ current instead. The lane's sign-off run holds its M6 pins at the supply, and
 the current in each via from a pin down to M5 is what the lane draws at that
 point, 1,025 points on VDD and 1,027 on VSS. ``scripts/lane_feeds.py`` splits
 the lane's power over these points in proportion to that current.
-``flow/top_lane_drop.tcl`` then loads the top's final database, places a
+``flow/top_lane_drop.tcl`` then reads the top's final DEF in OpenROAD, places a
 small block on the lane's pin at each point of each lane, with only a piece of
 that pin as its own pin, and gives it the point's share of the lane's power.
 Every other cell takes its power from the top's sign-off run, and the sources
-are the feed points above. The router's grid analysis of each rail gives the
-worst drop at these points, written to build/smj_top/reports/lane_drop.rpt.
+are the feed points above, each a 2 um square pin on M9. OpenROAD's grid
+analysis of each rail gives the worst drop at these points and at every other
+instance pin, written to build/smj_top/reports/lane_drop.rpt. On r17 the run
+takes about 4 minutes on one thread. With each lane's power drawn at its own
+node instead, the same analysis gives the sign-off command's figures exactly.
 
 ``scripts/check_ir_total.py``, which ``make signoff`` runs, stands in for the
 open item. It adds the lane's worst drop from the lane's sign-off report to the
@@ -509,9 +512,9 @@ has a line that it cannot read. Its bad inputs, and those of
 Level  Share  Static drop (*estimate*)                                      Run
 =====  =====  ============================================================  ========
 Lane   0.5%   0.22% VDD, 0.18% VSS from its M6 pins                         r17
-Top    2.5%   3.72% VDD, 2.79% VSS at the lanes' pins, and 1.90% and 1.82%  r17
+Top    2.5%   3.10% VDD, 2.91% VSS at the lanes' pins, and 1.90% and 1.82%  r17
               at every other pin of the sign-off maps
-Sum    3%     3.94% VDD, 2.97% VSS at the lanes' pins                       r17
+Sum    3%     3.32% VDD, 3.09% VSS at the lanes' pins                       r17
 =====  =====  ============================================================  ========
 
 For the drop analysis the specification gives 3 mW for each 256x64 macro and
@@ -581,9 +584,9 @@ are listed below with the run or file that gave them.
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
 Static drop of the top         2.97% VDD, 3.24% VSS at the nodes where the     r17      Open, ``tool:``. The stand-in
-                               analysis draws each lane's power, 3.72% and              fails. The top exceeds its share
-                               2.79% at the lanes' pins, at most 1.90% and              at the lanes' pins, and the VDD
-                               1.82% at every other pin (*estimate*)                    sum is 3.94% (section 8)
+                               analysis draws each lane's power, 3.10% and              fails. The top exceeds its share
+                               2.91% at the lanes' pins, at most 1.90% and              at the lanes' pins, and the sums
+                               1.82% at every other pin (*estimate*)                    are 3.32% and 3.09% (section 8)
 Typical-only memory views      Timing at the memories with a 10% derate,       r17      Estimates
                                memory power and static drop
 DRC deck coverage              36 of 144 windows in the lane and 172 of 858    r17      With three more draws a level,

@@ -131,25 +131,28 @@ top-sources: $(TOP)/pdn.odb
 # Top: drop at the lanes' pins
 # ============================================================================
 # The top's grid analysed with each lane's current drawn at the points of
-# its M6 pins where the lane's own run draws it, from the final database
-# and the power and drop results of both sign-off runs. The sign-off
-# results have no rule here, so a missing one stops the stamp.
+# its M6 pins where the lane's own run draws it, from the final layout and
+# the power and drop results of both sign-off runs. The sign-off results
+# have no rule here, so a missing one stops the stamp.
 LANE_DROP        := $(TOP)/lane_drop
 LANE_DROP_REPORT := $(TOP)/reports/lane_drop.rpt
-LANE_DROP_INPUTS := signoff/smj_top.toml signoff/smj_top.limits.toml $(TOP)/final.odb \
+LANE_DROP_INPUTS := signoff/smj_top.toml signoff/smj_top.limits.toml flow/smj_top.cfg.tcl \
+                    $(TOP)/final.def $(VIEWS)/smj_lane.lef $(MEMORY_LIST) \
                     $(BUILD)/signoff/smj_top/power/instances.tsv $(BUILD)/signoff/smj_lane/report.json \
                     $(BUILD)/signoff/smj_lane/ir/VDD.current.csv $(BUILD)/signoff/smj_lane/ir/VSS.current.csv
 
-$(LANE_DROP).sum: FORCE
+$(LANE_DROP).sum: $(MEMORY_LIST) FORCE
 	$(call fingerprint,scripts/lane_feeds.py flow/top_lane_drop.tcl $(PLATFORM_DIR)/setRC.tcl $(LANE_DROP_INPUTS),)
 
 $(LANE_DROP_REPORT): $(LANE_DROP).sum
-	@rm -rf $(LANE_DROP) && mkdir -p $(LANE_DROP)
+	@rm -rf $(LANE_DROP) && mkdir -p $(LANE_DROP) $(TOP)/reports $(TOP)/logs
 	@python3 scripts/lane_feeds.py --config signoff/smj_top.toml --limits signoff/smj_top.limits.toml \
 	  --powers $(BUILD)/signoff/smj_top/power/instances.tsv --lane-report $(BUILD)/signoff/smj_lane/report.json \
 	  --lane-ir $(BUILD)/signoff/smj_lane/ir --out $(LANE_DROP)
-	@export PLATFORM_DIR=$(PLATFORM_DIR) TOP_DB=$(TOP)/final.odb DROP_INPUTS=$(LANE_DROP) REPORT=$@; \
-	 $(call layout_line,flow/top_lane_drop.tcl,$(TOP)/logs/lane_drop.log)
+	@echo "drop: flow/top_lane_drop.tcl"
+	@export $(TOP_ENV) DEF=$(TOP)/final.def DROP_INPUTS=$(LANE_DROP) REPORT=$@; \
+	 openroad -exit -no_splash -threads $(THREADS) flow/top_lane_drop.tcl > $(TOP)/logs/lane_drop.log 2>&1 \
+	 || { tail -40 $(TOP)/logs/lane_drop.log; exit 1; }
 
 .PHONY: top-lane-drop
 top-lane-drop: $(LANE_DROP_REPORT)

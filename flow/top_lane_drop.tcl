@@ -6,12 +6,7 @@ set platform $::env(PLATFORM_DIR)
 set inputs   $::env(DROP_INPUTS)
 set report   $::env(REPORT)
 set supply   0.7
-
-read_db $::env(TOP_DB)
-set db    [ord::get_db]
-set tech  [ord::get_db_tech]
-set block [ord::get_db_block]
-set dbu   [$tech getDbUnitsPerMicron]
+source flow/smj_top.cfg.tcl
 
 proc read_lines {path} {
     set file [open $path]
@@ -24,12 +19,32 @@ proc read_lines {path} {
 }
 
 # ============================================================================
+# Final layout
+# ============================================================================
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $cfg(vt) {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach {name lef lib} [join [read_lines $::env(MEMORY_LIST)]] {
+    read_lef $lef
+}
+foreach lef $cfg(block_lefs) {
+    read_lef $lef
+}
+read_def $::env(DEF)
+
+set db    [ord::get_db]
+set tech  [ord::get_db_tech]
+set block [ord::get_db_block]
+set dbu   [$tech getDbUnitsPerMicron]
+
+# ============================================================================
 # Layer resistances
 # ============================================================================
-# The tech LEF gives none and the database none above M7, so every layer
-# takes the platform's wire values. A routing layer's resistance per micron
-# at its minimum width is its sheet resistance, and a via's is per cut.
-# Layers above the last one listed take its value.
+# The tech LEF gives none, so every layer takes the platform's wire values.
+# A routing layer's resistance per micron at its minimum width is its sheet
+# resistance, and a via's is per cut. Layers above the last one listed take
+# its value.
 set sheet {}
 set cut {}
 foreach line [read_lines $platform/setRC.tcl] {
@@ -115,7 +130,7 @@ set feeds [read_lines $inputs/feeds.txt]
 foreach lane $lanes {
     set inst [$block findInst $lane]
     if {$inst eq "NULL"} {
-        error "lane_drop: no instance $lane in $::env(TOP_DB)"
+        error "lane_drop: no instance $lane in $::env(DEF)"
     }
     set box [$inst getBBox]
     set width [[$inst getMaster] getWidth]
@@ -141,15 +156,43 @@ foreach lane $lanes {
 }
 
 # ============================================================================
+# Sources
+# ============================================================================
+# The bump feed points of the sign-off configuration replace each rail's own
+# pins, as 2 um squares on their layer. They are pins and not a source file,
+# because with a source file the analysis reads up to 0.08% less on VSS than
+# the sign-off command, which pins match exactly.
+set half [expr {round($dbu * 1.0)}]
+foreach rail {VDD VSS} {
+    set ports [[$block findNet $rail] getBTerms]
+    if {![llength $ports]} {
+        error "lane_drop: $rail has no pin in $::env(DEF)"
+    }
+    foreach port $ports {
+        foreach pin [$port getBPins] {
+            odb::dbBPin_destroy $pin
+        }
+    }
+    set pin [odb::dbBPin_create [lindex $ports 0]]
+    foreach line [read_lines $inputs/$rail.sources] {
+        lassign $line name x y
+        set layer [$tech findLayer $name]
+        if {$layer eq "NULL" || ![string is double -strict $x] || ![string is double -strict $y]} {
+            error "lane_drop: unparsed line in $inputs/$rail.sources: $line"
+        }
+        set x [expr {round($x * $dbu)}]
+        set y [expr {round($y * $dbu)}]
+        odb::dbBox_create $pin $layer [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    }
+    $pin setPlacementStatus FIRM
+}
+
+# ============================================================================
 # Analysis
 # ============================================================================
-# The sources are the bump feed points of the sign-off configuration, each
-# a 2 um square on the top layer of the rail. Most points lie on a lane pin
-# between two of the top's vias, so the analysis warns that the net hangs
-# together through the pins of blocks. That is expected here.
 set lines {}
 foreach rail {VDD VSS} {
-    analyze_power_grid -net $rail -vsrc $inputs/$rail.vsrc -voltage_file $inputs/$rail.voltage.csv
+    analyze_power_grid -net $rail -voltage_file $inputs/$rail.voltage.csv
 
     set worst [dict create feeds {} pins {}]
     set count 0

@@ -47,9 +47,10 @@ def sources(path):
         if not points:
             raise InputError(f"{path} has no [power] sources for {rail}")
         for point in points:
-            if len(point) != 3 or not all(isinstance(value, (int, float)) for value in point[1:]):
+            if (len(point) != 3 or not isinstance(point[0], str)
+                    or not all(isinstance(value, (int, float)) for value in point[1:])):
                 raise InputError(f"{path}: unparsed source {point!r} of {rail}")
-        found[rail] = [(float(x), float(y)) for _, x, y in points]
+        found[rail] = [(layer, float(x), float(y)) for layer, x, y in points]
     return found
 
 
@@ -162,10 +163,9 @@ def main():
 
     os.makedirs(args.out, exist_ok=True)
     for rail in RAILS:
-        volts = args.supply if rail == "VDD" else 0.0
-        with open(os.path.join(args.out, f"{rail}.vsrc"), "w") as file:
-            for x, y in feeds[rail]:
-                file.write(f"{x:.3f}, {y:.3f}, 2.0, {volts}\n")
+        with open(os.path.join(args.out, f"{rail}.sources"), "w") as file:
+            for layer, x, y in feeds[rail]:
+                file.write(f"{layer} {x:.3f} {y:.3f}\n")
 
     with open(os.path.join(args.out, "powers.txt"), "w") as file:
         for name, watts in powers:
