@@ -462,21 +462,63 @@ M8     horizontal  2.0           3.0         10.0         4.0
 M9     vertical    2.0           8.0         20.0         10.0
 =====  ==========  ============  ==========  ===========  ==========
 
-The chip feeds the M9 straps from its bumps. The drop analysis takes one feed
-point for each bump, on every other M9 strap of each rail, 40 um apart along
-the strap, which is a 40 um pitch for each rail in both directions
-(``[power]`` sources in signoff/smj_top.toml). The feed points are listed
-below in the engine's own coordinates, 48 for each rail. The grid stage
-writes them to build/smj_top/reports/feed_points.toml, and
-``make top-sources`` fails until the sign-off configuration holds the same
-list. The drop figures hold only if the chip's bumps land on these points.
+The chip feeds the M9 straps from its bumps, which stand 40 um apart for
+each rail in both directions, over every other M9 strap of the rail. A bump's
+pad is taken as 16 um long on its strap. The drop analysis feeds the strap
+under each bump at nine points 2 um apart over the pad (``[power]`` sources in
+signoff/smj_top.toml), because M9 is thin (about 0.4 ohm/sq) and a single
+point would carry the bump's whole current through one spot of it. A point
+whose 2 um square would leave the strap is dropped, so the bumps at the
+straps' ends feed them only over part of their pad. The bumps are listed below
+in the engine's own coordinates. The grid stage writes the points to
+build/smj_top/reports/feed_points.toml, and ``make top-sources`` fails until
+the sign-off configuration holds the same list. The drop figures hold only if
+the chip's bumps land on these pads.
 
-=====  =============================  =============================
-Rail   x of the straps (um)           y along each strap (um)
-=====  =============================  =============================
-VDD    21.08 + 40k, k = 0 to 7        41.1 + 40j, j = 0 to 5
-VSS    11.08 + 40k, k = 0 to 7        21.1 + 40j, j = 0 to 5
-=====  =============================  =============================
+=====  ========================  ===============================  ============================
+Rail   x of the straps (um)      y of the bumps' centres (um)     Feed points
+=====  ========================  ===============================  ============================
+VDD    21.08 + 40k, k = 0 to 7   27.7 + 40j, j = 0 to 5           432, nine a bump
+VSS    11.08 + 40k, k = 0 to 7   7.7 + 40j, j = 0 to 6            456, with 7 at j = 0 and 5
+                                                                  at j = 6
+=====  ========================  ===============================  ============================
+
+The offsets of the rows were chosen on the layout of r17, whose grid the feed
+points do not change. Each set of rows was analysed with each lane's power
+drawn at its pins (``make top-lane-drop``) and at the lane's centre, as the
+sign-off command draws it. The figures are listed below, in % of 0.7 V, each
+the worst of the four lanes. Rows are given as the y of one bump of each rail,
+and pads are taken at every 40 um step of the array that has points on the
+straps. The first line is the former model of r17, one point a bump from
+41.1 um (VDD) and 21.1 um (VSS), which had no VDD row at the straps' south end.
+
+===========================  ==============  ==============  ==============  ==============
+Feed points, rows (um)       Lanes' pins     Other pins      Lanes' centres  Other pins
+VDD / VSS                    VDD / VSS       VDD / VSS       VDD / VSS       VDD / VSS
+===========================  ==============  ==============  ==============  ==============
+One a bump, 41.1 / 21.1      3.10 / 2.91     2.16 / 1.86     2.97 / 3.24     1.90 / 1.82
+Pads, 1.1 / 21.1             1.84 / 1.88     0.83 / 0.83     2.50 / 2.15     1.06 / 0.88
+Pads, 25.3 / 5.3             1.60 / 1.96     0.80 / 0.87     2.44 / 2.20     1.11 / 0.91
+Pads, 27.7 / 7.7 (chosen)    1.59 / 1.87     0.79 / 0.83     2.42 / 2.15     1.07 / 0.88
+Pads, 29.3 / 9.3             1.62 / 1.85     0.80 / 0.83     2.41 / 2.14     1.08 / 0.87
+Pads, 30.5 / 10.5            2.27 / 1.85     1.39 / 0.83     2.58 / 2.13     1.41 / 0.87
+Pads, 35.3 / 15.3            1.85 / 1.87     0.86 / 0.87     2.47 / 2.20     1.11 / 0.92
+===========================  ==============  ==============  ==============  ==============
+
+The drop depends most on which of the rail's M8 straps the pads cover near the
+die's south and north edges, next to the lanes' outer pins. With the VDD rows
+2.8 um further north than chosen, the lowest VDD pad no longer reaches the M8
+strap at y = 20.08 um, and the worst drop at the lanes' pins rises from 1.59%
+to 2.27%. That step lies between 1.6 and 2.8 um north of the chosen rows. The
+rows placed symmetrically on the die (25.3 / 5.3), 2.4 um further south, read
+up to 0.09% more.
+
+With the chosen rows the top reads at most 2.42% at any node of the sign-off
+command's model, under the top's limit of 2.5%, and 1.59% VDD and 1.87% VSS at
+the lanes' pins. Added to the lane's own drop these give 1.81% and 2.05%. Eight
+points a bump, whose squares just fill the pad, read up to 0.08% more. These
+figures are from the layout of r17 with the new points (*estimate*). The run of
+record's own figures, with one point a bump, are listed further below.
 
 The engine's static drop is at most 3% per rail, counted from the feed points.
 The two levels' drops add, so the 3% is shared as listed below.

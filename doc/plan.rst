@@ -647,8 +647,10 @@ now 22 um, which makes the band 76.14 um and the die 320.166 x 250.560 um.
 Lanes route on M1 to M6 and carry their supply pins on M6. The top routes on
 M1 to M7, with M7 straps over the lanes dropping onto the lanes' M6 straps, and
 an M8 and M9 mesh that carries only power. Power enters at the chip's bump
-array, which is modelled as one feed point for each bump on the M9 straps, at
-a 40 um pitch for each rail in both directions.
+array, at a 40 um pitch for each rail in both directions. Each bump is
+modelled as feed points 2 um apart along the M9 strap under it, over the
+length of its pad (16 um), because M9 is thin and one point would carry the
+bump's whole current through one spot of it.
 
 Because M8 and M9 carry no signal, their straps are 2 um wide, the widest that
 the rules allow, and stand close together. Their sizes are listed below.

@@ -55,37 +55,53 @@ check_power_grid -net VSS
 # Bump feed points
 # ============================================================================
 # The bumps of each rail stand a bump pitch apart in both directions, over
-# every few M9 straps of the rail where the straps are closer. Points are
-# taken on those straps, a bump pitch apart along them and starting at the
-# rail's offset from the strap's end, and are written in the form of the
-# sign-off configuration's [power] sources.
-set strap_step [expr {round($cfg(bump_pitch) / [lindex $cfg(m9_strap) 2])}]
+# every few M9 straps of the rail where the straps are closer. Their rows
+# repeat every bump pitch from the rail's offset, counted from the strap's
+# south end, and every row whose pad reaches the strap feeds it. A bump
+# feeds its strap at points 2 um apart over the pad's length, because M9
+# is thin (about 0.4 ohm/sq) and one point would draw the bump's whole
+# current through one spot. A point whose 2 um square would leave the
+# strap is dropped. The points are written in the form of the sign-off
+# configuration's [power] sources, a bump a line.
+set strap_step  [expr {round($cfg(bump_pitch) / [lindex $cfg(m9_strap) 2])}]
+set point_step  2.0
+set point_count [expr {round($cfg(bump_pad) / $point_step) + 1}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set lines {}
 foreach {net offset} $cfg(bump_offsets) {
-    set points {}
+    set straps {}
     foreach swire [[[ord::get_db_block] findNet $net] getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M9"} continue
-            set x [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
-            set strap {}
-            for {set y [expr {double([$wire yMin]) / $dbu + $offset}]} \
-                {$y <= double([$wire yMax]) / $dbu} {set y [expr {$y + $cfg(bump_pitch)}]} {
-                lappend strap [format {["M9", %.2f, %.1f]} $x $y]
-            }
-            lappend points [list $x [join $strap ", "]]
+            lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+                                 [expr {double([$wire yMin]) / $dbu}] [expr {double([$wire yMax]) / $dbu}]]
         }
     }
-    if {![llength $points]} {
+    if {![llength $straps]} {
         error "pdn: $net has no M9 strap"
     }
+
     lappend lines "sources.$net = \["
-    set index 0
-    foreach point [lsort -real -index 0 $points] {
-        if {$index % $strap_step == 0} {
-            lappend lines "    [lindex $point 1],"
+    set index -1
+    foreach strap [lsort -real -index 0 $straps] {
+        lassign $strap x bottom top
+        if {[incr index] % $strap_step} continue
+        set first [expr {$bottom + $offset - ceil($offset / $cfg(bump_pitch)) * $cfg(bump_pitch)}]
+        for {set centre $first} {$centre - $cfg(bump_pad) / 2 <= $top} {set centre [expr {$centre + $cfg(bump_pitch)}]} {
+            set bump {}
+            for {set point 0} {$point < $point_count} {incr point} {
+                set y [format %.1f [expr {$centre - $cfg(bump_pad) / 2 + $point * $point_step}]]
+                if {$y - $point_step / 2 >= $bottom && $y + $point_step / 2 <= $top} {
+                    lappend bump [format {["M9", %.2f, %s]} $x $y]
+                }
+            }
+            if {[llength $bump]} {
+                lappend lines "    [join $bump {, }],"
+            }
         }
-        incr index
+    }
+    if {[lindex $lines end] eq "sources.$net = \["} {
+        error "pdn: no feed point of $net lies on an M9 strap"
     }
     lappend lines "\]"
 }
