@@ -823,6 +823,8 @@ analysis was run (doc/release.rst lists this among the limitations).
 The placer's own buffering made 11,499 repeaters on estimated wires in
 release 1.0, of which the later repairs removed a third. Buffering waits for
 detailed placement, where the repair has legal places and the same limits.
+The lane's placement leaves its netlist alone in the same way, which changed
+its power by less than 0.01 mW and its routed cell area by -33 um2 (run r19).
 
 Hold is repaired once, on global routes, because wires there are near the
 final ones. The margin is derived from the sign-off corners. Global routes
