@@ -237,8 +237,8 @@ include flow/handoff.mk
 # The pair loop run on the top's final netlist with every lane as the lane's
 # own final netlist. The sign-off command simulates each level's netlist
 # with the other level as RTL, so only this run has both. The flip-flops
-# start at random values, because the stitched scan outputs come from
-# flops without a reset and would stay unknown.
+# start at random values, so that a flop without a reset at the end of a
+# chain would show as an unknown scan output.
 FINAL_BENCH := $(BUILD)/tb/final
 
 .PHONY: bench-final
@@ -256,15 +256,23 @@ bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
 # and then on the top, and the project's own scripts on the final layouts.
 .PHONY: signoff
 signoff: lane-final top-final top-views
-	signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane
-	signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top
-	$(MAKE) --no-print-directory top-lane-drop
+	@failed=""; \
+	 signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane \
+	   || failed="$$failed smj_lane"; \
+	 signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top \
+	   || failed="$$failed smj_top"; \
+	 for check in top-lane-drop drop-total scan-shift-lane scan-shift-top flat-timing \
+	              check-lane-floorplan check-top-floorplan check-slvt test-xcheck bench-final; do \
+	   $(MAKE) --no-print-directory $$check LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final \
+	     || failed="$$failed $$check"; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	 echo "signoff: both levels and every own check ran without a failure"
+
+.PHONY: drop-total
+drop-total:
 	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/ir \
 	  --connections $(LANE_DROP_REPORT) --lane $(BUILD)/signoff/smj_lane/report.json
-	$(MAKE) --no-print-directory scan-shift-lane scan-shift-top flat-timing
-	$(MAKE) --no-print-directory check-lane-floorplan check-top-floorplan check-slvt \
-	  LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final
-	tools/sim_xcheck.sh
 
 # ============================================================================
 # Pictures for the run records
