@@ -44,8 +44,14 @@ r17    top          run of record,      +34.8       0        +11.3 (FF)  0      
                     SIGNOFF OPEN
 r18    top          cells of r17 by     n/a         n/a      n/a         n/a       n/a    3,466 added
                     cause
+r19    top          repairs by stage,   +42.5       0        +3.7 (FF)   0         0      9,157
+                    flow's final
+r20    lane         run of record,      +64.3       0        +13.0 (FF)  0         0      6,341
+                    SIGNOFF PASS
+r20    top          run of record,      +56.2       0        +3.7 (FF)   0         0      9,157
+                    SIGNOFF OPEN
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
-The r15 rows give the flow's own timer after the ECO stage, which reads setup
+The r15 and r19 rows give the flow's own timer after the ECO stage, which reads setup
 10 to 15 ps lower than sign-off. The top's WNS is ``core_clk``. Its ``fab_clk`` read -107.4 before the fix of
 r04 and +135.6 after it.
