@@ -201,4 +201,13 @@ I11   high      After the scan ports moved, the SDC still       The SDC numbers 
 I12   medium    The east pass-through pins were placed apart    Each ``pe_`` pin is put at the height and   The pin order of the top, run
                 from their west partners, so two engines side   on the layer of its ``pw_`` partner.        r17
                 by side could not abut.
+I13   high      The drop check read no node where the lanes'    Each bump feeds its strap at nine points    make top-lane-drop and the top's
+                current enters the top. Drawn where each lane   over a 16 um pad, and the rows move to      ir check, run r20
+                draws it, the top read 3.10% VDD at the lanes'  27.7 + 40j um (VDD) and 7.7 + 40j um
+                pins, over its 2.5% share, because one point    (VSS). The check adds the drop at the
+                a bump missed the rail's M8 straps (r19).       lanes' pins.
+I14   medium    A chain could end on a flop without a reset,    Every chain ends on a flop that the reset   make bench-final from random
+                which kept an unknown from a memory word        ports set.                                  starts, run r20
+                loaded before the reset, so ``scan_out[7]``
+                stayed unknown in ``func`` (r19).
 ====  ========  ==============================================  ==========================================  ==============================

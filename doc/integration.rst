@@ -16,25 +16,24 @@ The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
 east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-The main figures of the block are listed below from the run of record r17
-(runs/r17_run_of_record.rst), which is release 1.0. Figures that rest on the
+The main figures of the block are listed below from the run of record r20
+(runs/r20_run_of_record.rst), which is release 1.1. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
 ===============================  ======================================================
 Item                             Value
 ===============================  ======================================================
 Die                              320.166 x 250.560 um, 80,220.8 um2
-Standard cells, routed           208,080 (4 x 34,061 in the lanes, 71,836 in the
+Standard cells, routed           185,144 (4 x 33,384 in the lanes, 51,608 in the
                                  top), and 26 macros
-Setup slack, SS, ``func``        top +34.8 ps and lane +51.3 ps at sign-off, +21.5 ps
+Setup slack, SS, ``func``        top +56.2 ps and lane +64.3 ps at sign-off, +42.5 ps
                                  flat
-Hold slack, FF, ``func``         top +11.3 ps and lane +8.2 ps at sign-off, +9.7 ps
+Hold slack, FF, ``func``         top +3.7 ps and lane +13.0 ps at sign-off, +3.7 ps
                                  flat
-Power on the workload, TT        198.2 mW (*estimate*)
-Static drop, both levels added   3.32% VDD, 3.09% VSS at the lanes' pins (*estimate*),
-                                 over 3% on both rails
-Sign-off                         lane SIGNOFF PASS, top SIGNOFF OPEN on the drop
-                                 (``tool:``, section 10)
+Power on the workload, TT        195.7 mW (*estimate*)
+Static drop, both levels added   1.81% VDD, 2.05% VSS at the lanes' pins (*estimate*)
+Sign-off                         lane SIGNOFF PASS, top SIGNOFF OPEN on the power
+                                 goal (section 10)
 ===============================  ======================================================
 
 2. Hand-off views
@@ -402,20 +401,19 @@ timing views are written in that mode.
 The engine has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
 of which holds one clock domain. They are listed below. The lanes' chains
 pass through the top unchanged, and their lengths follow from the lane's
-10,324 flops in nine chains. The lengths are those of the run of record r17.
+10,324 flops in nine chains. The lengths are those of the run of record r20.
 
 ===========  ============  ================================  ===================
 Chains       Domain        Registers                         Flops a chain
 ===========  ============  ================================  ===================
-9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,148 on 9k, 1,147
-                                                             on the others
-36 to 49     ``core_clk``  Top logic                         1,061 or 1,062
+9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,146 to 1,148
+36 to 49     ``core_clk``  Top logic                         1,057 to 1,063
 50           ``fab_clk``   Pass-through                      1,029
 51           ``reg_clk``   Register port                     261
 ===========  ============  ================================  ===================
 
 A full load therefore takes as many ``shift`` cycles as the longest lane chain,
-1,148 cycles or 11.48 us at 100 MHz (r17).
+1,148 cycles or 11.48 us at 100 MHz (r20).
 
 The kit's scan flip-flops have only an inverted output. The chains are
 stitched from each flop's ``QN`` to the scan input of the next, with no
@@ -434,14 +432,14 @@ longest chain at 10 ns. A chain fails if ``scan_out`` carries a known value
 before the chain's length, or if any later bit differs from ``scan_in`` of
 that many cycles before with the chain's polarity applied.
 ``make scan-shift-selftest`` crosses the input of one lane chain and must fail
-on that chain alone. In the run of record r17 all 9 lane chains and all 52
+on that chain alone. In the run of record r20 all 9 lane chains and all 52
 chains of the top pass.
 
 In ``func`` every ``scan_out`` carries the state of its chain's last flop,
-which has no reset. The ports are therefore unknown after reset in a
-four-state simulation of the final netlists (967 edges, runs r12 and r14,
-doc/testplan.rst, section 7), and the chip must not use them in ``func``.
-Capture and pattern generation were not run (r03).
+which the reset ports set, so the ports are known once the reset has been
+applied. The pair loop on both final netlists from random starts shows no
+unknown output (``make bench-final``, r20). Capture and pattern generation
+were not run (r03).
 
 8. Power
 ========
@@ -518,12 +516,13 @@ command's model, under the top's limit of 2.5%, and 1.59% VDD and 1.87% VSS at
 the lanes' pins. Added to the lane's own drop these give 1.81% and 2.05%. Eight
 points a bump, whose squares just fill the pad, read up to 0.08% more. These
 figures are from the layout of r17 with the new points (*estimate*). The run of
-record's own figures, with one point a bump, are listed further below.
+record r20 read 2.42% VDD and 2.15% VSS at the lanes' centres, and its own
+figures at the lanes' pins are listed further below.
 
 The engine's static drop is at most 3% per rail, counted from the feed points.
 The two levels' drops add, so the 3% is shared as listed below.
 The sign-off command draws each lane's whole current at one node at the lane's
-centre, so its own figure for the top is open in signoff/pending.
+centre, where the top reads at most 2.42% VDD and 2.15% VSS (r20).
 
 ``make top-lane-drop`` measures the top's drop where the lanes take their
 current instead. The lane's sign-off run holds its M6 pins at the supply, and
@@ -540,8 +539,8 @@ instance pin, written to build/smj_top/reports/lane_drop.rpt. On r17 the run
 takes about 4 minutes on one thread. With each lane's power drawn at its own
 node instead, the same analysis gives the sign-off command's figures exactly.
 
-``scripts/check_ir_total.py``, which ``make signoff`` runs, stands in for the
-open item. It adds the lane's worst drop from the lane's sign-off report to the
+``scripts/check_ir_total.py``, which ``make signoff`` runs, adds the two
+levels. It adds the lane's worst drop from the lane's sign-off report to the
 top's worst drop at the lanes' pins, and fails when that sum exceeds 3%, when
 the top's drop at the lanes' pins or at any other instance pin of the top's
 sign-off voltage maps exceeds the top's share, or when the lane exceeds its
@@ -553,10 +552,10 @@ has a line that it cannot read. Its bad inputs, and those of
 =====  =====  ============================================================  ========
 Level  Share  Static drop (*estimate*)                                      Run
 =====  =====  ============================================================  ========
-Lane   0.5%   0.22% VDD, 0.18% VSS from its M6 pins                         r17
-Top    2.5%   3.10% VDD, 2.91% VSS at the lanes' pins, and 1.90% and 1.82%  r17
-              at every other pin of the sign-off maps
-Sum    3%     3.32% VDD, 3.09% VSS at the lanes' pins                       r17
+Lane   0.5%   0.22% VDD, 0.18% VSS from its M6 pins                         r20
+Top    2.5%   1.59% VDD, 1.87% VSS at the lanes' pins, 2.42% and 2.15% at   r20
+              the lanes' centres, and 1.06% and 1.17% at every other pin
+Sum    3%     1.81% VDD, 2.05% VSS at the lanes' pins                       r20
 =====  =====  ============================================================  ========
 
 For the drop analysis the specification gives 3 mW for each 256x64 macro and
@@ -572,8 +571,8 @@ Macro                   Specification (mW)  Liberty (mW)    Total (mW)
 ``fakeregfile_128x64``  2.0                 about 4.4       about 6.4
 ======================  ==================  ==============  ===============
 
-The engine draws 198.2 mW at TT on the sign-off workload (*estimate*, run
-r17), of which each lane counts with the 37.2 mW of its own sign-off (r17).
+The engine draws 195.7 mW at TT on the sign-off workload (*estimate*, run
+r20), of which each lane counts with the 37.2 mW of its own sign-off (r20).
 The workload keeps every port ready at a read latency of 12, and it accepts
 4.0 tuples and delivers 4.0 pairs a cycle. The figure is an estimate, because
 the memories' power is only what their typical Liberty views give.
@@ -602,7 +601,7 @@ completion bitmap, and the bitmap is built from four 256x64 banks instead
 (doc/plan.rst, section 3). Leaving it out of the list keeps synthesis from
 binding it as a cell, and ``scripts/check_withdrawn.py`` fails any netlist
 that names it. For the installed kit the script lists the 17 macros below
-(``memories.txt`` in the hand-off, run r17).
+(``memories.txt`` in the hand-off, run r20).
 
 =========================  ==================================================================
 Family                     Macros
@@ -618,29 +617,31 @@ Family                     Macros
 10. Open items
 ==============
 
-signoff/pending holds one open item of the top's sign-off, with a reason that
-starts with ``tool:``. Its figure and those of the engine's known weaknesses
-are listed below with the run or file that gave them.
+signoff/pending holds one open item of the top's sign-off, the power goal.
+Its figure and those of the engine's known weaknesses are listed below with
+the run or file that gave them.
 
 =============================  ==============================================  =======  =================================
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
-Static drop of the top         2.97% VDD, 3.24% VSS at the nodes where the     r17      Open, ``tool:``. The stand-in
-                               analysis draws each lane's power, 3.10% and              fails. The top exceeds its share
-                               2.91% at the lanes' pins, at most 1.90% and              at the lanes' pins, and the sums
-                               1.82% at every other pin (*estimate*)                    are 3.32% and 3.09% (section 8)
-Typical-only memory views      Timing at the memories with a 10% derate,       r17      Estimates
+Power on the workload          195.7 mW at TT against the goal of 195.0 mW     r20      Open after three attempts
+                               (*estimate*)                                             (signoff/pending)
+Hold slack of the top          +3.7 ps at FF at sign-off and in flat timing,   r20      Met, above the ECO stage's
+                               on a scan link                                           margin of 3 ps
+Typical-only memory views      Timing at the memories with a 10% derate,       r20      Estimates
                                memory power and static drop
-DRC deck coverage              36 of 144 windows in the lane and 172 of 858    r17      With three more draws a level,
-                               in the top in each run                                   95 and 313 windows, all clean
+Bump placement                 The drop figures need the bumps on the pads of  plan     Integration (section 8)
+                               section 8, within about 2 um
+DRC deck coverage              36 of 144 windows in the lane and 172 of 858    r20      On the layouts of 1.0, with
+                               in the top in each run                                   three more draws a level, 95 and
+                                                                                        313 windows, all clean (r17)
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 28,970
                                the specification's 27,000 and 18,000                    cells and the top to 34,127
-                                                                                        (r17)
+                                                                                        (r20)
 Response buffer                4 beats against 5 derived, 16 tuples in 19      plan,    Lowers the join rate, never the
                                cycles at a 12-cycle latency                    2.3      result (section 6)
-Unknown ``scan_out`` in        566 edges of ``scan_out[7]`` unknown in         r17      Listed miss, doc/testplan.rst;
-``make bench-final``           ``func`` on the final netlists                           ``scan_out`` is used in
-                                                                                        ``shift`` only
+Crosstalk                      Not analysed. The clocks' uncertainty is the    plan,    Open
+                               allowance                                       10.6
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 

@@ -133,7 +133,7 @@ causes:
 -------------------
 
 Each level is listed below with its plan, the synthesis and the routed
-netlist of the run of record r17 (commit c49103d). The counts are standard
+netlist of the run of record r20 (commit e2d3820). The counts are standard
 cells. The 26 macros and the tap and boundary cells are not counted, and the
 lanes stand in the top netlist as black boxes. Areas are standard cell areas.
 The synthesis of commit 033acbe (section 2.1) gave 29,099 lane and 33,728 top
@@ -144,35 +144,31 @@ and 52 scan ports added 399.
 Level                              Plan     Synthesized  Routed   Flops   Synthesized  Routed
                                    (cells)  (cells)      (cells)          (um2)        (um2)
 =================================  =======  ===========  =======  ======  ===========  =========
-Lane                                27,000       28,970   34,061  10,324      5,095.4    6,373.9
-Top                                 18,000       34,127   71,836  16,148      6,550.7   11,243.9
-Engine, top and four lanes         126,000      150,007  208,080  57,444     26,932.3   36,739.5
+Lane                                27,000       28,970   33,384  10,324      5,095.4    6,341.4
+Top                                 18,000       34,127   51,608  16,148      6,550.7    9,157.1
+Engine, top and four lanes         126,000      150,007  185,144  57,444     26,932.3   34,522.9
 =================================  =======  ===========  =======  ======  ===========  =========
 
 The routed counts include the cells that layout adds and that belong to no RTL
-module. They are listed below, grouped by the names that layout gives them.
+module. In the top they are listed below by the names that layout gives them,
+beside release 1.0 (runs r18 and r20).
 
-=====================================  ==========  ==========  ======
-Cells added in layout                  Lane (r17)  Top (r17)   Engine
-=====================================  ==========  ==========  ======
-Clock tree buffers                            367         837   2,305
-Hold buffers                                2,825       9,242  20,542
-Repair buffers and remapped gates           1,521      26,030  32,114
-Port buffers                                  306       1,712   2,936
-Total                                       5,019      37,821  57,897
-Tap and boundary cells, not counted         1,598       3,308   9,700
-=====================================  ==========  ==========  ======
+=====================================  ==========  ==========
+Cells added in layout, top             r17         r20
+=====================================  ==========  ==========
+Clock tree buffers                            837       1,067
+Hold buffers                                9,242       7,927
+Repair buffers (``load_slew``,             25,061       6,210
+``rebuffer``)
+Port buffers                                1,712       2,329
+=====================================  ==========  ==========
 
-Layout adds 5,019 cells to the lane (17%) and 37,821 to the top, which more
-than doubles it. Hold is repaired to 15 ps past zero on estimated wires at
-both levels, which cost about 2,500 of the lane's hold buffers (r08). The
-top's repair after global routing added 15,314 buffers on 14,037 nets, most of
-them nets that enter or cross the lanes and need sharper edges there, and
-3,487 long wires (r14). The scan swap puts a scan flip-flop in place of every
-flip-flop (``SDFHx1`` at 0.3645 um2 for ``DFFHQNx1`` at 0.2916 um2). It adds
-no cell but a quarter to the flip-flop area, 753 um2 in the lane and 1,177 um2
-in the top. The remaining cells of the routed netlists are within 0.6% of the
-synthesized counts.
+In release 1.0 layout more than doubled the top, mostly with the router's
+crosstalk buffers near the lanes and the placer's own repeaters, which the
+top no longer inserts (section 10.6 and r19). The scan swap puts a scan
+flip-flop in place of every flip-flop (``SDFHx1`` at 0.3645 um2 for
+``DFFHQNx1`` at 0.2916 um2). It adds no cell but a quarter to the flip-flop
+area, 753 um2 in the lane and 1,177 um2 in the top.
 
 2.3 Flip-flop FIFOs of the top
 ------------------------------

@@ -376,8 +376,8 @@ unknown, and to pass on the same model with that reset in place.
 ``make bench-final`` runs test=pairloop through the same script on the top's
 final netlist with all four lanes as the lane's own final netlist, and with
 the kit's cell models (tools/cell_models.sh). There the flip-flops start at
-random values (``XCHECK_FLOPS=random``), because the stitched scan outputs
-come from flops without a reset and would stay unknown.
+random values (``XCHECK_FLOPS=random``), so that a chain that ended on a flop
+without a reset would show as an unknown scan output. ``make signoff`` runs it.
 
 With the flip-flops unknown as well, the run on the final netlists of r14 (top)
 and r12 (lane) failed only on ``scan_out``, at 967 edges. Every control output
@@ -456,22 +456,22 @@ The figures are those of the run of record r17 unless another run is named.
 =============================  ===================================  ======================================  ====================
 Item                           Checked by                           Figure and run                          Outcome
 =============================  ===================================  ======================================  ====================
-``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels, r17         Met
+``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels, r20         Met
 ``pair_issue_cycles``, top's   Sign-off gate-level runs,            6 from three random starts and all      Met
-final netlist                  final/test=pairloop, lanes as RTL    ones, r17
+final netlist                  final/test=pairloop, lanes as RTL    ones, r20
 ``pair_issue_cycles``, lane's  Lane's sign-off gate-level runs,     6 from three random starts and all      Met
-final netlist                  final/test=pairloop, top as RTL      ones, r17
-``pair_issue_cycles``, both    ``make bench-final``                 6 on the netlists of r17, but the run   Figure met, run
-final netlists                                                      fails on unknown ``scan_out`` (below)   listed as a miss
+final netlist                  final/test=pairloop, top as RTL      ones, r20
+``pair_issue_cycles``, both    ``make bench-final``                 6 and 0 unknown edges on the netlists   Met
+final netlists                                                      of r20. Failed on r17 (below)
 ``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
-                               second round                         final netlists, r17
+                               second round                         final netlists, r20
 ``fab_rst_n`` alone            test=resets step 7                   As above                                Met
 ``reg_rst_n`` alone            test=resets step 3                   As above                                Met
 ``por_n`` alone                test=por                             Failed at RTL before the fix of the     Met at RTL
                                                                     job tag (r15). Passes at RTL in the
                                                                     sign-off coverage and mutants runs,
-                                                                    r17; not run on the netlists
-Sustained workload for power   test=workload, taken by the sign-    Top 198.2 mW at TT, each lane 37.2 mW   Met (*estimate*)
+                                                                    r20; not run on the netlists
+Sustained workload for power   test=workload, taken by the sign-    Top 195.7 mW at TT, each lane 37.2 mW   Met (*estimate*)
                                off command's power check
 Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of            Met
                                                                     branches. Lane 100% and 99.6%
@@ -481,7 +481,7 @@ Scan shift                     ``make scan-shift-lane``,            All 9 lane c
                                ``make scan-shift-top``              chains, 261 to 1,148 flops
 Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL                  Met at RTL
                                and test=resets
-Flat timing                    ``make flat-timing``                 Setup +21.5 ps at SS, hold +9.7 ps at   Met
+Flat timing                    ``make flat-timing``                 Setup +42.5 ps at SS, hold +3.7 ps at   Met
                                                                     FF
 =============================  ===================================  ======================================  ====================
 
@@ -498,8 +498,9 @@ level at 3.125 ns, and the flop took an unknown ``D`` and held it until the
 first pair was sent. At RTL ``scan_out`` is tied low, so no run there could
 show it. Started from other random values, the same netlists of r17 also
 failed on lane 3's chain 7. The stitch now ends every chain on a flop that the
-reset sets (doc/plan.rst, section 6.4). The run stays in as a miss for r17;
-on the netlists of r14 and r12, whose chains ended elsewhere, it passed.
+reset sets (doc/plan.rst, section 6.4), and on the netlists of the run of
+record r20 the run passes with 0 unknown edges. It failed on r17, and on the
+netlists of r14 and r12, whose chains ended elsewhere, it passed.
 
 Each single reset is asserted in the middle of a job with traffic on the
 ports, and every port of its domain is driven from the first cycle after the
