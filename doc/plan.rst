@@ -825,8 +825,8 @@ its power by less than 0.01 mW and its routed cell area by -33 um2 (run r19).
 Hold is repaired once, on global routes, because wires there are near the
 final ones. The margin is derived from the sign-off corners. Global routes
 read the FF hold of the top 3.7 ps better than sign-off in the run of record
-of release 1.0, and up to 5.2 ps better than the flow's extraction in run r19.
-Adding the ECO stage's 3 ps gives 8.2 ps, taken as 10 ps. Most of the top's
+of release 1.0, and up to 6.5 ps better than the flow's extraction in runs r19
+and r20. Adding the ECO stage's 3 ps gives 9.5 ps, taken as 10 ps. Most of the top's
 hold need is inherent. At the ``pw_`` inputs the least input delay of 0 counts
 from the registers' mean clock arrival, while the capture clock comes later by
 the 5% derate on its whole latency and the 8 ps uncertainty. At scan links

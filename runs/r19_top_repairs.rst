@@ -110,6 +110,12 @@ A tree of the same four sizes in the lane raised the lane's clock power from
 2.30 to 2.58 mW (622 clock cells against 367), so the lane keeps its tree of
 BUFx12.
 
+Not tried: fewer and stronger repeaters on the pass-through bus. Each of its
+bits carries three or four buffers of x2 and x3 that drive about 20 fF each,
+with slews of 110 to 135 ps and over 400 ps of setup slack. Their own power is
+about 0.3 mW of the corridor's 4.4 mW, and the wire they drive stays the same,
+so no such change could close the 0.7 mW that the goal still misses.
+
 4. Unknown scan output on the final netlists
 ============================================
 
