@@ -54,12 +54,12 @@ set cfg(lanes) {
 # of each pair is turned by MY. The directory pair stands between the two
 # bitmap pairs, next to the logic that combines their searches.
 set cfg(band_macros) {
-    u_sched.u_bitmap0.*    MY
-    u_sched.u_bitmap1.*    R0
-    u_sched.u_dir_range.*  MY
-    u_sched.u_dir_meta.*   R0
-    u_sched.u_bitmap2.*    MY
-    u_sched.u_bitmap3.*    R0
+    u_sched.u_bitmap0.u_mem    MY
+    u_sched.u_bitmap1.u_mem    R0
+    u_sched.u_dir_range.u_mem  MY
+    u_sched.u_dir_meta.u_mem   R0
+    u_sched.u_bitmap2.u_mem    MY
+    u_sched.u_bitmap3.u_mem    R0
 }
 set cfg(pair_channel)   16.0
 set cfg(pair_gap)       4.0
@@ -100,7 +100,7 @@ set cfg(passthru_width) 10.0
 # memories, which leaves the blockage no taps to misread. Left open, the
 # directory's search logic crowded the corridor below u_dir_range, and the
 # bus overflowed there.
-set cfg(corridor_keepout) {u_sched.u_dir_range.*}
+set cfg(corridor_keepout) {u_sched.u_dir_range.u_mem}
 
 # ============================================================================
 # Pins
@@ -205,8 +205,8 @@ set cfg(cts_buffer)     BUFx12_ASAP7_75t_L
 set cfg(cts_buffers)    {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set cfg(cts_max_skew)   40
 
-# The scheduler memories are taken off core_clk while the tree is built,
-# and each is then hung on the leaf net nearest to its clock pin.
+# The scheduler memories, each clocked through a clock gate of its own,
+# whose arrival after the tree must lie within the skew bound.
 set cfg(tree_memories)  {u_sched.*.u_mem}
 
 # Hold is repaired once, on global routes, to 10 ps past zero, with the

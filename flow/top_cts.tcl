@@ -19,22 +19,14 @@ proc clock_iterm {inst} {
     error "cts: [$inst getName] has no clock pin"
 }
 
-proc iterm_xy {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    if {!$found} {
-        set box [[$iterm getInst] getBBox]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    }
-    list $x $y
-}
-
 # ============================================================================
-# Scheduler memories off the tree
+# Scheduler memories
 # ============================================================================
 # The builder puts memories and hardened blocks on one tree of their own,
 # which clocks a memory well before the flops that it trades data with.
-# The memories' clock pins are taken off the net while the tree is built.
+# Each memory's clock comes through a clock gate of its own, whose clock
+# pin is a leaf of the register tree like any flop's, so the memory is
+# clocked with the registers. Its arrival is judged below.
 set memories {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -43,9 +35,12 @@ foreach inst [$block getInsts] {
     }
     foreach pattern $cfg(tree_memories) {
         if {[string match $pattern $name]} {
-            set iterm [clock_iterm $inst]
-            lappend memories $iterm [$iterm getNet]
-            $iterm disconnect
+            set pin [clock_iterm $inst]
+            set driver [[$pin getNet] getFirstOutput]
+            if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                error "cts: the clock of $name does not come from a clock gate"
+            }
+            lappend memories $pin
             break
         }
     }
@@ -53,7 +48,6 @@ foreach inst [$block getInsts] {
 if {![llength $memories]} {
     error "cts: no memory matches $cfg(tree_memories)"
 }
-puts "cts: [expr {[llength $memories] / 2}] memory clock pins held off the tree"
 
 # ============================================================================
 # Clock trees
@@ -65,95 +59,6 @@ clock_tree_synthesis \
     -root_buf  $cfg(cts_buffer) \
     -buf_list  $cfg(cts_buffers) \
     {*}[tree_options $cfg(cts_max_skew)]
-
-# ============================================================================
-# Memories on the register tree
-# ============================================================================
-# Each memory goes onto the leaf net whose driver lies nearest to its
-# clock pin, among the nets that drive core_clk flops. The lanes count as
-# registers to the timer and are passed over. A leaf behind a clock gate
-# runs only while its enable is on, so only leaves whose buffers lead back
-# to the clock port without a gate are taken.
-proc ungated_leaf {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return [expr {[llength [$net getBTerms]] > 0}]
-        }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} {
-            return 0
-        }
-        set input ""
-        foreach iterm [$inst getITerms] {
-            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                set input [$iterm getNet]
-                break
-            }
-        }
-        if {$input eq ""} {
-            return 0
-        }
-        set net $input
-    }
-    return 0
-}
-
-set leaves {}
-foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
-    if {[[[$block findInst [get_full_name [$pin instance]]] getMaster] isBlock]} {
-        continue
-    }
-    set net [$block findNet [get_full_name [get_nets -of_objects $pin]]]
-    if {$net ne "NULL" && [$net getFirstOutput] ne "NULL" && [ungated_leaf $net]} {
-        dict set leaves [$net getName] $net
-    }
-}
-if {![dict size $leaves]} {
-    error "cts: no leaf net of core_clk found"
-}
-
-set memory_count 0
-foreach {iterm old} $memories {
-    lassign [iterm_xy $iterm] x y
-    set best ""
-    set nearest inf
-    dict for {name net} $leaves {
-        lassign [iterm_xy [$net getFirstOutput]] leaf_x leaf_y
-        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-        if {$distance < $nearest} {
-            set nearest $distance
-            set best $net
-        }
-    }
-    # A memory's clock pin and wire on the leaf itself slowed the edges of
-    # that leaf's flops past the clock slew limit. Each memory therefore
-    # gets a buffer of its own, beside the leaf's driver and on its input.
-    set driver [[$best getFirstOutput] getInst]
-    set parent ""
-    foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set parent [$input getNet]
-        }
-    }
-    set name "clkbuf_memory_[incr memory_count]"
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cfg(cts_buffer)] $name]
-    set net [odb::dbNet_create $block "clknet_memory_$memory_count"]
-    $net setSigType CLOCK
-    foreach output [$buffer getITerms] {
-        if {[$output isOutputSignal]} {
-            $output connect $net
-        } elseif {[$output isInputSignal]} {
-            $output connect $parent
-        }
-    }
-    $buffer setLocation {*}[$driver getLocation]
-    $buffer setPlacementStatus PLACED
-    $iterm connect $net
-    puts [format "cts: %s/%s from %s onto %s under %s, driver %.1f um away" [[$iterm getInst] getName] \
-        [[$iterm getMTerm] getName] [$old getName] [$net getName] [$parent getName] \
-        [expr {$nearest / double([[ord::get_db_tech] getDbUnitsPerMicron])}]]
-}
 
 # Port budgets count from the registers' mean clock arrival, which exists
 # only now, so the constraints are read again before any repair.
@@ -189,7 +94,7 @@ proc pin_arrival {pin corner} {
 
 set mean [mean_clock_arrival core_clk ss]
 set lines {}
-foreach {iterm old} $memories {
+foreach iterm $memories {
     set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
     set offset [expr {[pin_arrival $pin ss] - $mean}]
     lappend lines [format "memory clock %-36s %6.1f ps from the mean" $pin $offset]
@@ -206,7 +111,7 @@ puts $file [join $lines "\n"]
 close $file
 puts [join $lines "\n"]
 puts [format "cts: %d memory clock pins within %s ps of the mean arrival, %.1f ps" \
-    [expr {[llength $memories] / 2}] $cfg(cts_max_skew) $mean]
+    [llength $memories] $cfg(cts_max_skew) $mean]
 
 report_modes $build/reports/${stage}_before_repair.rpt "after the tree, before repair"
 

@@ -240,6 +240,7 @@ module smj_lane #(
     smj_run_store u_store (
         .clk          (core_clk),
         .rst_n        (lane_rst_n),
+        .scan_en      (scan_en),
         .fill_write   (run_write),
         .fill_data    (sort_out_data),
         .fill_last    (sort_out_last),

@@ -52,13 +52,14 @@ module smj_merge_cell_shared64 (
     // The register file sits at this level so that the floorplan finds it
     // as u_cell7.u_buf.
     smj_rf_64x64 u_buf (
-        .clk   (clk),
-        .write (buffer_write),
-        .waddr (buffer_write_address),
-        .wdata (buffer_write_data),
-        .read  (buffer_read),
-        .raddr (buffer_read_address),
-        .rdata (buffer_read_data)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .write   (buffer_write),
+        .waddr   (buffer_write_address),
+        .wdata   (buffer_write_data),
+        .read    (buffer_read),
+        .raddr   (buffer_read_address),
+        .rdata   (buffer_read_data)
     );
 
 endmodule

@@ -4,6 +4,7 @@
 module smj_merge_cell_split (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        in_valid,
     output wire        in_ready,
@@ -129,13 +130,14 @@ module smj_merge_cell_split (
     // which keeps the merge decision out of the write enables. The entry
     // stays free in that case.
     smj_rf_64x64 u_buf (
-        .clk   (clk),
-        .write (in_fire),
-        .waddr (write_address),
-        .wdata (in_data),
-        .read  (a_read | b_read),
-        .raddr (read_address),
-        .rdata (read_data)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .write   (in_fire),
+        .waddr   (write_address),
+        .wdata   (in_data),
+        .read    (a_read | b_read),
+        .raddr   (read_address),
+        .rdata   (read_data)
     );
 
     // The run-end marks sit beside the register file and are looked up one

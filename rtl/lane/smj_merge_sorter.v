@@ -124,6 +124,7 @@ module smj_merge_sorter (
     smj_merge_cell_split u_cell6 (
         .clk       (clk),
         .rst_n     (rst_n),
+        .scan_en   (scan_en),
         .in_valid  (stage_valid[5]),
         .in_ready  (stage_ready[5]),
         .in_data   (stage_data[5]),

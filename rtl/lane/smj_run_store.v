@@ -4,6 +4,7 @@
 module smj_run_store (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        fill_write,
     input  wire [63:0] fill_data,
@@ -130,21 +131,23 @@ module smj_run_store (
 
     // banks
     smj_sram_256x64 u_bank0 (
-        .clk    (clk),
-        .enable (bank_enable[0]),
-        .write  (bank_write[0]),
-        .addr   (address0),
-        .wdata  (fill_data),
-        .rdata  (read_data0)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bank_enable[0]),
+        .write   (bank_write[0]),
+        .addr    (address0),
+        .wdata   (fill_data),
+        .rdata   (read_data0)
     );
 
     smj_sram_256x64 u_bank1 (
-        .clk    (clk),
-        .enable (bank_enable[1]),
-        .write  (bank_write[1]),
-        .addr   (address1),
-        .wdata  (fill_data),
-        .rdata  (read_data1)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bank_enable[1]),
+        .write   (bank_write[1]),
+        .addr    (address1),
+        .wdata   (fill_data),
+        .rdata   (read_data1)
     );
 
     // read return

@@ -160,39 +160,43 @@ module smj_sched (
     assign bitmap_enable = {4{commit_fire | start}} | ({4{at_writeback}} & dirty_q);
 
     smj_sram_256x64 u_bitmap0 (
-        .clk    (clk),
-        .enable (bitmap_enable[0]),
-        .write  (bitmap_write),
-        .addr   (bitmap_addr),
-        .wdata  (row_wdata[63:0]),
-        .rdata  (row_rdata[63:0])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bitmap_enable[0]),
+        .write   (bitmap_write),
+        .addr    (bitmap_addr),
+        .wdata   (row_wdata[63:0]),
+        .rdata   (row_rdata[63:0])
     );
 
     smj_sram_256x64 u_bitmap1 (
-        .clk    (clk),
-        .enable (bitmap_enable[1]),
-        .write  (bitmap_write),
-        .addr   (bitmap_addr),
-        .wdata  (row_wdata[127:64]),
-        .rdata  (row_rdata[127:64])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bitmap_enable[1]),
+        .write   (bitmap_write),
+        .addr    (bitmap_addr),
+        .wdata   (row_wdata[127:64]),
+        .rdata   (row_rdata[127:64])
     );
 
     smj_sram_256x64 u_bitmap2 (
-        .clk    (clk),
-        .enable (bitmap_enable[2]),
-        .write  (bitmap_write),
-        .addr   (bitmap_addr),
-        .wdata  (row_wdata[191:128]),
-        .rdata  (row_rdata[191:128])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bitmap_enable[2]),
+        .write   (bitmap_write),
+        .addr    (bitmap_addr),
+        .wdata   (row_wdata[191:128]),
+        .rdata   (row_rdata[191:128])
     );
 
     smj_sram_256x64 u_bitmap3 (
-        .clk    (clk),
-        .enable (bitmap_enable[3]),
-        .write  (bitmap_write),
-        .addr   (bitmap_addr),
-        .wdata  (row_wdata[255:192]),
-        .rdata  (row_rdata[255:192])
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (bitmap_enable[3]),
+        .write   (bitmap_write),
+        .addr    (bitmap_addr),
+        .wdata   (row_wdata[255:192]),
+        .rdata   (row_rdata[255:192])
     );
 
     // ------------------------------------------------------------------------
@@ -262,21 +266,23 @@ module smj_sched (
     wire [7:0]  directory_addr   = at_idle ? commit_id : candidate;
 
     smj_sram_256x64 u_dir_range (
-        .clk    (clk),
-        .enable (directory_enable),
-        .write  (commit_fire),
-        .addr   (directory_addr),
-        .wdata  ({commit_min_key, commit_max_key}),
-        .rdata  (range_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (directory_enable),
+        .write   (commit_fire),
+        .addr    (directory_addr),
+        .wdata   ({commit_min_key, commit_max_key}),
+        .rdata   (range_rdata)
     );
 
     smj_sram_256x64 u_dir_meta (
-        .clk    (clk),
-        .enable (directory_enable),
-        .write  (commit_fire),
-        .addr   (directory_addr),
-        .wdata  ({44'd0, commit_lane, commit_side, commit_count, commit_slot}),
-        .rdata  (meta_rdata)
+        .clk     (clk),
+        .scan_en (scan_en),
+        .enable  (directory_enable),
+        .write   (commit_fire),
+        .addr    (directory_addr),
+        .wdata   ({44'd0, commit_lane, commit_side, commit_count, commit_slot}),
+        .rdata   (meta_rdata)
     );
 
     // ------------------------------------------------------------------------
