@@ -24,3 +24,27 @@ flat-timing: | $(TOP_NETLIST) $(TOP_SPEF) $(LANE_NETLIST) $(LANE_SPEF)
 	   $(call layout_line,flow/flat_timing.tcl,$(TOP)/logs/flat_$$corner.log); \
 	   grep -h '^flat:' $(TOP)/logs/flat_$$corner.log; \
 	 done
+
+# ============================================================================
+# Crosstalk bound
+# ============================================================================
+# Sessions as corner:check:factor. Coupling is counted twice for setup and
+# not at all for hold. Every session runs, and the target fails at the end
+# if any of them found negative slack or did not finish.
+FLAT_COUPLING := ss:setup:2.0 ss:hold:0.0 ff:hold:0.0
+
+.PHONY: flat-coupling
+flat-coupling: | $(TOP_NETLIST) $(TOP_SPEF) $(LANE_NETLIST) $(LANE_SPEF)
+	@failed=""; \
+	 for session in $(FLAT_COUPLING); do \
+	   IFS=: read corner check factor <<< "$$session"; \
+	   name=flat_coupling_$${corner}_$$check; \
+	   export $(FLAT_ENV) CORNER=$$corner FLAT_CHECKS=$$check COUPLING_FACTOR=$$factor \
+	     REPORT=$(TOP)/reports/$$name.rpt; \
+	   if ( $(call layout_line,flow/flat_timing.tcl,$(TOP)/logs/$$name.log) ); then \
+	     grep -h '^flat:' $(TOP)/logs/$$name.log; \
+	   else \
+	     failed="$$failed $$name"; \
+	   fi; \
+	 done; \
+	 if [ -n "$$failed" ]; then echo "flat: failed:$$failed"; exit 1; fi

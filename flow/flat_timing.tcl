@@ -43,6 +43,21 @@ if {![dict exists $corner_checks $corner]} {
 }
 set checks [dict get $corner_checks $corner]
 
+# A subset of the corner's checks may be asked for
+if {[info exists ::env(FLAT_CHECKS)]} {
+    foreach check $::env(FLAT_CHECKS) {
+        if {![dict exists $checks $check]} {
+            error "flat: check $check is not judged at $corner, only [dict keys $checks]"
+        }
+    }
+    set checks [dict filter $checks script {check side} {
+        expr {$check in $::env(FLAT_CHECKS)}
+    }]
+    if {![dict size $checks]} {
+        error "flat: FLAT_CHECKS names no check"
+    }
+}
+
 # ============================================================================
 # Timing libraries
 # ============================================================================
@@ -107,9 +122,22 @@ if {[dict size $unlinked]} {
 # ============================================================================
 # Parasitics
 # ============================================================================
-read_spef $top_spef
+# Every coupling capacitor is grounded at the given multiple of its
+# value. Twice bounds setup against a neighbour that switches the other
+# way, zero bounds hold against one that switches along. Without a factor
+# it is counted once.
+set coupling {}
+if {[info exists ::env(COUPLING_FACTOR)]} {
+    set factor $::env(COUPLING_FACTOR)
+    if {![string is double -strict $factor] || $factor < 0} {
+        error "flat: COUPLING_FACTOR $factor is not a number of zero or more"
+    }
+    set coupling [list -coupling_reduction_factor $factor]
+}
+
+read_spef {*}$coupling $top_spef
 foreach lane $lanes {
-    read_spef -path $lane $lane_spef
+    read_spef {*}$coupling -path $lane $lane_spef
 }
 
 # A driver may be left without parasitics only where its net reaches no
@@ -236,6 +264,26 @@ foreach mode {func shift} {
             }
         }
 
+        # Under a coupling factor every failing endpoint is listed, with the
+        # net of each stage, so that its coupling can be looked up.
+        if {[llength $coupling]} {
+            set failing 0
+            foreach path [find_timing_paths -path_delay $side -corner $corner \
+                              -group_path_count 100000 -endpoint_path_count 1 -slack_max 0] {
+                if {[get_property $path slack] < 0} {
+                    incr failing
+                }
+            }
+            if {$failing} {
+                with_output_to_variable path {
+                    report_checks -corner $corner -path_delay $side -slack_max 0 \
+                        -group_path_count $failing -endpoint_path_count 1 \
+                        -fields {net slew cap fanout} -digits 1
+                }
+                append paths "\n# $mode, $check at $corner, endpoints with negative slack: $failing\n$path"
+            }
+        }
+
         foreach {label through} [list "out of a lane" $lane_outputs "into a lane" $lane_inputs] {
             with_output_to_variable path {
                 report_checks -corner $corner -path_delay $side -through $through \
@@ -262,6 +310,9 @@ puts $file "# Flat timing of $cfg(top) at $corner, worst slack in ps"
 puts $file "# $top_netlist, $top_spef"
 puts $file "# $lane_netlist, $lane_spef for [join $lanes {, }]"
 puts $file "# parasitics: $annotation_line"
+if {[llength $coupling]} {
+    puts $file "# coupling capacitance at $factor times its value, top and every lane"
+}
 puts $file "# $resources"
 puts $file ""
 puts $file "# By clock, and on paths that leave or enter a lane"
@@ -272,6 +323,9 @@ puts $file [join $lane_lines "\n"]
 puts $file $paths
 close $file
 
+if {[llength $coupling]} {
+    puts "flat: coupling capacitance at $factor times its value"
+}
 foreach line [concat $lines $lane_lines] {
     puts "flat: $line"
 }
