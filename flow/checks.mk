@@ -62,6 +62,9 @@ CASE_TOP   = python3 scripts/check_floorplan.py top --platform $(PLATFORM_DIR) \
                --outline 12.960 9.720 --placed
 CASE_SLVT  = python3 scripts/check_slvt.py --platform $(PLATFORM_DIR) \
                --lef $(CHECK_CASES)/memory.lef --lef $(CHECK_CASES)/smj_lane.lef --lane
+CASE_COUPLING = python3 scripts/coupling_share.py --group passthru=pw_,pe_,u_passthru. \
+                  --group result=pair_,u_arb. --floor 0.5 --net net10
+COUPLING_CASES := tests/cases/coupling
 
 # $(call case_passes,NAME,COMMAND)
 define case_passes
@@ -155,3 +158,15 @@ check-selftest-targets:
 	  $(CASE_SLVT) $(CHECK_CASES)/slvt_over.def)
 	$(call case_fails,slvt_missing,^input +slvt +FAIL .*slvt_missing.def is missing,\
 	  $(CASE_SLVT) $(CHECK_CASES)/slvt_missing.def)
+
+	$(call case_passes,coupling_clean,$(CASE_COUPLING) $(COUPLING_CASES)/clean.spef)
+	@grep -Eq '^net10 +passthru +6.00 +1.20 +4.80 +80.0 +4.80  u_arb.data_q \(result\)$$' $(CHECKS)/selftest/coupling_clean.log \
+	  || { echo "selftest: coupling_clean does not split net10 into 1.20 fF to ground and 4.80 fF coupled"; exit 1; }
+	$(call case_fails,coupling_truncated,ends inside net net10,\
+	  $(CASE_COUPLING) $(COUPLING_CASES)/truncated.spef)
+	$(call case_fails,coupling_no_cap,net pw_data\[0\] has no \*CAP section,\
+	  $(CASE_COUPLING) $(COUPLING_CASES)/no_cap.spef)
+	$(call case_fails,coupling_unparsed,unparsed line 70 .*\*R_NET,\
+	  $(CASE_COUPLING) $(COUPLING_CASES)/unparsed.spef)
+	$(call case_fails,coupling_missing,missing.spef is missing,\
+	  $(CASE_COUPLING) $(COUPLING_CASES)/missing.spef)

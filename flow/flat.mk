@@ -48,3 +48,22 @@ flat-coupling: | $(TOP_NETLIST) $(TOP_SPEF) $(LANE_NETLIST) $(LANE_SPEF)
 	   fi; \
 	 done; \
 	 if [ -n "$$failed" ]; then echo "flat: failed:$$failed"; exit 1; fi
+
+# ============================================================================
+# Coupling share of the final parasitics
+# ============================================================================
+# Groups as NAME=PREFIX,PREFIX of net names. A net that only buffers a
+# group's named net is counted with it.
+TOP_COUPLING_GROUPS  := passthru=pw_,pe_,u_passthru. ingest=tin_,u_dist. run_write=rw_,u_write. \
+                        run_read=rr_,u_read. result=pair_,u_arb.
+LANE_COUPLING_GROUPS := ingest=in_,u_in_fifo. run=run_,u_run_sender. old_run=old_,u_old_fifo. \
+                        result=res_,u_res_sender.
+
+.PHONY: coupling-share
+coupling-share: | $(TOP_SPEF) $(LANE_SPEF)
+	@mkdir -p $(TOP)/reports $(LANE)/reports
+	python3 scripts/coupling_share.py $(TOP_SPEF) $(foreach group,$(TOP_COUPLING_GROUPS),--group $(group)) \
+	  > $(TOP)/reports/coupling_share.rpt
+	python3 scripts/coupling_share.py $(LANE_SPEF) $(foreach group,$(LANE_COUPLING_GROUPS),--group $(group)) \
+	  > $(LANE)/reports/coupling_share.rpt
+	@grep -h -B1 '^# [0-9]* nets' $(TOP)/reports/coupling_share.rpt $(LANE)/reports/coupling_share.rpt | grep -v '^--'
