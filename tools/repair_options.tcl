@@ -16,3 +16,12 @@ proc hold_repair_options {} {
 proc crosstalk_repair {state} {
     set_signoff_parts -noise_cures [expr {$state eq "on" ? 1 : 0}]
 }
+
+# laypnr's setup repair weighs each step's area against the slack it gains,
+# and on the routed top stopped 2.2 ps short of the crosstalk bound on a
+# port path ("further steps gained less than they cost", RSZ-9933), which
+# itself names -area_per_period as the way further. The ECO touches a few
+# dozen cells, so their area counts for little.
+proc eco_repair_settings {} {
+    set_opt_config -area_per_period 20
+}
