@@ -261,7 +261,7 @@ signoff: lane-final top-final top-views
 	   || failed="$$failed smj_lane"; \
 	 signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top \
 	   || failed="$$failed smj_top"; \
-	 for check in top-lane-drop drop-total scan-shift-lane scan-shift-top flat-timing \
+	 for check in top-lane-drop drop-total scan-shift-lane scan-shift-top flat-timing flat-coupling coupling-share \
 	              check-lane-floorplan check-top-floorplan check-slvt test-xcheck bench-final; do \
 	   $(MAKE) --no-print-directory $$check LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final \
 	     || failed="$$failed $$check"; \

@@ -88,16 +88,30 @@ set stat_out   [get_ports {stat_idle stat_loop_max[*]}]
 set reset_in   [get_ports {rst_n}]
 
 # scan
-set scan_in    [get_ports {scan_en test_mode scan_in[*]}]
+set test_in    [get_ports {scan_en test_mode}]
+set scan_in    [get_ports {scan_in[*]}]
 set scan_out   [get_ports {scan_out[*]}]
 
-foreach ports [list $ingest_in $run_in $pair_in $old_in $res_in $reset_in $scan_in] {
+foreach ports [list $ingest_in $run_in $pair_in $old_in $res_in $reset_in $test_in] {
     set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $ports
     set_input_delay  {*}$outside -max $port_max $ports
     set_input_delay  {*}$outside -min 0 $ports
 }
-foreach ports [list $ingest_out $run_out $pair_out $old_out $res_out $stat_out $scan_out] {
+foreach ports [list $ingest_out $run_out $pair_out $old_out $res_out $stat_out] {
     set_load 10 $ports
     set_output_delay {*}$outside -max $port_max $ports
     set_output_delay {*}$outside -min 0 $ports
 }
+
+# A scan pin is one end of a path to or from a top scan port, whose budget
+# (the outside takes 60%) covers both levels, so the lane keeps half of
+# what is left (250 ps at 800 MHz) and the top the other half for its wire
+# across the die. Counted with the lane's 60% instead, such a path through
+# both levels missed by 8 ps with coupling counted twice (run r22).
+set scan_max [expr {0.8 * $core_period}]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $scan_in
+set_input_delay  {*}$outside -max $scan_max $scan_in
+set_input_delay  {*}$outside -min 0 $scan_in
+set_load 10 $scan_out
+set_output_delay {*}$outside -max $scan_max $scan_out
+set_output_delay {*}$outside -min 0 $scan_out

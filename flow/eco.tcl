@@ -22,11 +22,25 @@ foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6
 
 # ASAP7 has one set of extraction rules, so one SPEF serves both corners.
 # Each corner reads it by name, as sign-off times each corner on its own.
+#
+# Sign-off grounds every coupling capacitor at its extracted value. As a
+# bound on crosstalk, the ECO reads them at a factor of its own for each
+# corner, cfg(eco_coupling): twice their value at SS, where setup is
+# judged, and none at FF, where hold binds (doc/plan.rst, section 10.6).
+# Hold at SS is then timed with the slow corner's factor.
+proc coupling_factor {corner} {
+    if {[info exists ::cfg(eco_coupling)]} {
+        return [dict get $::cfg(eco_coupling) $corner]
+    }
+    return 1.0
+}
+
 proc extract_wires {} {
     extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
     write_spef $::build/$::stage.spef
     foreach corner {ss ff} {
-        read_spef -corner $corner $::build/$::stage.spef
+        read_spef -corner $corner -coupling_reduction_factor [coupling_factor $corner] \
+            $::build/$::stage.spef
     }
 }
 
@@ -160,8 +174,18 @@ proc destroy_wire {net} {
 # ============================================================================
 set changes {inserted {} resized {} removed {} moved {} rerouted {}}
 
-if {$short ne ""} {
-    puts "repair: below the margins in $short"
+# Setup repair may spend area more freely than in placement, since the ECO
+# changes few cells; tools/ holds the setting.
+eco_repair_settings
+
+# A pass repairs on extracted wires, routes the changed nets and extracts
+# again. The wires of new buffers are only estimated while they are
+# placed, so a further pass takes what the first left below the margins.
+set passes 0
+set left $short
+while {$left ne "" && $passes < $cfg(eco_passes)} {
+    incr passes
+    puts "repair: pass $passes, below the margins in $left"
     remove_fillers
     set cells_before [placements]
     set nets_before [net_pins $cells_before]
@@ -294,6 +318,7 @@ if {$short ne ""} {
 
     extract_wires
     set after [measure]
+    set left [below_margins $after]
 }
 
 # ============================================================================
@@ -301,6 +326,8 @@ if {$short ne ""} {
 # ============================================================================
 set report [open $build/reports/$stage.rpt w]
 puts $report "# Timing ECO of $cfg(top), margins of $setup_margin ps for setup and $hold_margin ps for hold"
+puts $report [format "# coupling capacitance counted %s times at SS and %s times at FF" \
+    [coupling_factor ss] [coupling_factor ff]]
 puts $report [format "%-6s %-6s %-7s %10s %10s %10s %10s" mode check corner "before ps" "tns ps" "after ps" "tns ps"]
 dict for {mode checks} $before {
     foreach {check corner} {setup ss hold ss hold ff} {
@@ -333,14 +360,31 @@ set summary [format "worst setup %.1f ps, hold %.1f ps, %d electrical violators"
 if {$short eq ""} {
     puts "eco: no change, nothing below the margins; $summary"
 } else {
-    set left [below_margins $after]
-    puts [format "eco: %d cells inserted, %d resized, %d removed, %d moved, %d nets routed again; %s%s" \
-        [llength [dict get $changes inserted]] [llength [dict get $changes resized]] \
+    puts [format "eco: %d passes, %d cells inserted, %d resized, %d removed, %d moved, %d nets routed again; %s%s" \
+        $passes [llength [dict get $changes inserted]] [llength [dict get $changes resized]] \
         [llength [dict get $changes removed]] [llength [dict get $changes moved]] \
-        [llength [dict get $changes rerouted]] $summary [expr {$left eq "" ? "" : "; still below the margins in $left"}]]
+        [llength [lsort -unique [dict get $changes rerouted]]] $summary [expr {$left eq "" ? "" : "; still below the margins in $left"}]]
 }
 
-if {[worst $after setup] < 0 || [worst $after hold] < 0 || [violators $after]} {
+# The flow goes on only with no negative slack as sign-off counts coupling,
+# at its value. What the bound leaves below zero is for flat timing
+# (make flat-coupling) to judge. The lanes' views of the bound stay loaded,
+# which errs on the safe side.
+set plain $after
+if {[coupling_factor ss] != 1.0 || [coupling_factor ff] != 1.0} {
+    foreach corner {ss ff} {
+        read_spef -corner $corner $build/$stage.spef
+    }
+    set plain [measure]
+    set file [open $build/reports/$stage.rpt a]
+    puts $file [format "\n# Coupling at its value: worst setup %.1f ps, hold %.1f ps" \
+        [worst $plain setup] [worst $plain hold]]
+    close $file
+    puts [format "eco: coupling at its value, worst setup %.1f ps, hold %.1f ps" \
+        [worst $plain setup] [worst $plain hold]]
+}
+
+if {[worst $plain setup] < 0 || [worst $plain hold] < 0 || [violators $plain]} {
     error "eco: negative slack or electrical violators after the ECO, see $build/reports/$stage.rpt"
 }
 

@@ -67,14 +67,29 @@ $(LANE)/final.png: $(LANE)/picture.sum
 HANDOFF       := $(LANE)/views
 HANDOFF_VIEWS := $(HANDOFF)/smj_lane.lef $(foreach corner,ss tt ff,$(HANDOFF)/smj_lane_$(corner).lib)
 
+# Views of the crosstalk bound for the top's ECO, as corner:factor: coupling
+# counted twice at SS and not at all at FF. They are not handed off.
+BOUND_VIEW_SETS := ss:2.0 ff:0.0
+BOUND_VIEWS     := $(foreach set,$(BOUND_VIEW_SETS),$(HANDOFF)/smj_lane_$(word 1,$(subst :, ,$(set)))_bound.lib)
+
 $(HANDOFF)/views.sum: $(LANE)/final.odb FORCE
 	$(call fingerprint,flow/lane_views.tcl $(LANE_FLOW) $(LANE)/final.odb $(LANE)/final.spef)
 
-$(HANDOFF_VIEWS) &: $(HANDOFF)/views.sum
+$(HANDOFF_VIEWS) $(BOUND_VIEWS) &: $(HANDOFF)/views.sum
 	@for corner in ss tt ff; do \
 	   export $(LANE_ENV) VIEWS=$(HANDOFF) CORNER=$$corner STAGE=views PREVIOUS=final; \
 	   $(call layout_line,flow/lane_views.tcl,$(LANE)/logs/views_$$corner.log); \
 	   grep -h '^views:' $(LANE)/logs/views_$$corner.log; \
+	 done
+	@for set in $(BOUND_VIEW_SETS); do \
+	   IFS=: read corner factor <<< "$$set"; \
+	   export $(LANE_ENV) VIEWS=$(HANDOFF) CORNER=$$corner COUPLING_FACTOR=$$factor \
+	     VIEW_NAME=smj_lane_$${corner}_bound STAGE=views PREVIOUS=final; \
+	   $(call layout_line,flow/lane_views.tcl,$(LANE)/logs/views_$${corner}_bound.log); \
+	   grep -h '^views:' $(LANE)/logs/views_$${corner}_bound.log; \
+	 done
+	@for view in $(HANDOFF_VIEWS) $(BOUND_VIEWS); do \
+	   [ -s $$view ] || { echo "views: $$view was not written"; exit 1; }; \
 	 done
 
 # ============================================================================

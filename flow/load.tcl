@@ -37,9 +37,11 @@ foreach {name lef lib} [read $memory_file] {
 }
 close $memory_file
 
-# Hardened blocks of the level, one view a corner
-if {[info exists cfg(block_libs)]} {
-    foreach {corner lib} $cfg(block_libs) {
+# Hardened blocks of the level, one view a corner. The ECO reads the views
+# of the crosstalk bound where the level has them.
+set block_libs_key [expr {$stage eq "eco" && [info exists cfg(eco_block_libs)] ? "eco_block_libs" : "block_libs"}]
+if {[info exists cfg($block_libs_key)]} {
+    foreach {corner lib} $cfg($block_libs_key) {
         read_liberty -corner $corner $lib
     }
 }

@@ -169,6 +169,10 @@ set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 # ============================================================================
 # The routed lane is repaired where extracted wires leave less than these
 # margins. Hold inside a block can read up to 6 ps worse in flat timing at
-# the top than in the block alone, so the lane keeps that much.
+# the top than in the block alone, so the lane keeps that much. The margins
+# hold with coupling counted twice for setup and not at all for hold (the
+# crosstalk bound).
 set cfg(eco_setup_margin) 0
 set cfg(eco_hold_margin)  6
+set cfg(eco_coupling)     {ss 2.0 ff 0.0}
+set cfg(eco_passes)       2

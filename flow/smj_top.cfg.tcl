@@ -16,6 +16,9 @@ set cfg(clock_layers)   M4-M7
 # The lane's abstract and its timing view for each corner
 set cfg(block_lefs)     [list $::env(VIEWS)/smj_lane.lef]
 set cfg(block_libs)     [list ss $::env(VIEWS)/smj_lane_ss.lib ff $::env(VIEWS)/smj_lane_ff.lib]
+# The ECO judges the crosstalk bound, also through the lanes' edges, so it
+# reads the lanes' views of the bound (coupling twice at SS, none at FF).
+set cfg(eco_block_libs) [list ss $::env(VIEWS)/smj_lane_ss_bound.lib ff $::env(VIEWS)/smj_lane_ff_bound.lib]
 
 # ============================================================================
 # Floorplan
@@ -246,5 +249,10 @@ set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 # The routed top is repaired where extracted wires leave less than these
 # margins. The flow read the top's hold as flat timing did and 2.3 ps
 # worse than sign-off (run r14), so the top keeps only a little in hand.
-set cfg(eco_setup_margin) 0
+# The margins hold with coupling counted twice for setup and not at all
+# for hold (the crosstalk bound). Setup keeps 5 ps, because flat timing
+# counts port budgets from the mean arrival of the lanes' registers too.
+set cfg(eco_setup_margin) 5
 set cfg(eco_hold_margin)  3
+set cfg(eco_coupling)     {ss 2.0 ff 0.0}
+set cfg(eco_passes)       2

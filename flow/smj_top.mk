@@ -30,7 +30,8 @@ $(TOP)/synth.v: $(TOP)/synth.sum
 # The routed lane's abstract and timing views, which the lane's own flow
 # hands off. The top is timed against the lane's real clock latency.
 VIEWS      := $(LANE)/views
-LANE_VIEWS := $(VIEWS)/smj_lane.lef $(foreach corner,ss tt ff,$(VIEWS)/smj_lane_$(corner).lib)
+LANE_VIEWS := $(VIEWS)/smj_lane.lef $(foreach corner,ss tt ff,$(VIEWS)/smj_lane_$(corner).lib) \
+              $(VIEWS)/smj_lane_ss_bound.lib $(VIEWS)/smj_lane_ff_bound.lib
 
 # ============================================================================
 # Top: layout stages

@@ -35,6 +35,16 @@ output_pct = [0, 60]
 driver     = "BUFx4_ASAP7_75t_L"
 load_ff    = 10
 
+# A scan pin is one end of a path to or from a top scan port, whose budget
+# covers both levels, so the lane keeps 20% of the period for its part.
+[[timing.port]]
+name       = "scan_in*"
+input_pct  = [0, 80]
+
+[[timing.port]]
+name       = "scan_out*"
+output_pct = [0, 80]
+
 # ============================================================================
 # Memories
 # ============================================================================
