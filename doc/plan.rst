@@ -302,6 +302,21 @@ stalls and partial runs therefore lose no entry. A next-entry list in
 flip-flops keeps the order of each run, and the input stalls when no entry is
 free.
 
+Each macro clock pin has a clock gate of its own in the wrapper, enabled by
+the access enable of its port: ``u_gate`` by ``enable`` in front of the
+single-port ``clk``, and ``u_write_gate`` by ``write`` and ``u_read_gate`` by
+``read`` in front of the two-port ``wclk`` and ``rclk``. The Liberty views
+state a clock energy for every edge with no condition, 2.15 mW a pin at
+800 MHz whether or not the macro is accessed, while the band's memories are
+enabled in 1 to 2% of the workload's cycles and the lane's in 13 to 25%
+(run r21). A cycle without the enable leaves the words and the read data as
+they were, with or without the edge, so the gates change no output or
+register of the design on any cycle. Each gate's test enable is ``scan_en``,
+as for every clock gate (section 6.4): in ``shift`` the memories are clocked
+every cycle as before, and their contents take no part in a scan test. The
+memories thus sit behind gates on leaves of the register tree, which places
+each macro pin 10 to 19 ps after the registers' mean arrival.
+
 The kit ships no usable simulation model for the two-port shapes, and the
 testbench uses models written from their Liberty pins. Each macro has a single
 Liberty view, characterized at the typical corner, which the flow uses at all
@@ -487,7 +502,7 @@ The modes are ``func`` and ``shift``. In ``shift`` all three clocks run at
 100 MHz, ``scan_en`` is high, and ``test_mode`` bypasses the reset
 synchronizers and forces all clock gates on. Each clock gate is an ASAP7 ICG
 cell behind the wrapper ``smj_clock_gate``, with its test enable on
-``scan_en``. The reset crossings are listed for ``func``, and ``shift`` has its
+``scan_en``, the gates of the memory clocks (section 3) included. The reset crossings are listed for ``func``, and ``shift`` has its
 own entry, because the bypass takes the raw reset pin to all flops.
 
 Scan chains hold one clock domain each, none ends on a synchronizer's first
@@ -684,7 +699,12 @@ Macro                   Specification (mW)  Liberty (mW)    Total (mW)
 ======================  ==================  ==============  ===============
 
 The two-port macros draw more from the Liberty than the single-port ones,
-because their read and write clocks both run every cycle.
+because their read and write clocks both run every cycle. Since release 1.2
+each clock pin runs only in the cycles in which its port is enabled
+(section 3). On the workload the lane's eight clock pins then draw about
+3.9 mW instead of 17.2 mW, and the band's six about 0.2 mW instead of
+12.9 mW (*estimate*, run r21). The grid keeps the sizes above, which hold
+for a workload that enables every memory in every cycle.
 
 10. Timing
 ==========
@@ -727,7 +747,14 @@ Side                                                 Budget
 ===================================================  ==============
 Lane, between its pin and its port register          500 ps (40%)
 Top, between the lane pin and the top's register     750 ps (60%)
+Lane, between a scan pin and its chain's end         250 ps (20%)
 ===================================================  ==============
+
+A lane's scan pin is one end of a path to or from a top scan port, whose own
+budget in ``func`` (the outside takes 60%) covers both levels, so the lane
+keeps half of the 500 ps that are left and the top the other half for its
+wire across the die. With 40% such a path missed the crosstalk bound of
+section 10.6 by 8 ps (run r22).
 
 The lane's share covers its own port register and the wire to the pin. The
 top's share covers its register, the boundary wire in the band (across the
@@ -763,8 +790,13 @@ on global routes. The top repairs hold once, on global routes, to 10 ps past
 zero (section 10.6). After routing, the ECO stage (flow/eco.tcl) extracts the
 routed database, times both modes at SS and FF, and repairs only what lies
 below the margins listed below, with unchanged cells locked and an incremental
-route. It fails when any slack stays negative or any slew, capacitance or
-fanout limit is broken after it.
+route. It reads the extracted coupling capacitance at twice its value at SS,
+where setup is judged, and at none at FF, where hold binds (the crosstalk
+bound of section 10.6), and the top reads the lanes' views of the same bound.
+A pass repairs, routes the changed nets and extracts again, and a second pass
+takes what the estimated wires of new buffers left below the margins. It fails
+when any slack stays negative with coupling at its value, or any slew,
+capacitance or fanout limit is broken after it.
 
 =====  ======  =====  ===========================================================
 Level  Setup   Hold   Reason
@@ -773,13 +805,15 @@ Lane   0 ps    6 ps   Hold inside a block can read 4 to 6 ps worse in flat timin
                       than in the block alone. The flow's extraction reads the
                       lane's hold within 0.2 ps of sign-off, so no further
                       allowance is needed.
-Top    0 ps    3 ps   The flow reads the top's hold as flat timing does, so only
+Top    5 ps    3 ps   The flow reads the top's hold as flat timing does, so only
                       a guard is kept for what the flow does not time (the TT
-                      corner, and wires that the ECO's own route moves).
+                      corner, and wires that the ECO's own route moves). Setup
+                      keeps 5 ps at the bound, because flat timing counts port
+                      budgets from the mean arrival of the lanes' registers too.
 =====  ======  =====  ===========================================================
 
-Setup needs no margin, because the flow reads setup 10 to 15 ps lower than
-sign-off at both levels (runs r15 and r17). Its repair path was exercised on
+Setup needs no margin at the coupling's value, because the flow reads setup
+10 to 15 ps lower than sign-off at both levels (runs r15 and r17). Its repair path was exercised on
 the routed lane of r14 with the hold margin forced to 15 ps and 25 ps (r15).
 
 10.6 Repair by stage
@@ -800,21 +834,31 @@ Clock tree        The tree, from buffers of four sizes, then slew, capacitance
                   and setup with propagated clocks. Hold is not repaired here.
 Global route      Slew, capacitance and setup on global routes, then hold to
                   10 ps with the kit's delay cells allowed.
-ECO               Setup below 0 ps and hold below 3 ps on extracted wires.
+ECO               Setup below 5 ps on extracted wires with coupling counted
+                  twice, and hold below 3 ps with none.
 ================  ==============================================================
 
 The router can also buffer nets that run into or over a hardened block
 against crosstalk. The top turns this off, from detailed placement on. In
 release 1.0 it put 15,978 buffers into 14,631 nets in the route stage, and
 only 5,281 of those that remained sat on nets that end at a lane pin or run
-over a lane (run r18). Sign-off times without coupling, so the
-clocks' uncertainty (38 ps and 30 ps for setup, 8 ps for hold) is the
-allowance for it. The nets over the lanes cross them on M7, two layers above
-the lane's own vertical wires on M5 with the lane's M6 between. Of those nets
-300 run 20 um or more beside one other net on the next track of the same
-layer, and the longest such runs are of the order of the lane's height
-(81 um). No net was judged to need a crosstalk buffer, and no crosstalk
-analysis was run (doc/release.rst lists this among the limitations).
+over a lane (run r18). Sign-off grounds every coupling capacitor at its
+extracted value. The crosstalk is bounded instead: flat timing of both levels
+(make flat-coupling) counts every coupling capacitor of both levels' final
+parasitics at twice its value for setup at SS and at none for hold at SS and
+FF, in both modes, and must find no negative slack. On the layouts of
+release 1.1 it found 7 setup endpoints down to -32.2 ps and 5 hold endpoints
+down to -5.8 ps, all in the top: port paths of the ingest and result streams
+whose wires run 81 to 91 um on M7 beside other stream wires with 63 to 82% of
+their capacitance as coupling, driven by small buffers (run r22). Coupling is
+43% of the top's extracted capacitance and 16% of the lane's, and the four
+256-bit streams carry 42 to 48% each, against 21% on the pass-through bus.
+Since release 1.2 the ECO repairs to the bound (section 10.5), which sizes and
+buffers the drivers of those wires, and the lane's scan pins keep 20% of the
+period (section 10.3). The bound counts every neighbour at its worst at
+once, with no timing windows, so it is pessimistic; it leaves out the
+coupling between the top's wires over a lane and the lane's own wires, which
+neither level's parasitics hold, and it scales clock nets as well.
 
 The placer's own buffering made 11,499 repeaters on estimated wires in
 release 1.0, of which the later repairs removed a third. Buffering waits for
@@ -908,6 +952,15 @@ also the job number in the read tags, so the clear made the read adapter drop
 the job's own read data as another job's, and the job never ended. The read
 tags now carry a copy of the number taken when the job starts, and ``por_n``
 clears only the counter that JOB reads (``rtl/top/smj_core_ctrl.v``, run r15).
+
+A third change followed for a report, in release 1.2. The sign-off power
+report of release 1.1 left the top 0.67 mW over its power goal, and its
+memory instances drew their Liberty clock power on every cycle, 17.2 mW of
+each lane's 37.2 mW and 12.9 mW of the top's own (run r21). Each memory
+wrapper now gates each macro clock pin by its port's enable (section 3). The
+wrappers gain a ``scan_en`` input, which ``smj_run_store`` and
+``smj_merge_cell_split`` pass down; the outline, the pins, the floorplan and
+the grid are unchanged.
 
 The coverage holes left at freeze are
 one branch of ``rtl/lane/smj_lane_reset.v`` and one case item of

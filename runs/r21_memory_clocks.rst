@@ -70,16 +70,15 @@ r20 has 2,329 port buffers (``input``/``output`` cells of ``buffer_ports``,
 171.1 um2, 0.96 mW) against r17's 1,712 (128.0 um2, 0.44 mW). The final
 DEFs give the cell that each top port drives or is driven by:
 
-=========================================  =======  =======
-First cell at a signal port                r17      r20
-=========================================  =======  =======
-Port buffer                                843      2,312
-Repair buffer (``load_slew``,              1,470    1
-``max_length``, ``rebuffer``)
-Hold cell                                  16       16
-Tie cell (constant address bits)          14       14
-None (unused input)                        5        5
-=========================================  =======  =======
+==================================================  =======  =======
+First cell at a signal port                         r17      r20
+==================================================  =======  =======
+Port buffer                                         843      2,312
+Repair buffer (load_slew, max_length, rebuffer)     1,470    1
+Hold cell                                           16       16
+Tie cell (constant address bits)                    14       14
+None (unused input)                                 5        5
+==================================================  =======  =======
 
 The three clock ports are left out of the table.
 
