@@ -275,6 +275,30 @@ drop-total:
 	  --connections $(LANE_DROP_REPORT) --lane $(BUILD)/signoff/smj_lane/report.json
 
 # ============================================================================
+# Further draws of the sign-off DRC
+# ============================================================================
+# The sign-off DRC checks a drawn share of each die's 10 um windows. These
+# targets run the DRC alone on the final layout of one level with further
+# seeds, one folder a seed, and list the windows that were drawn at least
+# once over the run's own draw and the seeds (scripts/drc_windows.py).
+DRC_LEVEL ?= smj_lane
+DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
+DRC_JOBS  ?= 3
+DRC_TOTAL_smj_lane := 144
+DRC_TOTAL_smj_top  := 858
+
+.PHONY: drc-seeds drc-windows
+drc-seeds:
+	@for seed in $(DRC_SEEDS); do \
+	   signoff run signoff/$(DRC_LEVEL).toml --only drc --seed $$seed -j $(DRC_JOBS) \
+	     --out $(BUILD)/signoff/$(DRC_LEVEL).drc$$seed || exit 1; \
+	 done
+
+drc-windows:
+	python3 scripts/drc_windows.py --total $(DRC_TOTAL_$(DRC_LEVEL)) base=$(BUILD)/signoff/$(DRC_LEVEL)/drc \
+	  $(foreach seed,$(DRC_SEEDS),seed$(seed)=$(BUILD)/signoff/$(DRC_LEVEL).drc$(seed)/drc)
+
+# ============================================================================
 # Pictures for the run records
 # ============================================================================
 # Small copies of the flow's layout pictures, committed in runs/.
