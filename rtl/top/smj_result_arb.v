@@ -25,6 +25,7 @@ module smj_result_arb (
     wire [3:0]   head_valid;
     wire [255:0] head_data;
     wire [3:0]   fifo_empty;
+    wire         stage_valid;
 
     genvar k;
     generate
@@ -58,10 +59,16 @@ module smj_result_arb (
         .in_valid   (stage_ready & (|head_valid)),
         .in_ready   (stage_ready),
         .in_data    ({head_valid, head_data}),
-        .out_valid  (pair_valid),
+        .out_valid  (stage_valid),
         .out_ready  (pair_ready),
         .out_data   ({pair_keep, pair_data})
     );
+
+    // The output register has a synchronous reset, so before the first
+    // clock edge it may hold valid with an empty keep. The keep bits mask
+    // the valid to keep that beat off the port, and after reset every
+    // valid beat has at least one pair.
+    assign pair_valid = stage_valid & (|pair_keep);
 
     // ------------------------------------------------------------------------
     // Delivered pairs
