@@ -279,7 +279,9 @@ Clocks, resets, ``csr_``, ``scan_en``,     south   M7      x 140.87 to 185.70
 
 Every port is registered inside the engine. Each input is taken into a
 register of its clock domain and each output is driven from one, and no input
-reaches an output without a register. The chip therefore sees one setup and
+reaches an output without a register. The one exception is ``pair_valid``,
+which is its register's valid masked by the OR of the four ``pair_keep``
+registers (doc/interface.rst, section 5). The chip therefore sees one setup and
 hold check at each input and one clock-to-output at each output, as the timing
 views give them. The budgets of mode ``func`` are listed below as the part of
 the period that the engine uses between the pin and its register, and the part

@@ -164,8 +164,11 @@ tuples per cycle at full rate.
 A beat is transferred on a ``core_clk`` edge at which ``pair_valid`` and
 ``pair_ready`` are both high. Slot k of ``pair_data`` carries a pair of lane k
 when ``pair_keep[k]`` is set. ``pair_valid`` is never high with
-``pair_keep`` = 0. Once ``pair_valid`` is high, the beat is held unchanged until
-it is transferred. ``pair_ready`` may fall at any time.
+``pair_keep`` = 0, from power-up on, because it is the output register's valid
+masked by the OR of ``pair_keep``. It settles within the port's output delay
+like the data, and it must be sampled on ``core_clk`` only. Once
+``pair_valid`` is high, the beat is held unchanged until it is transferred.
+``pair_ready`` may fall at any time.
 
 6. Memory fabric
 ================

@@ -962,6 +962,15 @@ wrappers gain a ``scan_en`` input, which ``smj_run_store`` and
 ``smj_merge_cell_split`` pass down; the outline, the pins, the floorplan and
 the grid are unchanged.
 
+A fourth change followed in release 1.2, for a failing test. In the sign-off
+gate-level simulation of run r23, one random start of the final top netlist
+held the result port's valid register high with its keep bits at zero before
+the first clock edge, and the port monitor fails that beat in every test.
+The register resets synchronously, so ``pair_valid`` is now the register's
+valid masked by the OR of ``pair_keep`` (``rtl/top/smj_result_arb.v``). After
+reset every valid beat holds at least one pair, so the port is unchanged from
+the first reset edge on.
+
 The coverage holes left at freeze are
 one branch of ``rtl/lane/smj_lane_reset.v`` and one case item of
 ``rtl/top/smj_sched.v``, listed in doc/testplan.rst.
