@@ -250,9 +250,11 @@ set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_7
 # margins. The flow read the top's hold as flat timing did and 2.3 ps
 # worse than sign-off (run r14), so the top keeps only a little in hand.
 # The margins hold with coupling counted twice for setup and not at all
-# for hold (the crosstalk bound). Setup keeps 5 ps, because flat timing
-# counts port budgets from the mean arrival of the lanes' registers too.
-set cfg(eco_setup_margin) 5
+# for hold (the crosstalk bound). Flat timing counts the port budgets from
+# the mean arrival of the lanes' registers too, which read the top's
+# output ports 16 to 23 ps worse under the bound than the top alone does
+# (runs r23 and r25), so setup keeps 30 ps.
+set cfg(eco_setup_margin) 30
 set cfg(eco_hold_margin)  3
 set cfg(eco_coupling)     {ss 2.0 ff 0.0}
 set cfg(eco_passes)       2
