@@ -50,6 +50,31 @@ r20    lane         run of record,      +64.3       0        +13.0 (FF)  0      
                     SIGNOFF PASS
 r20    top          run of record,      +56.2       0        +3.7 (FF)   0         0      9,157
                     SIGNOFF OPEN
+r21    both         memory clock power  n/a         n/a      n/a         n/a       n/a    n/a
+                    of r20, measured
+r22    top          crosstalk bound on  -32.2 (2x)  n/a      -5.8 (FF)   n/a       n/a    n/a
+                    r20, flat, hold
+                    at 0x
+r23    lane         clean make          +27.7       0        +11.9 (FF)  0         0      6,402
+                    signoff, PASS
+r23    top          clean make          +73.0       0        +5.6 (FF)   0         0      9,079
+                    signoff, FAIL on
+                    gatesim and goals
+r24    both         stopped in the      n/a         n/a      n/a         n/a       n/a    n/a
+                    lane's sign-off
+r25    top          SIGNOFF PASS,       +78.9       0        +4.6 (FF)   0         0      9,229
+                    bound fails in
+                    flat timing
+r26    lane         run of record,      +27.7       0        +11.9 (FF)  0         0      6,402
+                    SIGNOFF PASS
+r26    top          run of record,      +60.8       0        +4.7 (FF)   0         0      9,272
+                    SIGNOFF PASS
+r27    lane         r26 rebuilt on a    +27.7       0        +11.9 (FF)  0         0      6,402
+                    new machine, same
+                    figures; DRC draws
+r27    top          r26 rebuilt on a    +60.8       0        +4.7 (FF)   0         0      9,272
+                    new machine, same
+                    figures; DRC draws
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The r15 and r19 rows give the flow's own timer after the ECO stage, which reads setup
