@@ -133,7 +133,7 @@ causes:
 -------------------
 
 Each level is listed below with its plan, the synthesis and the routed
-netlist of the run of record r20 (commit e2d3820). The counts are standard
+netlist of the run of record r26 (commit e0eca1c). The counts are standard
 cells. The 26 macros and the tap and boundary cells are not counted, and the
 lanes stand in the top netlist as black boxes. Areas are standard cell areas.
 The synthesis of commit 033acbe (section 2.1) gave 29,099 lane and 33,728 top
@@ -144,24 +144,24 @@ and 52 scan ports added 399.
 Level                              Plan     Synthesized  Routed   Flops   Synthesized  Routed
                                    (cells)  (cells)      (cells)          (um2)        (um2)
 =================================  =======  ===========  =======  ======  ===========  =========
-Lane                                27,000       28,970   33,384  10,324      5,095.4    6,341.4
-Top                                 18,000       34,127   51,608  16,148      6,550.7    9,157.1
-Engine, top and four lanes         126,000      150,007  185,144  57,444     26,932.3   34,522.9
+Lane                                27,000       29,317   34,441  10,324      5,107.7    6,401.9
+Top                                 18,000       33,969   52,630  16,148      6,536.1    9,272.1
+Engine, top and four lanes         126,000      151,237  190,394  57,444     26,966.9   34,879.7
 =================================  =======  ===========  =======  ======  ===========  =========
 
 The routed counts include the cells that layout adds and that belong to no RTL
 module. In the top they are listed below by the names that layout gives them,
-beside release 1.0 (runs r18 and r20).
+beside releases 1.0 and 1.1 (runs r18, r20 and r26).
 
-=====================================  ==========  ==========
-Cells added in layout, top             r17         r20
-=====================================  ==========  ==========
-Clock tree buffers                            837       1,067
-Hold buffers                                9,242       7,927
-Repair buffers (``load_slew``,             25,061       6,210
+=====================================  ==========  ==========  ==========
+Cells added in layout, top             r17         r20         r26
+=====================================  ==========  ==========  ==========
+Clock tree buffers                            837       1,067       1,258
+Hold buffers                                9,242       7,927       8,400
+Repair buffers (``load_slew``,             25,061       6,210       6,695
 ``rebuffer``)
-Port buffers                                1,712       2,329
-=====================================  ==========  ==========
+Port buffers                                1,712       2,329       2,329
+=====================================  ==========  ==========  ==========
 
 In release 1.0 layout more than doubled the top, mostly with the router's
 crosstalk buffers near the lanes and the placer's own repeaters, which the
@@ -314,8 +314,9 @@ they were, with or without the edge, so the gates change no output or
 register of the design on any cycle. Each gate's test enable is ``scan_en``,
 as for every clock gate (section 6.4): in ``shift`` the memories are clocked
 every cycle as before, and their contents take no part in a scan test. The
-memories thus sit behind gates on leaves of the register tree, which places
-each macro pin 10 to 19 ps after the registers' mean arrival.
+memories thus sit behind gates on leaves of the register tree. After the
+tree each macro pin lies 8 to 15 ps after the registers' mean arrival in the
+lane and within 7 ps of it in the top (run r26).
 
 The kit ships no usable simulation model for the two-port shapes, and the
 testbench uses models written from their Liberty pins. Each macro has a single
@@ -701,9 +702,9 @@ Macro                   Specification (mW)  Liberty (mW)    Total (mW)
 The two-port macros draw more from the Liberty than the single-port ones,
 because their read and write clocks both run every cycle. Since release 1.2
 each clock pin runs only in the cycles in which its port is enabled
-(section 3). On the workload the lane's eight clock pins then draw about
-3.9 mW instead of 17.2 mW, and the band's six about 0.2 mW instead of
-12.9 mW (*estimate*, run r21). The grid keeps the sizes above, which hold
+(section 3). On the workload the lane's eight clock pins then draw 3.91 mW
+instead of 17.21 mW, and the band's six 0.17 mW instead of 12.91 mW, as run
+r21 predicted (*estimate*, run r26). The grid keeps the sizes above, which hold
 for a workload that enables every memory in every cycle.
 
 10. Timing
@@ -805,11 +806,13 @@ Lane   0 ps    6 ps   Hold inside a block can read 4 to 6 ps worse in flat timin
                       than in the block alone. The flow's extraction reads the
                       lane's hold within 0.2 ps of sign-off, so no further
                       allowance is needed.
-Top    5 ps    3 ps   The flow reads the top's hold as flat timing does, so only
+Top    30 ps   3 ps   The flow reads the top's hold as flat timing does, so only
                       a guard is kept for what the flow does not time (the TT
-                      corner, and wires that the ECO's own route moves). Setup
-                      keeps 5 ps at the bound, because flat timing counts port
-                      budgets from the mean arrival of the lanes' registers too.
+                      corner, and wires that the ECO's own route moves). Flat
+                      timing counts the port budgets from the mean arrival of
+                      the lanes' registers too, and read the top's output
+                      ports 16 to 23 ps worse under the bound than the top
+                      alone (runs r23, r25 and r26), so setup keeps 30 ps.
 =====  ======  =====  ===========================================================
 
 Setup needs no margin at the coupling's value, because the flow reads setup
@@ -834,7 +837,7 @@ Clock tree        The tree, from buffers of four sizes, then slew, capacitance
                   and setup with propagated clocks. Hold is not repaired here.
 Global route      Slew, capacitance and setup on global routes, then hold to
                   10 ps with the kit's delay cells allowed.
-ECO               Setup below 5 ps on extracted wires with coupling counted
+ECO               Setup below 30 ps on extracted wires with coupling counted
                   twice, and hold below 3 ps with none.
 ================  ==============================================================
 
@@ -858,7 +861,10 @@ buffers the drivers of those wires, and the lane's scan pins keep 20% of the
 period (section 10.3). The bound counts every neighbour at its worst at
 once, with no timing windows, so it is pessimistic; it leaves out the
 coupling between the top's wires over a lane and the lane's own wires, which
-neither level's parasitics hold, and it scales clock nets as well.
+neither level's parasitics hold, and it scales clock nets as well. In the run
+of record r26 the bound reads +15.0 ps setup at SS and +15.2 ps and +3.3 ps
+hold at SS and FF, after the top's ECO repaired the long port wires to its
+setup margin of 30 ps (section 10.5).
 
 The placer's own buffering made 11,499 repeaters on estimated wires in
 release 1.0, of which the later repairs removed a third. Buffering waits for

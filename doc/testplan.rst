@@ -451,38 +451,41 @@ made it. The gate-level runs of the sign-off command hold one level as its
 final netlist and the other as RTL. The lane's sign-off runs this testbench
 with all four lanes as the lane's final netlist.
 
-The figures are those of the run of record r17 unless another run is named.
+The figures are those of the run of record named with each.
 
 =============================  ===================================  ======================================  ====================
 Item                           Checked by                           Figure and run                          Outcome
 =============================  ===================================  ======================================  ====================
-``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels, r20         Met
+``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels, r26         Met
 ``pair_issue_cycles``, top's   Sign-off gate-level runs,            6 from three random starts and all      Met
-final netlist                  final/test=pairloop, lanes as RTL    ones, r20
+final netlist                  final/test=pairloop, lanes as RTL    ones, r26
 ``pair_issue_cycles``, lane's  Lane's sign-off gate-level runs,     6 from three random starts and all      Met
-final netlist                  final/test=pairloop, top as RTL      ones, r20
+final netlist                  final/test=pairloop, top as RTL      ones, r26
 ``pair_issue_cycles``, both    ``make bench-final``                 6 and 0 unknown edges on the netlists   Met
-final netlists                                                      of r20. Failed on r17 (below)
+final netlists                                                      of r26. Failed on r17 (below)
 ``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
-                               second round                         final netlists, r20
+                               second round                         final netlists, r26
 ``fab_rst_n`` alone            test=resets step 7                   As above                                Met
 ``reg_rst_n`` alone            test=resets step 3                   As above                                Met
 ``por_n`` alone                test=por                             Failed at RTL before the fix of the     Met at RTL
                                                                     job tag (r15). Passes at RTL in the
                                                                     sign-off coverage and mutants runs,
-                                                                    r20; not run on the netlists
-Sustained workload for power   test=workload, taken by the sign-    Top 195.7 mW at TT, each lane 37.2 mW   Met (*estimate*)
-                               off command's power check
+                                                                    r26; not run on the netlists
+Sustained workload for power   test=workload, taken by the sign-    Top 130.4 mW at TT, each lane 24.0 mW,  Met (*estimate*)
+                               off command's power check            r26
 Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of            Met
-                                                                    branches. Lane 100% and 99.6%
-Mutants                        Sign-off mutants                     Top 28 of 30 and 18 of 20. Lane 30 of   Met
-                                                                    30 and 20 of 20
+                                                                    branches. Lane 100% and 99.6%, r26
+Mutants                        Sign-off mutants                     Top 29 of 30 and 18 of 20. Lane 30 of   Met
+                                                                    30 and 20 of 20, r26
 Scan shift                     ``make scan-shift-lane``,            All 9 lane chains and all 52 top        Met
-                               ``make scan-shift-top``              chains, 261 to 1,148 flops
-Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL                  Met at RTL
+                               ``make scan-shift-top``              chains, 261 to 1,149 flops, r26
+Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL, r26             Met at RTL
                                and test=resets
-Flat timing                    ``make flat-timing``                 Setup +42.5 ps at SS, hold +3.7 ps at   Met
-                                                                    FF
+Flat timing                    ``make flat-timing``                 Setup +37.4 ps at SS, hold +5.1 ps at   Met
+                                                                    FF, r26
+Crosstalk bound                ``make flat-coupling``               Setup +15.0 ps at SS with coupling      Met
+                                                                    twice, hold +3.3 ps at FF with none,
+                                                                    r26
 =============================  ===================================  ======================================  ====================
 
 ``make bench-final`` on the final netlists of r17 gave ``pair_issue_cycles``
@@ -501,6 +504,35 @@ failed on lane 3's chain 7. The stitch now ends every chain on a flop that the
 reset sets (doc/plan.rst, section 6.4), and on the netlists of the run of
 record r20 the run passes with 0 unknown edges. It failed on r17, and on the
 netlists of r14 and r12, whose chains ended elsewhere, it passed.
+
+The sign-off gate-level runs of r23 failed every test from one of the top's
+random starts (seed 1): before the first clock edge the result port's valid
+register held 1 and its keep bits 0, and the port monitor fails such a beat on
+any edge. The output register resets synchronously, and the random starts of
+r20 had not hit that state. ``pair_valid`` is now masked by the OR of
+``pair_keep`` (doc/plan.rst, section 12), and r25 and r26 pass all 24 runs.
+The four-state simulation of the RTL starts both registers unknown, so no RTL
+run tells the masked and the unmasked valid apart, and a mutant of the mask
+would survive.
+
+The sign-off mutants of r26 left three survivors in the top's draw, listed
+here as misses. No test was added for them, because the testbench stays as
+locked for release 1.2 (``tb/`` and its pending list are part of the locked
+limits). None of them was traced to the ports in this release.
+
+- 19 (all): the synchronous reset of the result arbiter's ``delivered`` and
+  ``pairs`` registers never taken (rtl/top/smj_result_arb.v, line 86). By
+  the RTL, the pair count is cleared again by each job's start, so only a
+  count read between a core reset and the next start could differ.
+- 91 (control): ``~group_full`` held at 1 in ``in_ready`` of lane 0's merge
+  cell 7 (rtl/lane/smj_merge_cell_shared.v, line 72), so that the cell would
+  take a tuple into a full group. No run told it apart at the ports.
+- 96 (control): the enable of entry 20's link-register clock gate held at 1
+  in lane 3's merge cell 7 (line 229), so that the entry loads the write
+  address on every cycle. No run told it apart at the ports.
+
+The draw changes with the design, so these are the survivors of r26's draw
+only; the lane's draw of r26 had none.
 
 Each single reset is asserted in the middle of a job with traffic on the
 ports, and every port of its domain is driven from the first cycle after the
