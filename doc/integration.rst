@@ -16,24 +16,23 @@ The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
 east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-The main figures of the block are listed below from the run of record r20
-(runs/r20_run_of_record.rst), which is release 1.1. Figures that rest on the
+The main figures of the block are listed below from the run of record r26
+(runs/r26_run_of_record.rst), which is release 1.2. Figures that rest on the
 memories' typical-only views are marked as estimates.
 
 ===============================  ======================================================
 Item                             Value
 ===============================  ======================================================
 Die                              320.166 x 250.560 um, 80,220.8 um2
-Standard cells, routed           185,144 (4 x 33,384 in the lanes, 51,608 in the
+Standard cells, routed           190,394 (4 x 34,441 in the lanes, 52,630 in the
                                  top), and 26 macros
-Setup slack, SS, ``func``        top +56.2 ps and lane +64.3 ps at sign-off, +42.5 ps
-                                 flat
-Hold slack, FF, ``func``         top +3.7 ps and lane +13.0 ps at sign-off, +3.7 ps
-                                 flat
-Power on the workload, TT        195.7 mW (*estimate*)
-Static drop, both levels added   1.81% VDD, 2.05% VSS at the lanes' pins (*estimate*)
-Sign-off                         lane SIGNOFF PASS, top SIGNOFF OPEN on the power
-                                 goal (section 10)
+Setup slack, SS, ``func``        top +60.8 ps and lane +27.7 ps at sign-off, +37.4 ps
+                                 flat, +15.0 ps flat with coupling counted twice
+Hold slack, FF, ``func``         top +4.7 ps and lane +11.9 ps at sign-off, +5.1 ps
+                                 flat, +3.3 ps flat with no coupling
+Power on the workload, TT        130.4 mW (*estimate*)
+Static drop, both levels added   0.95% VDD, 1.11% VSS at the lanes' pins (*estimate*)
+Sign-off                         SIGNOFF PASS at both levels
 ===============================  ======================================================
 
 2. Hand-off views
@@ -403,19 +402,19 @@ timing views are written in that mode.
 The engine has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
 of which holds one clock domain. They are listed below. The lanes' chains
 pass through the top unchanged, and their lengths follow from the lane's
-10,324 flops in nine chains. The lengths are those of the run of record r20.
+10,324 flops in nine chains. The lengths are those of the run of record r26.
 
 ===========  ============  ================================  ===================
 Chains       Domain        Registers                         Flops a chain
 ===========  ============  ================================  ===================
-9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,146 to 1,148
-36 to 49     ``core_clk``  Top logic                         1,057 to 1,063
+9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,145 to 1,149
+36 to 49     ``core_clk``  Top logic                         1,059 to 1,063
 50           ``fab_clk``   Pass-through                      1,029
 51           ``reg_clk``   Register port                     261
 ===========  ============  ================================  ===================
 
 A full load therefore takes as many ``shift`` cycles as the longest lane chain,
-1,148 cycles or 11.48 us at 100 MHz (r20).
+1,149 cycles or 11.49 us at 100 MHz (r26).
 
 The kit's scan flip-flops have only an inverted output. The chains are
 stitched from each flop's ``QN`` to the scan input of the next, with no
@@ -434,13 +433,13 @@ longest chain at 10 ns. A chain fails if ``scan_out`` carries a known value
 before the chain's length, or if any later bit differs from ``scan_in`` of
 that many cycles before with the chain's polarity applied.
 ``make scan-shift-selftest`` crosses the input of one lane chain and must fail
-on that chain alone. In the run of record r20 all 9 lane chains and all 52
+on that chain alone. In the run of record r26 all 9 lane chains and all 52
 chains of the top pass.
 
 In ``func`` every ``scan_out`` carries the state of its chain's last flop,
 which the reset ports set, so the ports are known once the reset has been
 applied. The pair loop on both final netlists from random starts shows no
-unknown output (``make bench-final``, r20). Capture and pattern generation
+unknown output (``make bench-final``, r26). Capture and pattern generation
 were not run (r03).
 
 8. Power
@@ -518,13 +517,14 @@ command's model, under the top's limit of 2.5%, and 1.59% VDD and 1.87% VSS at
 the lanes' pins. Added to the lane's own drop these give 1.81% and 2.05%. Eight
 points a bump, whose squares just fill the pad, read up to 0.08% more. These
 figures are from the layout of r17 with the new points (*estimate*). The run of
-record r20 read 2.42% VDD and 2.15% VSS at the lanes' centres, and its own
-figures at the lanes' pins are listed further below.
+record r20 read 2.42% VDD and 2.15% VSS at the lanes' centres. With the memory
+clocks gated, r26 reads 1.56% and 1.38% there, and its own figures at the
+lanes' pins are listed further below.
 
 The engine's static drop is at most 3% per rail, counted from the feed points.
 The two levels' drops add, so the 3% is shared as listed below.
 The sign-off command draws each lane's whole current at one node at the lane's
-centre, where the top reads at most 2.42% VDD and 2.15% VSS (r20).
+centre, where the top reads at most 1.56% VDD and 1.38% VSS (r26).
 
 ``make top-lane-drop`` measures the top's drop where the lanes take their
 current instead. The lane's sign-off run holds its M6 pins at the supply, and
@@ -554,10 +554,10 @@ has a line that it cannot read. Its bad inputs, and those of
 =====  =====  ============================================================  ========
 Level  Share  Static drop (*estimate*)                                      Run
 =====  =====  ============================================================  ========
-Lane   0.5%   0.22% VDD, 0.18% VSS from its M6 pins                         r20
-Top    2.5%   1.59% VDD, 1.87% VSS at the lanes' pins, 2.42% and 2.15% at   r20
-              the lanes' centres, and 1.06% and 1.17% at every other pin
-Sum    3%     1.81% VDD, 2.05% VSS at the lanes' pins                       r20
+Lane   0.5%   0.12% VDD, 0.14% VSS from its M6 pins                         r26
+Top    2.5%   0.82% VDD, 0.97% VSS at the lanes' pins, 1.56% and 1.38% at   r26
+              the lanes' centres, and 0.75% and 0.65% at every other pin
+Sum    3%     0.95% VDD, 1.11% VSS at the lanes' pins                       r26
 =====  =====  ============================================================  ========
 
 For the drop analysis the specification gives 3 mW for each 256x64 macro and
@@ -573,8 +573,13 @@ Macro                   Specification (mW)  Liberty (mW)    Total (mW)
 ``fakeregfile_128x64``  2.0                 about 4.4       about 6.4
 ======================  ==================  ==============  ===============
 
-The engine draws 195.7 mW at TT on the sign-off workload (*estimate*, run
-r20), of which each lane counts with the 37.2 mW of its own sign-off (r20).
+The engine draws 130.4 mW at TT on the sign-off workload (*estimate*, run
+r26), of which each lane counts with the 24.0 mW of its own sign-off (r26).
+Each memory clock pin runs only in the cycles in which its port is enabled,
+so the Liberty part of each macro's power follows the workload
+(doc/plan.rst, section 9). The drop analysis takes that part from the
+workload and adds the specification's figure, and the grid stays sized for the
+totals in the table above.
 The workload keeps every port ready at a read latency of 12, and it accepts
 4.0 tuples and delivers 4.0 pairs a cycle. The figure is an estimate, because
 the memories' power is only what their typical Liberty views give.
@@ -603,7 +608,7 @@ completion bitmap, and the bitmap is built from four 256x64 banks instead
 (doc/plan.rst, section 3). Leaving it out of the list keeps synthesis from
 binding it as a cell, and ``scripts/check_withdrawn.py`` fails any netlist
 that names it. For the installed kit the script lists the 17 macros below
-(``memories.txt`` in the hand-off, run r20).
+(``memories.txt`` in the hand-off, run r26).
 
 =========================  ==================================================================
 Family                     Macros
@@ -619,31 +624,29 @@ Family                     Macros
 10. Open items
 ==============
 
-signoff/pending holds one open item of the top's sign-off, the power goal.
-Its figure and those of the engine's known weaknesses are listed below with
-the run or file that gave them.
+signoff/pending is empty, and both levels are signed off. The engine's known
+weaknesses are listed below with the run or file that gave their figures.
 
 =============================  ==============================================  =======  =================================
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
-Power on the workload          195.7 mW at TT against the goal of 195.0 mW     r20      Open after three attempts
-                               (*estimate*)                                             (signoff/pending)
-Hold slack of the top          +3.7 ps at FF at sign-off and in flat timing,   r20      Met, above the ECO stage's
-                               on a scan link                                           margin of 3 ps
-Typical-only memory views      Timing at the memories with a 10% derate,       r20      Estimates
+Hold slack of the top          +4.7 ps at FF at sign-off and +5.1 ps in flat   r26      Met, above the ECO stage's
+                               timing                                                   margin of 3 ps
+Typical-only memory views      Timing at the memories with a 10% derate,       r26      Estimates
                                memory power and static drop
 Bump placement                 The drop figures need the bumps on the pads of  plan     Integration (section 8)
                                section 8, within about 2 um
-DRC deck coverage              36 of 144 windows in the lane and 172 of 858    r20      On the layouts of 1.0, with
-                               in the top in each run                                   three more draws a level, 95 and
-                                                                                        313 windows, all clean (r17)
-Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 28,970
-                               the specification's 27,000 and 18,000                    cells and the top to 34,127
-                                                                                        (r20)
+Crosstalk                      Bounded in flat timing: +15.0 ps setup with     r26,     Bound met. No timing windows, no
+                               coupling counted twice, +3.3 ps hold at FF      plan,    coupling between the top's wires
+                               with none                                       10.6     and a lane's, no slew check
+DRC deck coverage              Windows drawn at least once by the own draw     r27      All 22 draws pass. Never drawn:
+                               and ten seeds: lane 116 of 144, top 403 of               28 lane and 455 top windows
+                               858 (runs/r26_run_of_record.rst, section 5)
+Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
+                               the specification's 27,000 and 18,000                    cells and the top to 33,969
+                                                                                        (r26)
 Response buffer                4 beats against 5 derived, 16 tuples in 19      plan,    Lowers the join rate, never the
                                cycles at a 12-cycle latency                    2.3      result (section 6)
-Crosstalk                      Not analysed. The clocks' uncertainty is the    plan,    Open
-                               allowance                                       10.6
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 
