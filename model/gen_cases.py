@@ -472,6 +472,62 @@ def case_backlog_front(rng):
     return beats, FORMAT_UNSIGNED, {}
 
 
+def case_stream(rng):
+    """One full R run of distinct keys per lane, then a short S run per lane
+    whose smallest key is the largest key of lane 0's R run and whose other
+    keys lie above every R key. Every S run overlaps every R run, and the join
+    passes each older tuple in one cycle, so it never holds the read stream
+    back."""
+    ids = Ids(rng)
+    r_lanes = [with_ids([8 * index + lane for index in range(RUN_LENGTH)], ids, rng) for lane in range(LANES)]
+    top = 8 * (RUN_LENGTH - 1)
+    s_lanes = [with_ids([top] + [0x0001_0000 + 16 * index + lane for index in range(15)], ids, rng)
+               for lane in range(LANES)]
+    beats = lane_beats(R_SIDE, r_lanes) + lane_beats(S_SIDE, s_lanes, last=True)
+    return beats, FORMAT_UNSIGNED, {}
+
+
+def case_open_groups(rng):
+    """Runs of 129 tuples, followed by three one-tuple runs, in every lane. The
+    first 128 tuples form two sub-runs of 64 in merge cell 7, the second with
+    the larger keys, and the last tuple a group of its own. While cell 7 still
+    merges the first group, the last tuple and the first two short runs bring
+    the open groups to four, so that the third short run must wait for the
+    first group to leave."""
+    ids = Ids(rng)
+    long_lanes = []
+    for lane in range(LANES):
+        low = [(lane << 24) | rng.randrange(1 << 12) for _ in range(64)]
+        high = [(lane << 24) | 0x10_0000 | rng.randrange(1 << 12) for _ in range(64)]
+        last = [(lane << 24) | rng.randrange(1 << 21)]
+        long_lanes.append(with_ids(low, ids, rng) + with_ids(high, ids, rng) + with_ids(last, ids))
+    beats = lane_beats(R_SIDE, long_lanes)
+    for index, side in enumerate((S_SIDE, R_SIDE, S_SIDE)):
+        slots = [((lane << 24) | 0x10_0000 | rng.randrange(1 << 12), ids()) for lane in range(LANES)]
+        beats.append(Beat(side=side, slots=slots, last=(index == 2)))
+    return beats, FORMAT_UNSIGNED, {}
+
+
+TAIL_FIRST = 102
+
+
+def case_tail_reuse(rng):
+    """Three runs per lane, the first of TAIL_FIRST tuples and two of 256, with
+    random keys. In merge cell 7 of lane 3, a list's tail register still names
+    entry 20 after that entry has been reused by the other list, right after
+    the job starts from reset."""
+    ids = Ids(rng)
+    beats = []
+    for index, (side, length) in enumerate(((R_SIDE, TAIL_FIRST), (S_SIDE, RUN_LENGTH), (R_SIDE, RUN_LENGTH))):
+        lanes = []
+        for lane in range(LANES):
+            keys = [(lane << 24) | (index << 16) | rng.randrange(1 << 16) for _ in range(length)]
+            lanes.append(with_ids(keys, ids))
+        beats += lane_beats(side, lanes)
+    beats[-1].last = True
+    return beats, FORMAT_UNSIGNED, {}
+
+
 CASES_TABLE = {
     "workload": case_workload,
     "pairloop": case_pairloop,
@@ -496,6 +552,9 @@ CASES_TABLE = {
     "sorted": case_sorted,
     "backlog_deep": case_backlog_deep,
     "backlog_front": case_backlog_front,
+    "stream": case_stream,
+    "open_groups": case_open_groups,
+    "tail_reuse": case_tail_reuse,
 }
 
 

@@ -11,6 +11,7 @@ module smj_fabric_model
     output logic         rw_ready,
     input  logic [31:0]  rw_addr,
     input  logic [255:0] rw_data,
+    input  logic         rw_last,
 
     input  logic         rr_req_valid,
     output logic         rr_req_ready,
@@ -40,6 +41,7 @@ module smj_fabric_model
     bit          renumbered;
     int          epoch;
     logic [31:0] random_state;
+    int          buffer_beats;
 
     // ------------------------------------------------------------------------
     // Memory and response queue
@@ -50,12 +52,14 @@ module smj_fabric_model
         bit           last;
         bit           first;
         bit           held;
+        bit           run_end;
         longint       earliest;
         longint       deadline;
     } response_t;
 
     logic [255:0] memory [int unsigned];
     int           written_epoch [int unsigned];
+    bit           written_last [int unsigned];
     response_t    queue [$];
     int           outstanding [0:LANES-1];
 
@@ -68,6 +72,14 @@ module smj_fabric_model
     int           write_beats;
     int           read_beats;
     int           late_cycles;
+
+    // Older run streams per lane, from the first to the last beat of a fetch
+    bit           streaming    [0:LANES-1];
+    longint       stream_start [0:LANES-1];
+    int           stream_beats [0:LANES-1];
+    int           fetches      [0:LANES-1];
+    longint       fetch_beats  [0:LANES-1];
+    longint       fetch_cycles [0:LANES-1];
 
     initial begin
         rw_ready              = 1'b0;
@@ -97,10 +109,23 @@ module smj_fabric_model
         write_beats           = 0;
         read_beats            = 0;
         late_cycles           = 0;
+        buffer_beats          = RESPONSE_BUFFER;
         for (int lane = 0; lane < LANES; lane++) begin
             outstanding[lane] = 0;
         end
+        clear_streams();
     end
+
+    task automatic clear_streams();
+        for (int lane = 0; lane < LANES; lane++) begin
+            streaming[lane]    = 1'b0;
+            stream_start[lane] = 0;
+            stream_beats[lane] = 0;
+            fetches[lane]      = 0;
+            fetch_beats[lane]  = 0;
+            fetch_cycles[lane] = 0;
+        end
+    endtask
 
     // A new job: reads may only touch beats that this job wrote
     task automatic begin_job(logic [3:0] number);
@@ -111,6 +136,7 @@ module smj_fabric_model
         for (int lane = 0; lane < LANES; lane++) begin
             outstanding[lane] = 0;
         end
+        clear_streams();
     endtask
 
     // The job counter cleared in mid-job: the running job owns the tags of
@@ -136,6 +162,32 @@ module smj_fabric_model
             return low;
         end
         return low + int'(random_state % (high - low + 1));
+    endfunction
+
+    // A lane streams an older run from the first beat of a fetch to the beat
+    // that the run's last write left, both cycles included. The window thus
+    // leaves out the first request's latency.
+    function automatic void stream_beat(int lane, bit run_end);
+        if (!streaming[lane]) begin
+            streaming[lane]    = 1'b1;
+            stream_start[lane] = cycle;
+            stream_beats[lane] = 0;
+        end
+        stream_beats[lane] = stream_beats[lane] + 1;
+        if (run_end) begin
+            streaming[lane]    = 1'b0;
+            fetches[lane]      = fetches[lane] + 1;
+            fetch_beats[lane]  = fetch_beats[lane] + stream_beats[lane];
+            fetch_cycles[lane] = fetch_cycles[lane] + (cycle - stream_start[lane] + 1);
+        end
+    endfunction
+
+    // Tuples per cycle over a lane's fetches, four to a beat
+    function automatic real stream_rate(int lane);
+        if (fetch_cycles[lane] == 0) begin
+            return 0.0;
+        end
+        return 4.0 * real'(fetch_beats[lane]) / real'(fetch_cycles[lane]);
     endfunction
 
     // Slack of the queue's most urgent request if the next beat is delayed
@@ -173,6 +225,7 @@ module smj_fabric_model
             word                = rw_addr >> 5;
             memory[word]        = rw_data;
             written_epoch[word] = epoch;
+            written_last[word]  = rw_last;
             write_beats         = write_beats + 1;
             if (rw_addr[4:0] != 5'd0) begin
                 fail($sformatf("write address %h is not beat aligned", rw_addr));
@@ -201,6 +254,9 @@ module smj_fabric_model
             if (stale_waiting && requests > 0 && !own_job(rr_rsp_tag[5:2])) begin
                 stale_after_request = stale_after_request + 1;
             end
+            if (own_job(rr_rsp_tag[5:2])) begin
+                stream_beat(lane, queue[0].run_end);
+            end
             read_beats = read_beats + 1;
             void'(queue.pop_front());
         end
@@ -219,7 +275,7 @@ module smj_fabric_model
             if (rr_req_addr[4:0] != 5'd0) begin
                 fail($sformatf("read address %h is not beat aligned", rr_req_addr));
             end
-            if (outstanding[lane] + int'(rr_req_beats) > RESPONSE_BUFFER) begin
+            if (outstanding[lane] + int'(rr_req_beats) > buffer_beats) begin
                 fail($sformatf("lane %0d asks for %0d beats with %0d outstanding", lane, rr_req_beats,
                                outstanding[lane]));
             end
@@ -232,6 +288,7 @@ module smj_fabric_model
                 end else begin
                     item.data = memory[word];
                 end
+                item.run_end  = written_last.exists(word) && written_last[word];
                 item.tag      = rr_req_tag;
                 item.last     = (beat == int'(rr_req_beats) - 1);
                 item.first    = (beat == 0);

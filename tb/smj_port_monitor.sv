@@ -61,6 +61,13 @@ module smj_port_monitor
     bit fab_acted;
     bit reg_acted;
 
+    // Set at the first edge of a domain's clock with its reset pin low. The
+    // outputs sampled at that edge still show the state from before it, so
+    // they are judged from the next edge on.
+    bit core_defined;
+    bit fab_defined;
+    bit reg_defined;
+
     // Previous edge of every valid and its beat
     logic         tin_pending;
     logic [261:0] tin_beat;
@@ -87,6 +94,9 @@ module smj_port_monitor
         core_acted   = 1'b0;
         fab_acted    = 1'b0;
         reg_acted    = 1'b0;
+        core_defined = 1'b0;
+        fab_defined  = 1'b0;
+        reg_defined  = 1'b0;
         tin_pending  = 1'b0;
         tin_beat     = '0;
         pair_pending = 1'b0;
@@ -123,10 +133,13 @@ module smj_port_monitor
     always @(posedge core_clk) begin
         bit quiet;
         bit settled;
+        bit judged;
 
+        judged = core_defined;
         if (!core_rst_n) begin
-            core_low  = core_low + 1;
-            core_high = 0;
+            core_defined = 1'b1;
+            core_low     = core_low + 1;
+            core_high    = 0;
             if (core_low >= 4) begin
                 core_acted = 1'b1;
             end
@@ -134,8 +147,8 @@ module smj_port_monitor
             core_low  = 0;
             core_high = core_high + 1;
         end
-        quiet   = core_acted && (core_low > RESET_GRACE || (core_high > 0 && core_high <= RELEASE_HOLD));
-        settled = core_acted && core_high > 0;
+        quiet   = judged && core_acted && (core_low > RESET_GRACE || (core_high > 0 && core_high <= RELEASE_HOLD));
+        settled = judged && core_acted && core_high > 0;
 
         // No port offers or accepts a transfer while its logic is in reset
         if (quiet) begin
@@ -147,7 +160,7 @@ module smj_port_monitor
         end
 
         // Response buffer never full
-        if (core_acted && core_high > RSP_READY_EDGES && rr_rsp_ready !== 1'b1) begin
+        if (settled && core_high > RSP_READY_EDGES && rr_rsp_ready !== 1'b1) begin
             fail("rr_rsp_ready low while the core is out of reset");
         end
 
@@ -159,12 +172,12 @@ module smj_port_monitor
             held("rr_req", req_pending, rr_req_valid, 300'(req_beat), 300'({rr_req_addr, rr_req_beats, rr_req_tag}));
             held("rr_rsp", rsp_pending, rr_rsp_valid, 300'(rsp_beat), 300'({rr_rsp_data, rr_rsp_tag, rr_rsp_last}));
         end
-        if (pair_valid === 1'b1 && pair_keep === 4'd0) begin
+        if (judged && pair_valid === 1'b1 && pair_keep === 4'd0) begin
             fail("pair_valid high with pair_keep zero");
         end
 
         // Known control outputs
-        if (core_acted && core_high >= XCHECK_EDGES) begin
+        if (settled && core_high >= XCHECK_EDGES) begin
             if ($isunknown({tin_ready, pair_valid, pair_keep, rw_valid, rw_last, rr_req_valid, rr_rsp_ready})) begin
                 unknown_edges = unknown_edges + 1;
                 fail($sformatf("unknown core control output: tin_ready %b pair_valid %b pair_keep %b rw_valid %b rw_last %b rr_req_valid %b rr_rsp_ready %b",
@@ -193,10 +206,14 @@ module smj_port_monitor
     // ------------------------------------------------------------------------
     always @(posedge reg_clk) begin
         bit quiet;
+        bit settled;
+        bit judged;
 
+        judged = reg_defined;
         if (!reg_rst_n) begin
-            reg_low  = reg_low + 1;
-            reg_high = 0;
+            reg_defined = 1'b1;
+            reg_low     = reg_low + 1;
+            reg_high    = 0;
             if (reg_low >= 4) begin
                 reg_acted = 1'b1;
             end
@@ -204,14 +221,15 @@ module smj_port_monitor
             reg_low  = 0;
             reg_high = reg_high + 1;
         end
-        quiet = reg_acted && (reg_low > RESET_GRACE || (reg_high > 0 && reg_high <= RELEASE_HOLD));
+        quiet   = judged && reg_acted && (reg_low > RESET_GRACE || (reg_high > 0 && reg_high <= RELEASE_HOLD));
+        settled = judged && reg_acted && reg_high > 0;
 
         if (quiet && csr_ack === 1'b1) begin
             fail("csr_ack high while reg_rst_n holds the register port in reset");
         end
 
         // Acknowledge exactly once, two cycles after the request was sampled
-        if (reg_acted && reg_high > 0) begin
+        if (settled) begin
             if (csr_ack === 1'b1 && ack_before) begin
                 fail("csr_ack high for more than one cycle");
             end
@@ -219,11 +237,11 @@ module smj_port_monitor
                 fail("csr_ack without a request held for two cycles");
             end
         end
-        if (reg_acted && reg_high > RELEASE_HOLD + 1 && csr_ack === 1'b0 && csr_rdata !== 32'd0) begin
+        if (settled && reg_high > RELEASE_HOLD + 1 && csr_ack === 1'b0 && csr_rdata !== 32'd0) begin
             fail($sformatf("csr_rdata %h outside csr_ack", csr_rdata));
         end
 
-        if (reg_acted && reg_high >= XCHECK_EDGES) begin
+        if (settled && reg_high >= XCHECK_EDGES) begin
             if ($isunknown({csr_ack, scan_out[51]})) begin
                 unknown_edges = unknown_edges + 1;
                 fail($sformatf("unknown register port output: csr_ack %b scan_out[51] %b", csr_ack, scan_out[51]));
@@ -239,10 +257,14 @@ module smj_port_monitor
     // ------------------------------------------------------------------------
     always @(posedge fab_clk) begin
         bit quiet;
+        bit settled;
+        bit judged;
 
+        judged = fab_defined;
         if (!fab_rst_n) begin
-            fab_low  = fab_low + 1;
-            fab_high = 0;
+            fab_defined = 1'b1;
+            fab_low     = fab_low + 1;
+            fab_high    = 0;
             if (fab_low >= 4) begin
                 fab_acted = 1'b1;
             end
@@ -250,12 +272,13 @@ module smj_port_monitor
             fab_low  = 0;
             fab_high = fab_high + 1;
         end
-        quiet = fab_acted && (fab_low > RESET_GRACE || (fab_high > 0 && fab_high <= RELEASE_HOLD));
+        quiet   = judged && fab_acted && (fab_low > RESET_GRACE || (fab_high > 0 && fab_high <= RELEASE_HOLD));
+        settled = judged && fab_acted && fab_high > 0;
 
         if (quiet && pe_valid === 1'b1) begin
             fail("pe_valid high while fab_rst_n holds the pass-through in reset");
         end
-        if (fab_acted && fab_high >= XCHECK_EDGES && $isunknown({pe_valid, scan_out[50]})) begin
+        if (settled && fab_high >= XCHECK_EDGES && $isunknown({pe_valid, scan_out[50]})) begin
             unknown_edges = unknown_edges + 1;
             fail($sformatf("unknown pass-through output: pe_valid %b scan_out[50] %b", pe_valid, scan_out[50]));
         end

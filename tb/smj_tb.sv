@@ -181,6 +181,7 @@ module smj_tb;
         .rw_ready     (rw_ready),
         .rw_addr      (rw_addr),
         .rw_data      (rw_data),
+        .rw_last      (rw_last),
         .rr_req_valid (rr_req_valid),
         .rr_req_ready (rr_req_ready),
         .rr_req_addr  (rr_req_addr),
@@ -601,6 +602,11 @@ module smj_tb;
     task automatic test_groups();
         ports_ready();
         latency(1, 3);
+
+        // The case depends on the order of the sorters' free entries from
+        // reset, so it runs first.
+        run_job("tail_reuse", 32'h0024_0000);
+
         u_score.group_check = 1'b1;
         run_job("groups", 32'h0020_0000);
         note($sformatf("%0d pairs followed a pair of their own group, %0d of them after idle cycles",
@@ -611,6 +617,10 @@ module smj_tb;
         if (u_score.group_bubbles != 0) begin
             fail($sformatf("%0d idle cycles inside groups that fit the group buffer", u_score.group_bubbles));
         end
+        u_score.group_check = 1'b0;
+
+        // A fifth group offered to merge cell 7
+        run_job("open_groups", 32'h0028_0000);
     endtask
 
     task automatic test_ranges();
@@ -909,6 +919,8 @@ module smj_tb;
     endtask
 
     task automatic test_stale();
+        real old_stream;
+
         ports_ready();
         latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
         u_fabric.hold_stale = 1'b1;
@@ -949,6 +961,24 @@ module smj_tb;
             end
             u_fabric.stale_after_request = 0;
         end
+
+        // Older runs at the latency bound, with a join that never waits
+        u_fabric.hold_stale = 1'b0;
+        ports_ready();
+        latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
+        run_job("stream", 32'h0C80_0000);
+        old_stream = u_fabric.stream_rate(0);
+        for (int lane = 0; lane < LANES; lane++) begin
+            note($sformatf("lane %0d: %0d older runs streamed, %0d beats in %0d cycles", lane, u_fabric.fetches[lane],
+                           u_fabric.fetch_beats[lane], u_fabric.fetch_cycles[lane]));
+            if (u_fabric.fetches[lane] == 0) begin
+                fail($sformatf("lane %0d streamed no older run", lane));
+            end
+            if (u_fabric.stream_rate(lane) < old_stream) begin
+                old_stream = u_fabric.stream_rate(lane);
+            end
+        end
+        $display("FIGURE old_stream_per_cycle %s", fixed3(old_stream));
     endtask
 
     task automatic test_csr();
@@ -1159,9 +1189,9 @@ module smj_tb;
         end
         case (name)
             "pairloop": limit_us = 10.0;
-            "groups":   limit_us = 10.0;
+            "groups":   limit_us = 20.0;
             "backlog":  limit_us = 25.0;
-            "stale":    limit_us = 20.0;
+            "stale":    limit_us = 25.0;
             "por":      limit_us = 30.0;
             "csr":      limit_us = 45.0;
             "ranges":   limit_us = 20.0;
