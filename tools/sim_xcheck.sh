@@ -5,6 +5,7 @@
 # Usage: tools/sim_xcheck.sh [DESIGN_LIST] [TEST ...]
 # DESIGN_LIST holds one source a line, or "-v FILE" for a cell library, and
 # defaults to rtl/smj_top.f. XCHECK_OUT moves the logs from build/tb/xcheck.
+# XCHECK_BENCH names another copy of the testbench folder.
 # XCHECK_FLOPS=random starts the kit's flip-flops at random values, which a
 # stitched netlist needs: its scan outputs come from flops without a reset.
 
@@ -15,6 +16,7 @@ design_list=${1:-rtl/smj_top.f}
 shift || true
 tests=${*:-pairloop resets}
 out=${XCHECK_OUT:-build/tb/xcheck}
+bench=${XCHECK_BENCH:-tb}
 mkdir -p "$out"
 
 if [[ ! -f $design_list ]]; then
@@ -26,9 +28,9 @@ fi
 files=$out/files.f
 {
     sed -e 's@//.*@@' -e 's@#.*@@' "$design_list" | grep -v '^[[:space:]]*$'
-    ls tb/models/*.v
-    echo tb/smj_tb_pkg.sv
-    ls tb/smj_*.sv | grep -v smj_tb_pkg.sv
+    ls "$bench"/models/*.v
+    echo "$bench"/smj_tb_pkg.sv
+    ls "$bench"/smj_*.sv | grep -v smj_tb_pkg.sv
 } > "$files"
 while read -r source; do
     if [[ ! -f ${source#-v } ]]; then
