@@ -130,7 +130,7 @@ ci-lane: lane-checks
 # Check self-test
 # ============================================================================
 # Each own check is run once on a bad input from tests/cases and must fail.
-SELFTEST_FEEDS = --config signoff/smj_top.toml --limits signoff/smj_top.limits.toml \
+SELFTEST_FEEDS = --config signoff/smj_top.common.toml --limits signoff/smj_top.limits.toml \
                  --lane-report tests/cases/ir_total/lane_pass.json --out $(LANE)/selftest_feeds
 
 .PHONY: check-selftest
@@ -187,7 +187,7 @@ check-selftest: $(LANE)/place.odb
 # ============================================================================
 # The command that CI runs. Each step stops the run on its first failure,
 # and the last line counts the steps that passed.
-TEST_STEPS := test-model test-xcheck test-bench-top test-bench-lane ci-lane lane-equiv scan-shift-lane \
+TEST_STEPS := test-model test-xcheck test-bench-top eco-bench test-bench-lane ci-lane lane-equiv scan-shift-lane \
               check-lane-floorplan check-slvt check-selftest lane-early ci-top
 
 .PHONY: test $(filter test-%,$(TEST_STEPS))
@@ -229,6 +229,11 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/lane_backend.mk
 include flow/flat.mk
+# The ECO's own checks run the top's targets on the ECO's folder, in a make
+# that leaves the ECO's stages out.
+ifndef ECO_CHECKS_RUN
+include flow/top_eco.mk
+endif
 include flow/handoff.mk
 
 # ============================================================================
@@ -239,39 +244,44 @@ include flow/handoff.mk
 # with the other level as RTL, so only this run has both. The flip-flops
 # start at random values, so that a flop without a reset at the end of a
 # chain would show as an unknown scan output.
-FINAL_BENCH := $(BUILD)/tb/final
+FINAL_BENCH    := $(BUILD)/tb/final
+FINAL_BENCH_TB ?= tb
 
 .PHONY: bench-final
 bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
 	@mkdir -p $(FINAL_BENCH)
 	@{ echo $(TOP_NETLIST); echo $(LANE_NETLIST); \
 	   PLATFORM_DIR=$(PLATFORM_DIR) tools/cell_models.sh $(FINAL_BENCH); } > $(FINAL_BENCH)/design.f
-	@XCHECK_OUT=$(FINAL_BENCH) XCHECK_FLOPS=random tools/sim_xcheck.sh $(FINAL_BENCH)/design.f pairloop
+	@XCHECK_OUT=$(FINAL_BENCH) XCHECK_BENCH=$(FINAL_BENCH_TB) XCHECK_FLOPS=random tools/sim_xcheck.sh $(FINAL_BENCH)/design.f pairloop
 	@grep -h '^FIGURE' $(FINAL_BENCH)/pairloop.log
 
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# From a clean checkout: both levels to GDS, the sign-off command on the lane
-# and then on the top, and the project's own scripts on the final layouts.
+# From a clean checkout: both levels to GDS and the ECO on the released
+# top, the sign-off command on the lane, the released top and the ECO's
+# top, and the project's own scripts on the final layouts of each.
 .PHONY: signoff
-signoff: lane-final top-final top-views
+signoff: lane-final top-final top-views eco-final eco-views
 	@failed=""; \
 	 signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane \
 	   || failed="$$failed smj_lane"; \
 	 signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top \
 	   || failed="$$failed smj_top"; \
+	 signoff run signoff/smj_top_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top_eco \
+	   || failed="$$failed smj_top_eco"; \
 	 for check in top-lane-drop drop-total scan-shift-lane scan-shift-top flat-timing flat-coupling coupling-share \
 	              check-lane-floorplan check-top-floorplan check-slvt test-xcheck bench-final; do \
 	   $(MAKE) --no-print-directory $$check LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final \
 	     || failed="$$failed $$check"; \
 	 done; \
+	 $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	 if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
-	 echo "signoff: both levels and every own check ran without a failure"
+	 echo "signoff: every level and every own check ran without a failure"
 
 .PHONY: drop-total
 drop-total:
-	python3 scripts/check_ir_total.py --top $(BUILD)/signoff/smj_top/ir \
+	python3 scripts/check_ir_total.py --top $(TOP_SIGNOFF)/ir \
 	  --connections $(LANE_DROP_REPORT) --lane $(BUILD)/signoff/smj_lane/report.json
 
 # ============================================================================
@@ -286,6 +296,7 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_JOBS  ?= 3
 DRC_TOTAL_smj_lane := 144
 DRC_TOTAL_smj_top  := 858
+DRC_TOTAL_smj_top_eco := 858
 
 .PHONY: drc-seeds drc-windows
 drc-seeds:

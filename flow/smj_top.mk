@@ -7,6 +7,7 @@ TOP_SDC       := constraints/smj_top.sdc
 TOP_RTL_LIST  ?= rtl/smj_top.f
 TOP_RTL        = $(shell sed -e 's@//.*@@' -e 's@\#.*@@' $(TOP_RTL_LIST) 2>/dev/null)
 TOP_RESETS    := core_rst_n fab_rst_n reg_rst_n por_n
+TOP_SIGNOFF   ?= $(BUILD)/signoff/smj_top
 KEEP_HIERARCHY_smj_top := smj_reset_sync
 
 # ============================================================================
@@ -125,8 +126,8 @@ top-sources: $(TOP)/pdn.odb
 	  config, built = (tomllib.load(open(name, "rb")) for name in sys.argv[1:]); \
 	  same = config.get("power", {}).get("sources") == built["sources"]; \
 	  sys.exit(0 if same else "sources: the [power] sources of " + sys.argv[1] + " are not those of " + sys.argv[2])' \
-	  signoff/smj_top.toml $(TOP)/reports/feed_points.toml
-	@echo "sources: signoff/smj_top.toml feeds the grid as built"
+	  signoff/smj_top.common.toml $(TOP)/reports/feed_points.toml
+	@echo "sources: signoff/smj_top.common.toml feeds the grid as built"
 
 # ============================================================================
 # Top: drop at the lanes' pins
@@ -137,9 +138,9 @@ top-sources: $(TOP)/pdn.odb
 # have no rule here, so a missing one stops the stamp.
 LANE_DROP        := $(TOP)/lane_drop
 LANE_DROP_REPORT := $(TOP)/reports/lane_drop.rpt
-LANE_DROP_INPUTS := signoff/smj_top.toml signoff/smj_top.limits.toml flow/smj_top.cfg.tcl \
+LANE_DROP_INPUTS := signoff/smj_top.common.toml signoff/smj_top.limits.toml flow/smj_top.cfg.tcl \
                     $(TOP)/final.def $(VIEWS)/smj_lane.lef $(MEMORY_LIST) \
-                    $(BUILD)/signoff/smj_top/power/instances.tsv $(BUILD)/signoff/smj_lane/report.json \
+                    $(TOP_SIGNOFF)/power/instances.tsv $(BUILD)/signoff/smj_lane/report.json \
                     $(BUILD)/signoff/smj_lane/ir/VDD.current.csv $(BUILD)/signoff/smj_lane/ir/VSS.current.csv
 
 $(LANE_DROP).sum: $(MEMORY_LIST) FORCE
@@ -147,8 +148,8 @@ $(LANE_DROP).sum: $(MEMORY_LIST) FORCE
 
 $(LANE_DROP_REPORT): $(LANE_DROP).sum
 	@rm -rf $(LANE_DROP) && mkdir -p $(LANE_DROP) $(TOP)/reports $(TOP)/logs
-	@python3 scripts/lane_feeds.py --config signoff/smj_top.toml --limits signoff/smj_top.limits.toml \
-	  --powers $(BUILD)/signoff/smj_top/power/instances.tsv --lane-report $(BUILD)/signoff/smj_lane/report.json \
+	@python3 scripts/lane_feeds.py --config signoff/smj_top.common.toml --limits signoff/smj_top.limits.toml \
+	  --powers $(TOP_SIGNOFF)/power/instances.tsv --lane-report $(BUILD)/signoff/smj_lane/report.json \
 	  --lane-ir $(BUILD)/signoff/smj_lane/ir --out $(LANE_DROP)
 	@echo "drop: flow/top_lane_drop.tcl"
 	@export $(TOP_ENV) DEF=$(TOP)/final.def DROP_INPUTS=$(LANE_DROP) REPORT=$@; \

@@ -1,0 +1,40 @@
+# ----------------------------------------------------------------------------
+# smj_top_eco.toml  Sign-off configuration of the top's functional ECO
+# ----------------------------------------------------------------------------
+# The [frozen] table, whose start is the released top's routed database,
+# is written from the ECO's change reports.
+include = ["signoff/smj_top.limits.toml", "signoff/smj_top.common.toml", "signoff/smj_top_eco.frozen.toml"]
+design = "build/smj_top_eco/design.json"
+
+[files]
+synth = "build/smj_top_eco/synth.v"
+def   = "build/smj_top_eco/final.def"
+gds   = "build/smj_top_eco/final.gds"
+
+# ============================================================================
+# Structure
+# ============================================================================
+[[allow]]
+what   = "constant_output"
+names  = ["rr_req_beats[3]", "rr_req_beats[4]", "rr_req_beats[5]", "rr_req_beats[6]"]
+reason = "a read request asks for at most the 5 beats of a lane's response buffer, so bits 6:3 of the 1 to 64 beat field stay 0"
+
+# ============================================================================
+# Goals of the ECO
+# ============================================================================
+[[goal]]
+figure = "bench_old_stream_per_cycle"
+min    = 1.0
+
+# ============================================================================
+# Extra runs
+# ============================================================================
+# design.json holds twelve runs of the bench, the most it may list. The
+# power-on reset run is the same bench with a plusarg of its own.
+[[extra_bench]]
+top       = "smj_tb"
+files     = ["build/smj_top_eco/tb/smj_tb_pkg.sv", "build/smj_top_eco/tb/smj_fabric_model.sv", "build/smj_top_eco/tb/smj_tuple_source.sv", "build/smj_top_eco/tb/smj_pair_sink.sv",
+             "build/smj_top_eco/tb/smj_csr_host.sv", "build/smj_top_eco/tb/smj_neighbor_bus.sv", "build/smj_top_eco/tb/smj_port_monitor.sv", "build/smj_top_eco/tb/smj_scoreboard.sv",
+             "build/smj_top_eco/tb/smj_tb.sv"]
+plusargs  = ["+test=por"]
+timescale = "1ns/1ps"
