@@ -13,21 +13,26 @@ every marker is counted by rule and draw.
 
 import argparse
 import glob
+import math
 import os
 import re
 import sys
 
 import klayout.db as db
 
+WINDOW = 10.0
 MARKER = re.compile(r"^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*$")
 
 
-def windows(folder):
-    """Centres (um) of the windows of one draw.
+def windows(folder, total):
+    """Grid places (column, row) of the windows of one draw.
 
-    A window's GDS holds every shape that touches it, so single layers reach
-    beyond it. Its centre is taken as the median of the centres of its
-    layers' extents, rounded to 1 um, which names it the same in every draw.
+    The die is cut into columns and rows of at most 10 um, as many as the
+    die's count of windows gives, and the die is the top cell's extent. A
+    window's GDS holds every shape that touches it, so single layers reach
+    beyond it and cover its neighbours in part. Of the places around the
+    median of its layers' centres, the one that its layers' extents cover
+    most is the window.
     """
     found = set()
     paths = glob.glob(os.path.join(folder, "window*.gds"))
@@ -39,19 +44,40 @@ def windows(folder):
         tops = layout.top_cells()
         if len(tops) != 1:
             sys.exit(f"drc_windows: {path} has {len(tops)} top cells")
+        die = tops[0].dbbox()
+        columns = math.ceil(round(die.width(), 3) / WINDOW)
+        rows = math.ceil(round(die.height(), 3) / WINDOW)
+        if columns * rows != total:
+            sys.exit(f"drc_windows: a die of {die.width()} by {die.height()} um holds {columns * rows} windows, "
+                     f"not {total}")
+        regions = []
         xs, ys = [], []
         for index in layout.layer_indexes():
             region = db.Region(tops[0].begin_shapes_rec(index))
             if region.is_empty():
                 continue
             box = region.bbox().to_dtype(layout.dbu)
+            regions.append(box)
             xs.append(box.center().x)
             ys.append(box.center().y)
         if not xs:
             sys.exit(f"drc_windows: {path} is empty")
         xs.sort()
         ys.sort()
-        found.add((round(xs[len(xs) // 2]), round(ys[len(ys) // 2])))
+        pitch_x, pitch_y = die.width() / columns, die.height() / rows
+        near_column = int((xs[len(xs) // 2] - die.left) / pitch_x)
+        near_row = int((ys[len(ys) // 2] - die.bottom) / pitch_y)
+        best, place = -1.0, None
+        for column in range(max(0, near_column - 1), min(columns, near_column + 2)):
+            for row in range(max(0, near_row - 1), min(rows, near_row + 2)):
+                cell = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
+                               die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
+                area = sum((box & cell).area() for box in regions if not box.empty() and box.overlaps(cell))
+                if area > best:
+                    best, place = area, (column, row)
+        found.add(place)
+    if len(found) != len(paths):
+        sys.exit(f"drc_windows: {len(paths)} windows of {folder} fall on {len(found)} grid places")
     return found
 
 
@@ -89,7 +115,7 @@ def main():
         if not folder:
             sys.exit(f"drc_windows: {draw} is not NAME=FOLDER")
         names.append(name)
-        drawn = windows(folder)
+        drawn = windows(folder, total)
         union |= drawn
         counts = markers(folder)
         for rule, count in counts.items():
@@ -100,7 +126,9 @@ def main():
     print(f"drc_windows: {'rule':<16}" + "".join(f" {name:>8}" for name in names))
     for rule in sorted(rules):
         print(f"drc_windows: {rule:<16}" + "".join(f" {rules[rule].get(name, 0):8d}" for name in names))
-    print("drc_windows: window centres (um): " + " ".join(f"{x},{y}" for x, y in sorted(union)))
+    print("drc_windows: windows drawn (column,row): " + " ".join(f"{x},{y}" for x, y in sorted(union)))
+    never = sorted(set((x, y) for x in range(max(x for x, _ in union) + 1) for y in range(max(y for _, y in union) + 1)) - union)
+    print("drc_windows: never drawn (column,row): " + " ".join(f"{x},{y}" for x, y in never))
 
 
 if __name__ == "__main__":
