@@ -381,11 +381,14 @@ A longer latency lowers the join rate but never changes the result. The engine
 keeps ``rr_rsp_ready`` high while it is out of reset, so the fabric need not
 hold back response beats.
 
-Each lane's response buffer holds 4 beats, one fewer than its round trip needs
-at the latency bound. An entry turns in the latency plus 7 cycles, and a lane
-unpacks one beat in 4 cycles (doc/plan.rst, section 2.3). At 12 cycles an
-older run streams at 16 tuples in 19 cycles, and a latency of 9 cycles or less
-keeps one tuple per cycle in every lane.
+Each lane's response buffer holds 5 beats in release 1.3, which its round trip
+needs at the latency bound. An entry turns in the latency plus 7 cycles, and a
+lane unpacks one beat in 4 cycles (doc/plan.rst, section 2.3), so a lane
+streams an older run at one tuple per cycle for any latency up to 12 cycles.
+A request asks for 1 to 5 beats. Release 1.2 holds 4 beats, with which an
+older run streams at 16 tuples in 19 cycles at 12 cycles of latency (0.842
+measured, run r28), and only a latency of 9 cycles or less keeps one tuple
+per cycle.
 
 A job uses 256 fabric slots of 2,048 bytes from ``RUN_BASE``, which is
 512 KiB. The eight engines of the accelerator must therefore be given
@@ -645,8 +648,8 @@ DRC deck coverage              Windows drawn at least once by the own draw     r
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
                                the specification's 27,000 and 18,000                    cells and the top to 33,969
                                                                                         (r26)
-Response buffer                4 beats against 5 derived, 16 tuples in 19      plan,    Lowers the join rate, never the
-                               cycles at a 12-cycle latency                    2.3      result (section 6)
+Response buffer, release 1.2   4 beats against 5 derived, 16 tuples in 19      r28      Mended in release 1.3, which holds
+                               cycles at a 12-cycle latency                             5 beats
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 

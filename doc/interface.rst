@@ -61,7 +61,7 @@ Port               Dir   Width  Clock       Budget    Function
 ``rr_req_valid``   out   1      core_clk    560 ps    Run read request valid
 ``rr_req_ready``   in    1      core_clk    560 ps    Run read request accepted
 ``rr_req_addr``    out   32     core_clk    560 ps    Byte address of the first beat
-``rr_req_beats``   out   7      core_clk    560 ps    Beats requested, 1 to 64
+``rr_req_beats``   out   7      core_clk    560 ps    Beats requested, 1 to 5
 ``rr_req_tag``     out   6      core_clk    560 ps    ``{job[3:0], lane[1:0]}``
 ``rr_rsp_valid``   in    1      core_clk    560 ps    Read response beat valid
 ``rr_rsp_ready``   out   1      core_clk    560 ps    Read response beat accepted
@@ -104,6 +104,11 @@ cleared until the edge at which the logic leaves reset. A transfer completed on
 the edge at which the outputs fall is taken by the logic as usual. No port
 accepts or offers a transfer while the logic behind it is in reset, and the
 neighbors always see a clean, registered handshake edge.
+
+From power-up, a domain's outputs are undefined until the first rising edge of
+the domain's clock at which its reset pin is low, and the handshake outputs
+are low from the third such edge on. A port is therefore judged from the edge
+after the first one at which its domain's reset pin is low.
 
 The effect of a reset of one domain alone is listed below.
 
@@ -164,7 +169,8 @@ tuples per cycle at full rate.
 A beat is transferred on a ``core_clk`` edge at which ``pair_valid`` and
 ``pair_ready`` are both high. Slot k of ``pair_data`` carries a pair of lane k
 when ``pair_keep[k]`` is set. ``pair_valid`` is never high with
-``pair_keep`` = 0, from power-up on, because it is the output register's valid
+``pair_keep`` = 0 from the first rising edge of ``core_clk`` at which
+``core_rst_n`` is low, because it is the output register's valid
 masked by the OR of ``pair_keep``. It settles within the port's output delay
 like the data, and it must be sampled on ``core_clk`` only. Once
 ``pair_valid`` is high, the beat is held unchanged until it is transferred.
@@ -191,8 +197,8 @@ the beats in the order it accepts them.
 ------------
 
 A request is transferred on a ``core_clk`` edge at which ``rr_req_valid`` and
-``rr_req_ready`` are both high. It asks for ``rr_req_beats`` beats (1 to 64)
-from ``rr_req_addr`` upward in steps of 32 bytes. Its tag is
+``rr_req_ready`` are both high. It asks for ``rr_req_beats`` beats (1 to 5, so
+bits 6:3 are 0) from ``rr_req_addr`` upward in steps of 32 bytes. Its tag is
 ``{job[3:0], lane[1:0]}``.
 
 The fabric returns the beats of each request in order, and the requests in the
@@ -203,8 +209,9 @@ request at most 12 ``core_clk`` cycles after accepting the request. A longer
 latency lowers the join rate but never changes the result.
 
 The engine never issues more beats for a lane than that lane's response buffer
-(4 beats) can hold, so ``rr_rsp_ready`` stays high while the engine is out of
-reset. A response beat whose job number differs from the running job, or whose
+can hold, so ``rr_rsp_ready`` stays high while the engine is out of reset. The
+buffer holds 5 beats in release 1.3, so up to five beats are outstanding per
+lane. Release 1.2 and earlier hold 4 beats and ask for 1 to 4. A response beat whose job number differs from the running job, or whose
 lane has no beat outstanding, is accepted and discarded.
 
 7. Register port

@@ -123,7 +123,9 @@ causes:
   284-bit beat is selected from four lanes.
 * Run read adapter, 5,492 cells over. Its response buffers hold 4,096
   flip-flops, and each lane selects one 64-bit word of four from one entry of
-  four.
+  four. Release 1.3 holds 5,120 in five entries, and its synthesis comes to
+  1,107 more cells, 1,024 more flip-flops and 362 um2 more than release 1.2's
+  (35,086 cells, run r29).
 * Result arbiter, 4,159 cells over. Its four receive FIFOs hold 2,352
   flip-flops and its output stage 522.
 * Register port, 1,263 cells under. Its registers and crossings need 423
@@ -183,9 +185,10 @@ entries keep one beat per cycle flowing. The loop is two cycles longer than the
 four-cycle turn-round of a registered valid and ready handshake, because the
 receiver's capture and entry registers lie inside it.
 
-The top's FIFOs are listed below with their depth in the RTL and the depth
-derived from their loops. Flip-flops are given for each instance and include
-pointers and capture registers.
+The top's FIFOs are listed below with their depth in the RTL of release 1.3
+and the depth derived from their loops. Flip-flops are given for each instance
+and include pointers and capture registers. Release 1.2 and earlier hold 4
+response buffer entries, 1,030 flip-flops a lane with the pointers.
 
 ================================  ====================================  =====  =====  =======  =====  ===============================================================
 FIFO                              RTL file                              Width  Depth  Derived  Flops  Derivation
@@ -194,7 +197,7 @@ Run write receive FIFO, one a     ``rtl/lane/smj_credit_fifo.v``           65   
 lane (``u_write``)                                                                                    staggered, the packer takes one tuple per cycle
 Result receive FIFO, one a lane   ``rtl/lane/smj_credit_fifo.v``           64      8        6    588  Credit loop of six registers. The output stage takes the
 (``u_arb``)                                                                                           heads of all four FIFOs in one cycle
-Response buffer, one a lane       ``rtl/top/smj_run_read_lane.v``         256      4        5  1,024  An entry turns in 19 cycles at the fabric's 12-cycle latency
+Response buffer, one a lane       ``rtl/top/smj_run_read_lane.v``         256      5        5  1,286  An entry turns in 19 cycles at the fabric's 12-cycle latency
 (``u_read``)                                                                                          (request register 1, fabric 12, capture 1, entry 1, four words
                                                                                                       4), and a lane unpacks one beat every 4 cycles
 Slot FIFO, one a lane             ``rtl/top/smj_run_write_lane.v``          9      8        6     81  Three runs a lane between opening and their last beat at 256
@@ -237,13 +240,15 @@ Total                           24        1,104        326.1         406.5
 
 The total is 3.6% of the top's routed cell area (11,243.9 um2, r17).
 
-Two FIFOs are shallower than their derivation. The response buffer of 4 beats
-is part of the interface (doc/interface.rst, section 6.2), and at the 12-cycle
-latency bound it streams an older run at 16 tuples in 19 cycles rather than one
-per cycle. The commit queue of 2 entries holds back the third of four lanes that close runs
-together by one cycle while the scheduler is idle, and the later ones until a
-trip ends. Neither changes a result, and the testbench measures 4.0 for both
-sustained rates (r06, r14).
+The response buffer holds its derived 5 entries from release 1.3 on, so at the
+12-cycle latency bound a lane streams an older run at one tuple per cycle. The
+4 entries of release 1.2 streamed it at 16 tuples in 19 cycles, which the
+testbench measures as 0.842 (run r28). Release 1.3 adds the fifth entry as a
+functional ECO on the released top (section 10.7). The commit queue of 2
+entries is shallower than its derivation. It holds back the third of four
+lanes that close runs together by one cycle while the scheduler is idle, and
+the later ones until a trip ends. It changes no result, and the testbench
+measures 4.0 for both sustained rates (r06, r14).
 
 The lane's own receive FIFOs sit on the same loops. The ``old_`` FIFO needs 6.
 The ``in_`` FIFO needs 7, because the distributor's credit counter uses a
@@ -539,7 +544,8 @@ Prefix      Edge   Function                  Clock
 The clock, reset (including ``por_n``), scan and test pins complete the list.
 The fabric returns the first beat of a read at most 12 ``core_clk`` cycles
 after it accepts the request. The run read adapter gives each lane a response
-buffer of 4 beats and requests no more beats than that buffer has free.
+buffer of 5 beats (4 in release 1.2) and requests no more beats than that
+buffer has free.
 ``rr_rsp_ready`` therefore stays high while the engine is out of reset. A
 longer latency lowers the join rate but never the result.
 
@@ -884,6 +890,45 @@ the need is the spread of the tree's own leaves (27 to 33 ps on ``core_clk``).
 A tree built to a 20 ps bound with no skew spent on setup needed 44% more hold
 cells (run r19), so the tree's settings stay as in release 1.0.
 
+10.7 Functional ECO of release 1.3
+----------------------------------
+
+Release 1.3 deepens the response buffer by an ECO on the routed database of
+release 1.2, whose RTL and flow stay as they are. The RTL change is
+eco/rsp_buffer_five.patch, and make synthesizes a patched copy. The released
+and patched netlists are compared register by register, and each register,
+clock gate or port whose fan-in logic differs is connected to its new cone
+(scripts/eco_diff.py). A net of a new cone is taken from the layout where the
+released logic already drives it, so the new cells are the response buffer's
+fifth entry, its clock gates and leaf buffers, and the logic between the
+patched module's registers. Cells that drive nothing any more are removed. The
+new cells are placed with every released cell fixed, and the fifth entry of
+each lane is stitched into the top's existing ``core_clk`` chains in segments
+of 64 flip-flops, each chain staying below 1,200 (flow/eco_logic.tcl).
+
+Hold cells that no analysis needs are removed in the same stage. Each chain
+of hold cells is timed on the released parasitics at SS and FF, in both modes,
+with coupling at its value and at none, and is shortened while its endpoint
+keeps 5 ps (the ECO margin of 3 ps and 2 ps for what the removal leaves
+behind). Chains fed by an input port are kept whole, because their budgets
+move with the clock's mean arrival. The ECO's two timing rounds then repair
+with flow/eco.tcl on the top's settings, with the margins below.
+
+========  =======  ====  ============  =============================================
+Round     Setup    Hold  Coupling      Reason
+                         (SS, FF)
+========  =======  ====  ============  =============================================
+eco       45 ps    3 ps  2.0, 1.0      Setup within the crosstalk bound, and hold at
+                                       FF as sign-off extracts. The setup margin is
+                                       15 ps above the released top's, because an
+                                       output port that the round left at +31.3 ps
+                                       read -1.6 ps in flat timing under the bound
+                                       (run r29)
+eco_hold  45 ps    3 ps  1.0, 0.0      Hold at FF with no coupling, which the bound
+                                       judges, and setup and limits at SS as
+                                       sign-off extracts
+========  =======  ====  ============  =============================================
+
 11. Figures measured by the testbench
 =====================================
 
@@ -908,6 +953,13 @@ Figure                          Definition                                      
                                 have filled
 ``pair_issue_cycles``           LOOP_MAX after a job whose requests meet no     at most 7     ``bench_max_pair_issue_cycles``
                                 other request, commit or skip
+``old_stream_per_cycle``        Tuples (four a beat) that the run read port     at least 1.0  none. A goal of the ECO's own
+                                returns to a lane that streams an older run,    (ECO)         configuration
+                                from a fetch's first response beat to its
+                                run's last beat, summed over the fetches, the
+                                lowest of the four lanes. Measured in the
+                                stale run at a read latency of 12 with every
+                                port ready, on a job of distinct keys
 ==============================  ==============================================  ============  ================================
 
 The request to grant time is counted as defined in doc/interface.rst,
