@@ -211,3 +211,44 @@ I14   medium    A chain could end on a flop without a reset,    Every chain ends
                 loaded before the reset, so ``scan_out[7]``
                 stayed unknown in ``func`` (r19).
 ====  ========  ==============================================  ==========================================  ==============================
+
+4. Review of the response buffer of release 1.3
+===============================================
+
+The change of release 1.3 (five response buffer entries, doc/plan.rst,
+sections 2.3 and 10.7, and doc/interface.rst, section 6.2) was reviewed with
+the patch against the requirements and the plan. The reviewer ran the patched
+read adapter alone against fabric models at latencies of 8 to 14 cycles and
+worked the counters, pointers, partial last beats, resets and the shared
+response port. Its findings are listed below.
+
+====  ========  ==============================================  ==========================================  ==============================
+ID    Severity  Failing case                                    Fix                                         Covered by
+====  ========  ==============================================  ==========================================  ==============================
+E1    high      Five entries add 1,024 scan flops (373 um2)     Hold cells that no analysis needs are       The placement check's
+                and about 362 um2 of synthesized logic, while   removed in the ECO (doc/plan.rst, section   ``cell_area_um2`` of the
+                release 1.2 leaves 228 um2 under the top's      10.7), and the plan gives the ECO's         ECO's sign-off, run r30
+                goal of 9,500 um2.                              figure.
+E2    medium    At the 12-cycle bound, four lanes streaming     None in release 1.3. The derivation         Not covered. The stream job of
+                at one tuple per cycle fill the response port.  counts one lane, and the plan and the       the stale run opens every
+                A 5-beat request of another lane that opens     integration notes state the limit. Seven    lane's fetch together and reads
+                its fetch holds the port for 5 cycles, and a    entries would cover it, at an area that     1.016 (run r30)
+                streaming lane with one cycle of slack idles    the goal does not leave.
+                for 4. With fetches opened 26 cycles apart,
+                lane 0 emits at 0.959 and the figure reads
+                0.973.
+E3    low       ``old_stream_per_cycle`` is taken at the port   None. The figure is defined at the ports.   Listed as a weakness in
+                from the first to the last response beat, so    The lane's emission is not measured.        doc/testplan.rst, section 10
+                it reads 1.0 for a lane that lost 4 cycles
+                when fetches open 8 cycles apart.
+E4    low       The port table allowed 1 to 64 beats and        One range, 1 to 5, with bits 6:3 at 0.      doc/interface.rst, sections 2
+                section 6.2 1 to 5.                                                                         and 6.2
+E5    low       The FIFO table's response buffer count left     1,286 flip-flops a lane with the            doc/plan.rst, section 2.3
+                out the pointers.                               pointers.
+====  ========  ==============================================  ==========================================  ==============================
+
+The reviewer found that the pointer wrap with a beat and a retire in one
+cycle, a full buffer, the 3-bit counter ranges, partial last beats of 1 to
+256 tuples, a fetch in the cycle of the last emit, a core reset with beats
+outstanding, and ``rr_rsp_ready`` hold. One lane alone streams at 1.000 up to
+a latency of 13 cycles.

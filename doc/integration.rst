@@ -388,7 +388,9 @@ streams an older run at one tuple per cycle for any latency up to 12 cycles.
 A request asks for 1 to 5 beats. Release 1.2 holds 4 beats, with which an
 older run streams at 16 tuples in 19 cycles at 12 cycles of latency (0.842
 measured, run r28), and only a latency of 9 cycles or less keeps one tuple
-per cycle.
+per cycle. With four lanes streaming at the bound, a lane can still idle for
+up to 4 cycles whenever another lane opens a fetch, because that lane's first
+request holds the shared response port for up to 5 beats.
 
 A job uses 256 fabric slots of 2,048 bytes from ``RUN_BASE``, which is
 512 KiB. The eight engines of the accelerator must therefore be given

@@ -244,7 +244,11 @@ The response buffer holds its derived 5 entries from release 1.3 on, so at the
 12-cycle latency bound a lane streams an older run at one tuple per cycle. The
 4 entries of release 1.2 streamed it at 16 tuples in 19 cycles, which the
 testbench measures as 0.842 (run r28). Release 1.3 adds the fifth entry as a
-functional ECO on the released top (section 10.7). The commit queue of 2
+functional ECO on the released top (section 10.7). The derivation counts one
+lane. When four lanes stream at the bound they fill the response port, and a
+lane that opens a fetch holds it for up to 5 beats, so a streaming lane can
+idle for up to 4 cycles at each fetch that another lane opens
+(doc/design_review.rst, E2). The commit queue of 2
 entries is shallower than its derivation. It holds back the third of four
 lanes that close runs together by one cycle while the scheduler is idle, and
 the later ones until a trip ends. It changes no result, and the testbench

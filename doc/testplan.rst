@@ -127,6 +127,15 @@ backlog_deep       468      20     512    In lanes 0 and 3, an R and an S run of
                                           R run, an S run of 195 tuples and six one-tuple R runs
 backlog_front      948      26     512    As backlog_deep with 354 S tuples in lane 0 and 512 in lane
                                           3, in runs of up to 256, and eight one-tuple R runs
+stream             1088     8      4      One full R run of distinct keys and a 16-tuple S run per
+                                          lane, each S run overlapping every R run, so that every
+                                          lane streams four older runs that the join never holds back
+open_groups        528      16     0      Runs of 129 tuples and three one-tuple runs per lane, so
+                                          that merge cell 7 is offered a fifth group while its first
+                                          is still merging
+tail_reuse         2456     12     0      Runs of 102, 256 and 256 random tuples per lane, after
+                                          which a list tail of lane 3's merge cell 7 still names
+                                          entry 20 when the other list reuses it
 =================  =======  =====  =====  ===========================================================
 
 3. Checks
@@ -154,7 +163,9 @@ Ingest                         ``tin_ready`` is low from the beat with ``tin_las
                                next job.
 Fabric                         Every read tag carries the running job's number, a request
                                asks for 1 to 64 aligned beats that this job has written,
-                               and no lane has more than 4 beats outstanding.
+                               and no lane has more beats outstanding than its response
+                               buffer holds (``RESPONSE_BUFFER``, 4, and 5 in the ECO's
+                               patched testbench).
 Register access                ``csr_ack`` is high for one cycle, on the third edge after
                                the host raises ``csr_req`` (two cycles after the engine
                                samples it). ``csr_rdata`` is zero outside ``csr_ack``.
@@ -171,6 +182,13 @@ Unknown outputs                Every valid, ready, ack, keep, last and ``scan_ou
                                0 or 1 at each edge of its clock once its domain has been out
                                of reset for 8 cycles. Only the four-state runs can fail it.
 =============================  ==============================================================
+
+Every check of a port starts at the edge after the first one at which its
+domain's reset pin is low, because the outputs are undefined before
+(doc/interface.rst, section 3). Forcing ``pair_valid`` high with
+``pair_keep`` at zero from power-up failed an unmasked copy of the output
+register at 1.875 ns and 3.125 ns, after the first reset edge, and passed the
+masked register of the RTL.
 
 The reset rule allows three edges after the pin is first sampled low, because
 section 3 of doc/interface.rst synchronizes the assertion through two flops and
@@ -197,7 +215,7 @@ test=workload   workload                         Ready, read latency 12         
 test=pairloop   pairloop                         Ready, read latency 4                    Pair loop figure
 test=stalls     mixed_unsigned, mixed_signed     Valid gaps 30% and 10%, ready 60% and    R1, R2, R5
                                                  35%, read latency 1 to 12 with gaps
-test=groups     groups                           Ready, read latency 1 to 3               R3
+test=groups     tail_reuse, groups, open_groups  Ready, read latency 1 to 3               R3, merge cell 7
 test=ranges     ranges                           Ready 90%, read latency 1 to 12          R4
 test=partial    partial_sides, partial_edges,    Valid gaps 20%, ready 80%                R5, S5
                 single, empty
@@ -207,8 +225,8 @@ test=overflow   overflow_fill, overflow_last,    Ready 90%                      
 test=resets     mixed_unsigned, groups,          Ready 80%                                R6, R9, S1, S3
                 single, mixed_signed,
                 partial_edges
-test=stale      stale_long, stale_short, twice   Ready, read latency 12, stale responses  R7, S2
-                                                 held back
+test=stale      stale_long, stale_short, twice,  Ready, read latency 12, stale responses  R7, S2, stream figure
+                stream                           held back
 test=csr        config, single                   Ready 90%                                Register port
 test=backlog    sorted, backlog_deep,            Ready, read latency 1 to 12, pair_ready  R5, full sorters
                 backlog_front                    held low in the backlog jobs
@@ -319,6 +337,11 @@ Figure                            Run         Definition                        
                                               of the job's pairs have left and the cycle at which
                                               seven eighths have, divided by the cycles between
 ``pair_issue_cycles``             pairloop    LOOP_MAX after the job                                  at most 7
+``old_stream_per_cycle``          stale       Tuples (four a beat) returned on the run read port to   none in the
+                                              each lane over its fetches of the stream job, from a    bench. At
+                                              fetch's first response beat to its run's last beat,     least 1.0 in
+                                              divided by those cycles, the lowest of the four lanes   the ECO's
+                                                                                                      sign-off
 ================================  ==========  ======================================================  ============
 
 The ingest window starts after each lane's first full run, when the sorters'
@@ -407,16 +430,16 @@ The result arbiter's delivered flag not     The flag loads ``pair_valid`` and
 reset                                       ``pair_ready``, which are low at every edge at
                                             which the logic is in reset, because the port
                                             falls one cycle first. Only ``test_mode`` high,
-                                            outside mode ``func``, makes both fall together.
-Merge cell 7 taking input with four         A lane holds at most four runs in its sorter,
-groups open                                 and cell 7 has 64 entries, so no tuple of a
-                                            fifth group is offered while four are open.
-A link word of merge cell 7 written while   The word is used only when its entry has been
-its list does not append                    reused by the other sub-run while the first
-                                            sub-run's tail register still names it. The
-                                            entry numbers follow the free-entry order,
-                                            which the ports cannot steer.
+                                            outside mode ``func``, makes both fall together,
+                                            and then the reset pin would have to be low for
+                                            one edge alone, below the four-cycle minimum.
 ==========================================  ================================================
+
+Two faults of merge cell 7 were listed here until release 1.3 as hidden, and
+both reach the ports. A run of 129 tuples forms two groups in cell 7, so a
+lane can open a fifth group while the first still merges (case open_groups),
+and a stale list tail can name an entry that the other list reuses, which the
+first-job entry order after reset makes repeatable (case tail_reuse).
 
 9. Coverage
 ===========
@@ -515,24 +538,39 @@ The four-state simulation of the RTL starts both registers unknown, so no RTL
 run tells the masked and the unmasked valid apart, and a mutant of the mask
 would survive.
 
-The sign-off mutants of r26 left three survivors in the top's draw, listed
-here as misses. No test was added for them, because the testbench stays as
-locked for release 1.2 (``tb/`` and its pending list are part of the locked
-limits). None of them was traced to the ports in this release.
+The sign-off mutants of r26 left three survivors in the top's draw. Two now
+have tests that kill them at the ports, and one stays as a listed miss.
 
-- 19 (all): the synchronous reset of the result arbiter's ``delivered`` and
-  ``pairs`` registers never taken (rtl/top/smj_result_arb.v, line 86). By
-  the RTL, the pair count is cleared again by each job's start, so only a
-  count read between a core reset and the next start could differ.
+- 19 (all): the synchronous reset of the result arbiter's ``delivered``
+  register never taken (rtl/top/smj_result_arb.v, line 86). The draw removes
+  only that register's reset, and ``pairs`` keeps its own. No port or
+  register can tell it apart in legal operation. In mode ``func`` the port's
+  reset falls one edge before the logic's, so ``pair_valid`` is low at every
+  edge at which the logic reset acts, and ``delivered`` loads its reset value
+  anyway. With ``test_mode`` high both fall together, but a difference would
+  need the reset pin low for one edge alone, against the four-cycle minimum
+  of doc/interface.rst, section 3. A mutant that removes both resets fails
+  test=resets (PAIRS reads nonzero after a core reset).
 - 91 (control): ``~group_full`` held at 1 in ``in_ready`` of lane 0's merge
-  cell 7 (rtl/lane/smj_merge_cell_shared.v, line 72), so that the cell would
-  take a tuple into a full group. No run told it apart at the ports.
+  cell 7 (rtl/lane/smj_merge_cell_shared.v, line 72). Killed by case
+  open_groups in test=groups: the fifth group overwrites the first group's
+  paired flag and lane 0 stops.
 - 96 (control): the enable of entry 20's link-register clock gate held at 1
-  in lane 3's merge cell 7 (line 229), so that the entry loads the write
-  address on every cycle. No run told it apart at the ports.
+  in lane 3's merge cell 7 (line 229). Killed by case tail_reuse, the first
+  job of test=groups: the scoreboard finds slot 7's run out of order at tuple
+  202.
 
+Both kills hold from all-zero, all-one and random starts of the flip-flops.
 The draw changes with the design, so these are the survivors of r26's draw
-only; the lane's draw of r26 had none.
+only; the lane's draw of r26 had none. A weakness of tail_reuse is that it
+depends on the free-entry order after reset and on exact timing, so a change
+in the sorter or in anything that runs before it can move the stale entry off
+entry 20.
+
+``old_stream_per_cycle`` is taken at the run read port, so it cannot see a
+lane that lost cycles to another lane's fetch while its beats still arrived
+in time. Opening every lane's fetch together, the stream job does not show
+the shared-port limit of doc/design_review.rst, E2.
 
 Each single reset is asserted in the middle of a job with traffic on the
 ports, and every port of its domain is driven from the first cycle after the
