@@ -285,24 +285,27 @@ foreach inst $fixed {
 # ============================================================================
 # Clock leaves of new clock gates
 # ============================================================================
-# The flops of a new gate are cut into as many groups as its sibling has
-# leaf buffers, by location, and each group gets a leaf buffer at its
-# centre.
-proc leaf_count {gate} {
-    set count 0
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] getName] eq $::cfg(eco_leaf_buffer)} {
-            incr count
-        }
+# The flops of a new gate are halved across their longer extent until each
+# group holds at most cfg(eco_leaf_fanout), and each group gets a leaf
+# buffer at its centre.
+proc bisect {sinks limit} {
+    if {[llength $sinks] <= $limit} {
+        return [list $sinks]
     }
-    expr {max($count, 1)}
+    set xs [lmap sink $sinks { lindex $sink 1 }]
+    set ys [lmap sink $sinks { lindex $sink 2 }]
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                    >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $sinks]
+    set half [expr {[llength $sorted] / 2}]
+    concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $limit] [bisect [lrange $sorted $half end] $limit]
 }
 
 set leaf_master [$db findMaster $cfg(eco_leaf_buffer)]
 set leaves 0
 set gate_flops {}
 foreach pair $gates {
-    lassign $pair gate sibling
+    set gate [lindex $pair 0]
     set root [[$gate findITerm GCLK] getNet]
     set sinks {}
     foreach iterm [$root getITerms] {
@@ -310,14 +313,7 @@ foreach pair $gates {
             lappend sinks [concat [list $iterm] [location [$iterm getInst]]]
         }
     }
-    set groups [leaf_count $sibling]
-    set size [expr {int(ceil([llength $sinks] / double($groups)))}]
-    set ordered [lsort -integer -index 1 [lsort -integer -index 2 $sinks]]
-    for {set group 0} {$group < $groups} {incr group} {
-        set members [lrange $ordered [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
-        if {![llength $members]} {
-            continue
-        }
+    foreach members [bisect $sinks $cfg(eco_leaf_fanout)] {
         set buffer [odb::dbInst_create $block $leaf_master "clkbuf_eco_${leaves}"]
         set net [odb::dbNet_create $block "clknet_eco_${leaves}"]
         $net setSigType CLOCK

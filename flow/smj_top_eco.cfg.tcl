@@ -26,9 +26,11 @@ set cfg(eco_displacement) {60 20}
 # ============================================================================
 # Clock
 # ============================================================================
-# A new clock gate takes its sibling's master, and its flops get leaf
-# buffers of the sibling's kind, as many as the sibling has.
+# A new clock gate takes its sibling's master. Its flops get leaf buffers
+# of the kind that the tree builder gave the siblings, each driving at most
+# 32 flops, as the siblings' leaves drive 25 to 31.
 set cfg(eco_leaf_buffer) BUFx12_ASAP7_75t_L
+set cfg(eco_leaf_fanout) 32
 
 # ============================================================================
 # Scan
@@ -46,8 +48,8 @@ set cfg(eco_segment)       64
 # value at SS, and hold at FF with coupling at its value, as sign-off
 # extracts. Removed hold cells leave endpoints near the margin, where
 # coupling on a clock net costs hold more than the data net gains. A second
-# round, eco_hold, repairs hold at FF with no coupling, which the crosstalk
-# bound judges too, and setup and the limits at SS as sign-off extracts.
+# round, eco_hold, repairs within the bound of the released top: setup and
+# the limits at SS with coupling doubled, and hold at FF with none.
 # The setup margin is 15 ps above the released top's 30 ps. Flat timing
 # moves the port budgets' clock reference to the lanes' clock pins, and on
 # the ECO's first layout an output port that the stage left at +31.3 ps
@@ -56,5 +58,5 @@ set cfg(eco_passes)       3
 set cfg(eco_setup_margin) 45
 set cfg(eco_coupling)     {ss 2.0 ff 1.0}
 if {[info exists ::env(STAGE)] && $::env(STAGE) eq "eco_hold"} {
-    set cfg(eco_coupling) {ss 1.0 ff 0.0}
+    set cfg(eco_coupling) {ss 2.0 ff 0.0}
 }
