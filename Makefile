@@ -317,3 +317,5 @@ drc-windows:
 runs-pictures:
 	convert $(LANE)/final.png -resize 640x -colors 128 runs/smj_lane_layout.png
 	convert $(firstword $(wildcard $(TOP)/final.png) $(TOP)/smj_top_placed.png) -resize 800x -colors 128 runs/smj_top_layout.png
+	convert $(ECO)/final.png -resize 800x -colors 128 runs/smj_top_eco_layout.png
+	convert $(ECO)/changes.png -resize 800x -colors 64 runs/smj_top_eco_changes.png

@@ -906,9 +906,12 @@ clock gate or port whose fan-in logic differs is connected to its new cone
 released logic already drives it, so the new cells are the response buffer's
 fifth entry, its clock gates and leaf buffers, and the logic between the
 patched module's registers. Cells that drive nothing any more are removed. The
-new cells are placed with every released cell fixed, and the fifth entry of
-each lane is stitched into the top's existing ``core_clk`` chains in segments
-of 64 flip-flops, each chain staying below 1,200 (flow/eco_logic.tcl).
+new cells are placed with every released cell fixed. Each new clock gate
+takes its sibling's master and clock, and its 256 flops are halved by place
+into groups of at most 32, each with a leaf buffer. The fifth entry of each
+lane is stitched into the top's existing ``core_clk`` chains in segments of 64
+flip-flops, each in front of a chain flop other than the last, so that every
+chain keeps its last flop and stays below 1,200 (flow/eco_logic.tcl).
 
 Hold cells that no analysis needs are removed in the same stage. Each chain
 of hold cells is timed on the released parasitics at SS and FF, in both modes,
@@ -928,9 +931,11 @@ eco       45 ps    3 ps  2.0, 1.0      Setup within the crosstalk bound, and hol
                                        output port that the round left at +31.3 ps
                                        read -1.6 ps in flat timing under the bound
                                        (run r29)
-eco_hold  45 ps    3 ps  1.0, 0.0      Hold at FF with no coupling, which the bound
-                                       judges, and setup and limits at SS as
-                                       sign-off extracts
+eco_hold  45 ps    3 ps  2.0, 0.0      The released top's bound: hold at FF with no
+                                       coupling, and setup and limits at SS with
+                                       coupling doubled. Judged at SS with coupling
+                                       at its value, it left a port path that read
+                                       -67 ps in flat timing (run r29)
 ========  =======  ====  ============  =============================================
 
 11. Figures measured by the testbench

@@ -134,7 +134,16 @@ $(ECO)/final.png: $(ECO)/picture.sum
 	 openroad -exit -no_splash flow/top_image.tcl > $(ECO)/logs/final_picture.log 2>&1 \
 	 || { tail -20 $(ECO)/logs/final_picture.log; exit 1; }
 
-eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png
+# Cells that the ECO added and removed, drawn from the two DEFs
+ECO_PICTURE_LEFS = $(foreach vt,L R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                   $(VIEWS)/smj_lane.lef $(shell awk '{ print $$2 }' $(MEMORY_LIST) 2>/dev/null)
+
+$(ECO)/changes.png: $(ECO)/final.odb scripts/eco_picture.py
+	@python3 scripts/eco_picture.py --start $(ECO_START).def --final $(ECO)/final.def \
+	  $(foreach lef,$(ECO_PICTURE_LEFS),--lef $(lef)) -o $(ECO)/changes.svg
+	@convert $(ECO)/changes.svg $@
+
+eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png $(ECO)/changes.png
 	@cat $(ECO)/reports/final_clocks.rpt
 
 # ============================================================================

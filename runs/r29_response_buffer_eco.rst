@@ -120,7 +120,8 @@ failed on hold with no coupling.
 ``tin_data[5]`` had lost its hold cells. Its budget counts from the clock's
 mean arrival, which the removal estimate did not follow, so chains fed by an
 input port are now kept whole, and a second timing round, eco_hold, repairs
-hold at FF with no coupling. The bound's setup then failed at -1.6 ps on
+hold at FF with no coupling (at first with setup judged with coupling at its
+value, section 7). The bound's setup then failed at -1.6 ps on
 ``rw_data[170]``, which the timing round had left at +31.3 ps. That is the
 port budgets' clock reference of r25 again, and the ECO's setup margin is now
 45 ps. The next layout met the bound with +22.0 ps of setup and +3.1 ps of
@@ -135,10 +136,26 @@ Layout                          Setup, 2x    Hold, SS,   Hold, FF,   Cell area
 ==============================  ===========  ==========  ==========  ============
 Port chains shortened           +15.8        -1.2        -6.4        9,477.2
 Port chains kept, eco_hold      -1.6         +15.3       +3.1        9,410.8
-Final, setup margin 45 ps       +22.0        +18.0       +3.1        9,413.5
+Setup margin 45 ps              +22.0        +18.0       +3.1        9,413.5
+Leaf groups of 32, eco_hold     +28.5        +15.4       +3.1        9,407.3
+within the released bound
 ==============================  ===========  ==========  ==========  ============
 
-7. Frozen table
+7. Clock slew and the second timing round
+=========================================
+
+The first whole sign-off of the ECO passed every check but the clock slew
+limit of 60 ps, which 256 clock pins of lane 2's fifth entry broke at up to
+184.3 ps (``clocks``, slew/func/TT). Each new gate had taken as many leaf
+buffers as its sibling's clock net drives, and lane 2's sibling drives one
+buffer ahead of its nine leaves, so its 256 flops shared one leaf buffer. They
+are now halved by place into groups of at most 32. That layout's second
+timing round, which judged setup with coupling at its value, resized the port
+path from ``rr_rsp_data[179]``, which then read -67.0 ps in flat timing under
+the bound. The round now repairs within the released top's bound, and the
+layout met it with +28.5 ps of setup and +3.1 ps of hold.
+
+8. Frozen table
 ===============
 
 The first [frozen] check failed on the 24 registers that synthesis renamed
@@ -147,7 +164,7 @@ which count as removed, and on 628 resized cells that had not moved, which
 an except entry may not name. scripts/eco_frozen.py now lists the renamed
 registers, and only those resized cells whose place the final DEF changed.
 
-8. Not run
+9. Not run
 ==========
 
 Scan capture and pattern generation were not run, as in every release. The

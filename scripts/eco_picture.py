@@ -2,8 +2,8 @@
 # ----------------------------------------------------------------------------
 # eco_picture.py  Map of the cells that an ECO added and removed
 # ----------------------------------------------------------------------------
-"""Draw the die of an ECO's final DEF as SVG: blocks and memories in
-outline, cells that stayed in grey, cells that the ECO added in red and
+"""Draw the die of an ECO's final DEF as SVG: blocks and memories in pale
+blue, cells that stayed in grey, cells that the ECO added in red and
 cells that it removed, at their released place, in blue. A DEF without
 components fails the run.
 """
@@ -72,7 +72,7 @@ def main():
             sys.exit(f"eco_picture: no LEF size for {master}")
         w, h = sizes[master]
         if w * h > 50:
-            shapes.append(rect(x, y, master, 'fill="none" stroke="#4060a0" stroke-width="2"'))
+            shapes.append(rect(x, y, master, 'fill="#dde6f4" stroke="#4060a0" stroke-width="4"'))
         elif name in start:
             shapes.append(rect(x, y, master, 'fill="#c8c8c8"'))
     for name, (master, x, y) in start.items():
