@@ -18,6 +18,7 @@ MEMORY_LIST  := $(KIT)/memories.txt
 PROJECT_MACROS := fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64
 
 include tools/tools.mk
+include tools/proof.mk
 
 
 # ============================================================================

@@ -202,8 +202,12 @@ eco-scan-shift:
 	@$(SCAN_RUN) $(SCAN_SHIFT)/eco $(ECO)/final.v $(ECO)/scan_chains.txt \
 	  $(LANE)/scan_stitch.v $(LANE)/scan_chains.txt
 
+eco-equiv: PROOF_BLOCK_LIBS = $(realpath $(VIEWS)/smj_lane_ss.lib)
+eco-equiv: PROOF_CLOCKS = core_clk fab_clk reg_clk
+eco-equiv: PROOF_RESETS = core_rst_n fab_rst_n reg_rst_n por_n
 eco-equiv: | $(ECO)/final.v
-	$(call prove,smj_top,$(ECO)/synth,$(ECO)/final.v,$(ECO)/equiv)
+	$(call block_reference,smj_top,$(ECO)/synth,smj_lane,$(ECO)/proof)
+	$(call prove,smj_top,$(ECO)/proof,$(ECO)/final.v,$(ECO)/equiv)
 
 eco-xcheck: $(ECO_LIST)
 	@XCHECK_OUT=$(ECO)/xcheck XCHECK_BENCH=$(ECO_BENCH) tools/sim_xcheck.sh $(ECO_LIST)
