@@ -217,7 +217,7 @@ I14   medium    A chain could end on a flop without a reset,    Every chain ends
 
 The change of release 1.3 (five response buffer entries, doc/plan.rst,
 sections 2.3 and 10.7, and doc/interface.rst, section 6.2) was reviewed with
-the patch against the requirements and the plan. The reviewer ran the patched
+the patch against the requirements and the plan. The review ran the patched
 read adapter alone against fabric models at latencies of 8 to 14 cycles and
 worked the counters, pointers, partial last beats, resets and the shared
 response port. Its findings are listed below.
@@ -247,7 +247,7 @@ E5    low       The FIFO table's response buffer count left     1,286 flip-flops
                 out the pointers.                               pointers.
 ====  ========  ==============================================  ==========================================  ==============================
 
-The reviewer found that the pointer wrap with a beat and a retire in one
+The review found that the pointer wrap with a beat and a retire in one
 cycle, a full buffer, the 3-bit counter ranges, partial last beats of 1 to
 256 tuples, a fetch in the cycle of the last emit, a core reset with beats
 outstanding, and ``rr_rsp_ready`` hold. One lane alone streams at 1.000 up to

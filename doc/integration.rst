@@ -16,30 +16,37 @@ The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
 east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-The main figures of the block are listed below from the run of record r26
-(runs/r26_run_of_record.rst), which is release 1.2. Figures that rest on the
-memories' typical-only views are marked as estimates.
+The main figures of the block are listed below from the run of record r30
+(runs/r30_run_of_record.rst), which is release 1.3: the lane as released in
+1.2 and the top of the ECO on 1.2's routed top (doc/plan.rst, section 10.7).
+Where release 1.2 (r26) differs, its figure is given in brackets. Figures
+that rest on the memories' typical-only views are marked as estimates.
 
 ===============================  ======================================================
 Item                             Value
 ===============================  ======================================================
 Die                              320.166 x 250.560 um, 80,220.8 um2
-Standard cells, routed           190,394 (4 x 34,441 in the lanes, 52,630 in the
-                                 top), and 26 macros
-Setup slack, SS, ``func``        top +60.8 ps and lane +27.7 ps at sign-off, +37.4 ps
-                                 flat, +15.0 ps flat with coupling counted twice
-Hold slack, FF, ``func``         top +4.7 ps and lane +11.9 ps at sign-off, +5.1 ps
-                                 flat, +3.3 ps flat with no coupling
+Standard cells, routed           186,237 (4 x 34,441 in the lanes, 48,473 in the
+                                 top), and 26 macros [190,394, top 52,630]
+Setup slack, SS, ``func``        top +66.7 ps and lane +27.7 ps at sign-off, +51.4 ps
+                                 flat, +28.5 ps flat with coupling counted twice
+                                 [top +60.8, flat +37.4 and +15.0]
+Hold slack, FF, ``func``         top +0.5 ps and lane +11.9 ps at sign-off, +3.1 ps
+                                 flat, +3.1 ps flat with no coupling [top +4.7,
+                                 flat +5.1 and +3.3]
+Older run's stream, latency 12   1.016 tuples a cycle a lane [0.842]
 Power on the workload, TT        130.4 mW (*estimate*)
 Static drop, both levels added   0.95% VDD, 1.11% VSS at the lanes' pins (*estimate*)
-Sign-off                         SIGNOFF PASS at both levels
+Sign-off                         SIGNOFF PASS on the lane, release 1.2's top and the
+                                 ECO's top
 ===============================  ======================================================
 
 2. Hand-off views
 =================
 
 ``make handoff`` writes the views of both levels from their final databases
-into build/handoff/. It runs after ``make signoff``, and from a clean checkout
+into build/handoff/: the lane's as released, and the top's from the ECO's
+final database (build/smj_top_eco), under the level's name ``smj_top``. It runs after ``make signoff``, and from a clean checkout
 it builds every stage that it needs first. It then writes a manifest and reads
 every view back. It fails on a missing or empty view, on a file in the folder
 that is no view, and on any fault that the read-back finds. None of the views
@@ -407,19 +414,23 @@ timing views are written in that mode.
 The engine has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
 of which holds one clock domain. They are listed below. The lanes' chains
 pass through the top unchanged, and their lengths follow from the lane's
-10,324 flops in nine chains. The lengths are those of the run of record r26.
+10,324 flops in nine chains. The lengths are those of the run of record r30.
+The ECO put the 1,024 flops of the new response buffer entries on the top's
+``core_clk`` chains, in 16 segments (doc/plan.rst, section 10.7).
 
 ===========  ============  ================================  ===================
 Chains       Domain        Registers                         Flops a chain
 ===========  ============  ================================  ===================
 9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,145 to 1,149
-36 to 49     ``core_clk``  Top logic                         1,059 to 1,063
+36 to 41     ``core_clk``  Top logic                         1,061 to 1,063
+42 to 49     ``core_clk``  Top logic and the ECO's entries   1,187 to 1,190
 50           ``fab_clk``   Pass-through                      1,029
 51           ``reg_clk``   Register port                     261
 ===========  ============  ================================  ===================
 
-A full load therefore takes as many ``shift`` cycles as the longest lane chain,
-1,149 cycles or 11.49 us at 100 MHz (r26).
+A full load therefore takes as many ``shift`` cycles as the longest chain,
+1,190 cycles or 11.90 us at 100 MHz (r30), which is one of the top's
+``core_clk`` chains. In release 1.2 the longest was a lane's, 1,149.
 
 The kit's scan flip-flops have only an inverted output. The chains are
 stitched from each flop's ``QN`` to the scan input of the next, with no
@@ -438,13 +449,14 @@ longest chain at 10 ns. A chain fails if ``scan_out`` carries a known value
 before the chain's length, or if any later bit differs from ``scan_in`` of
 that many cycles before with the chain's polarity applied.
 ``make scan-shift-selftest`` crosses the input of one lane chain and must fail
-on that chain alone. In the run of record r26 all 9 lane chains and all 52
-chains of the top pass.
+on that chain alone. In the run of record r30 all 9 lane chains and all 52
+chains of the released top and of the ECO's top pass (``make
+eco-scan-shift``).
 
 In ``func`` every ``scan_out`` carries the state of its chain's last flop,
 which the reset ports set, so the ports are known once the reset has been
 applied. The pair loop on both final netlists from random starts shows no
-unknown output (``make bench-final``, r26). Capture and pattern generation
+unknown output (``make bench-final``, r26 and r30). Capture and pattern generation
 were not run (r03).
 
 8. Power
@@ -629,29 +641,34 @@ Family                     Macros
 10. Open items
 ==============
 
-signoff/pending is empty, and both levels are signed off. The engine's known
+signoff/pending is empty, and the lane, release 1.2's top and the ECO's top
+are signed off. The engine's known
 weaknesses are listed below with the run or file that gave their figures.
 
 =============================  ==============================================  =======  =================================
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
-Hold slack of the top          +4.7 ps at FF at sign-off and +5.1 ps in flat   r26      Met, above the ECO stage's
-                               timing                                                   margin of 3 ps
+Hold slack of the top          +0.5 ps at FF at sign-off, five endpoints in    r30      Limit met; under the ECO
+                               the result arbiter under 3 ps; +3.1 ps in                stage's margin of 3 ps at
+                               flat timing                                              sign-off
 Typical-only memory views      Timing at the memories with a 10% derate,       r26      Estimates
                                memory power and static drop
 Bump placement                 The drop figures need the bumps on the pads of  plan     Integration (section 8)
                                section 8, within about 2 um
-Crosstalk                      Bounded in flat timing: +15.0 ps setup with     r26,     Bound met. No timing windows, no
-                               coupling counted twice, +3.3 ps hold at FF      plan,    coupling between the top's wires
+Crosstalk                      Bounded in flat timing: +28.5 ps setup with     r30,     Bound met. No timing windows, no
+                               coupling counted twice, +3.1 ps hold at FF      plan,    coupling between the top's wires
                                with none                                       10.6     and a lane's, no slew check
 DRC deck coverage              Windows drawn at least once by the own draw     r27      All 22 draws pass. Never drawn:
                                and ten seeds: lane 116 of 144, top 403 of               28 lane and 455 top windows
                                858 (runs/r26_run_of_record.rst, section 5)
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
-                               the specification's 27,000 and 18,000                    cells and the top to 33,969
-                                                                                        (r26)
+                               the specification's 27,000 and 18,000                    cells and the top to 35,086
+                                                                                        (r30; 33,969 in release 1.2)
 Response buffer, release 1.2   4 beats against 5 derived, 16 tuples in 19      r28      Mended in release 1.3, which holds
                                cycles at a 12-cycle latency                             5 beats
+Shared response port           Four lanes streaming at the 12-cycle bound: a   review   Open (doc/design_review.rst, E2)
+                               5-beat fetch of another lane can idle a
+                               streaming lane for 4 cycles
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 

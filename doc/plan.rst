@@ -124,8 +124,8 @@ causes:
 * Run read adapter, 5,492 cells over. Its response buffers hold 4,096
   flip-flops, and each lane selects one 64-bit word of four from one entry of
   four. Release 1.3 holds 5,120 in five entries, and its synthesis comes to
-  1,107 more cells, 1,024 more flip-flops and 362 um2 more than release 1.2's
-  (35,086 cells, run r29).
+  1,117 more cells, 1,024 more flip-flops and 362.3 um2 more than release
+  1.2's (35,086 cells, runs r29 and r30).
 * Result arbiter, 4,159 cells over. Its four receive FIFOs hold 2,352
   flip-flops and its output stage 522.
 * Register port, 1,263 cells under. Its registers and crossings need 423
@@ -135,7 +135,9 @@ causes:
 -------------------
 
 Each level is listed below with its plan, the synthesis and the routed
-netlist of the run of record r26 (commit e0eca1c). The counts are standard
+netlist of the run of record r26 (commit e0eca1c), and the ECO's top of
+release 1.3 from the run of record r30 (commit 4ac5982), whose lane is
+release 1.2's. The counts are standard
 cells. The 26 macros and the tap and boundary cells are not counted, and the
 lanes stand in the top netlist as black boxes. Areas are standard cell areas.
 The synthesis of commit 033acbe (section 2.1) gave 29,099 lane and 33,728 top
@@ -149,21 +151,24 @@ Level                              Plan     Synthesized  Routed   Flops   Synthe
 Lane                                27,000       29,317   34,441  10,324      5,107.7    6,401.9
 Top                                 18,000       33,969   52,630  16,148      6,536.1    9,272.1
 Engine, top and four lanes         126,000      151,237  190,394  57,444     26,966.9   34,879.7
+Top, release 1.3 (ECO, r30)         18,000       35,086   48,473  17,172      6,898.4    9,407.3
+Engine, release 1.3 (r30)          126,000      152,354  186,237  58,468     27,329.2   35,014.9
 =================================  =======  ===========  =======  ======  ===========  =========
 
 The routed counts include the cells that layout adds and that belong to no RTL
 module. In the top they are listed below by the names that layout gives them,
-beside releases 1.0 and 1.1 (runs r18, r20 and r26).
+beside releases 1.0 and 1.1, and the ECO's top of release 1.3 (runs r18,
+r20, r26 and r30).
 
-=====================================  ==========  ==========  ==========
-Cells added in layout, top             r17         r20         r26
-=====================================  ==========  ==========  ==========
-Clock tree buffers                            837       1,067       1,258
-Hold buffers                                9,242       7,927       8,400
-Repair buffers (``load_slew``,             25,061       6,210       6,695
+=====================================  ==========  ==========  ==========  ==========
+Cells added in layout, top             r17         r20         r26         r30 (ECO)
+=====================================  ==========  ==========  ==========  ==========
+Clock tree buffers                            837       1,067       1,258       1,290
+Hold buffers                                9,242       7,927       8,400       2,610
+Repair buffers (``load_slew``,             25,061       6,210       6,695       7,191
 ``rebuffer``)
-Port buffers                                1,712       2,329       2,329
-=====================================  ==========  ==========  ==========
+Port buffers                                1,712       2,329       2,329       2,329
+=====================================  ==========  ==========  ==========  ==========
 
 In release 1.0 layout more than doubled the top, mostly with the router's
 crosstalk buffers near the lanes and the placer's own repeaters, which the

@@ -6,63 +6,72 @@
 Dhahran-SMJ releases
 ===========================
 
-1. Release 1.2
+1. Release 1.3
 ==============
 
-Release 1.2 is the engine as built at commit e0eca1c, whose run of record
-r26 rebuilt both levels from an empty build folder with ``make signoff`` at
-eight threads and wrote the hand-off views with ``make handoff``. Both levels
-are signed off (SIGNOFF PASS), and every one of the project's own checks
-passes. It keeps the outline, pins, floorplan and grid of release 1.1. Each
-memory's clock pins are gated by their ports' enables, the result port's
-valid is masked by its keep bits, and the layout closes a bound on crosstalk.
+Release 1.3 is the engine as built at commit 4ac5982, whose run of record
+r30 rebuilt the lane, release 1.2's top and the ECO from an empty build
+folder with ``make signoff`` at eight threads. The sign-off command gave
+SIGNOFF PASS on the lane, on release 1.2's top and on the ECO's top
+(signoff/smj_top_eco.toml, with the same locked limits and a [frozen] table
+whose start is release 1.2's routed top). The later commits of the release
+change the project's own proof of the ECO (tools/proof.mk), the hand-off and
+the documents, and no database.
 
-The figures that changed from release 1.1 are listed below. Power figures are
+Each lane's run read response buffer holds five beats, as doc/plan.rst,
+section 2.3 derives, where release 1.2 held four. The change is a functional
+ECO on release 1.2's routed top (doc/plan.rst, section 10.7): the patch
+eco/rsp_buffer_five.patch is applied to a copy of the RTL, the copy is
+synthesized, and the changed registers' cones, their clock gates and their
+scan segments are built into the released database with every other cell
+kept in place. The lane, the outline, the pins and the floorplan are
+release 1.2's. The figures that changed are listed below. Power figures are
 estimates, because the memories have typical views only.
 
 ==============================  =====================  =====================
-Figure                          1.1 (r20)              1.2 (r26)
+Figure                          1.2 (r26)              1.3 (r30)
 ==============================  =====================  =====================
-Top, standard cell area         9,157.1 um2            9,272.1 um2
-Top, cells in the final         51,608                 52,630
+Older run's stream at a         0.842                  1.016
+latency of 12, per cycle
+Top, standard cell area         9,272.1 um2            9,407.3 um2
+Top, cells in the final         52,630                 48,473
 database
-Lane, cells in the final        33,384                 34,441
-database
-Power on the workload, TT       195.7 mW               130.4 mW
-Lane, power on the workload     37.2 mW                24.0 mW
-Top, setup / hold slack         +56.2 / +3.7 ps        +60.8 / +4.7 ps
-Lane, setup / hold slack        +64.3 / +13.0 ps       +27.7 / +11.9 ps
-Flat setup / hold slack         +42.5 / +3.7 ps        +37.4 / +5.1 ps
-Crosstalk bound, setup / hold   -32.2 / -5.8 ps (r22)  +15.0 / +3.3 ps
-Top's drop, sign-off            2.42% / 2.15%          1.56% / 1.38%
-Drop of both levels at the      1.81% / 2.05%          0.95% / 1.11%
-lanes' pins, VDD / VSS
-Top's sign-off                  OPEN on the power      PASS
-                                goal
+Top, hold cells                 8,400                  2,610
+Top, registers (synthesis)      16,148                 17,172
+Power on the workload, TT       130.4 mW               130.4 mW
+Top, setup / hold slack         +60.8 / +4.7 ps        +66.7 / +0.5 ps
+Flat setup / hold slack         +37.4 / +5.1 ps        +51.4 / +3.1 ps
+Crosstalk bound, setup / hold   +15.0 / +3.3 ps        +28.5 / +3.1 ps
+Longest scan chain              1,149 flops            1,190 flops
+Top's sign-off                  PASS                   PASS
 ==============================  =====================  =====================
 
-The changes since release 1.1 are listed below (records r21 to r26).
+The changes since release 1.2 are listed below (records r28 to r30).
 
-* Each macro clock pin has its own clock gate in the memory wrapper, enabled
-  by its port's access enable and by ``scan_en`` in test (doc/plan.rst,
-  section 3). On the workload the lane's eight clock pins fell from 17.2 mW to
-  3.9 mW and the band's six from 12.9 mW to 0.2 mW (r21, r26). The power
-  goal's pending row is gone.
-* ``pair_valid`` is the output register's valid masked by the OR of
-  ``pair_keep``, so that no beat without a pair leaves the engine before the
-  first reset edge (doc/interface.rst, section 5). From reset on the port
-  behaves as before.
-* The ECO stage repairs to a bound on crosstalk: coupling counted twice for
-  setup at SS and not at all for hold, at both levels, with the lanes' views
-  of the same bound in the top and 30 ps of setup margin at the top. ``make
-  signoff`` runs the bound in flat timing (``make flat-coupling``), r22 and
-  r26.
-* The lane's scan pins keep 20% of the period inside the lane, since the
-  top's scan port budget covers both levels (doc/plan.rst, section 10.3).
-* ``make drc-seeds`` and ``make drc-windows`` draw further DRC windows of a
-  final layout and count those drawn.
+* Five entries in each lane's response buffer, and the scheduler's count of
+  outstanding beats per lane follows, so that ``rr_rsp_ready`` still never
+  falls (doc/interface.rst, section 6.2).
+* The ECO removed 5,861 of the released top's 8,343 hold cells that no
+  corner, mode or coupling needed with 5 ps kept, which holds the top's area
+  under the locked 9,500 um2 (runs/r29_response_buffer_eco.rst, section 3).
+* The testbench measures the older run's stream at the fabric's latency
+  bound (``FIGURE old_stream_per_cycle``), kills two of release 1.2's three
+  surviving mutants with the cases open_groups and tail_reuse, and judges
+  each port only after its domain's reset has acted (doc/testplan.rst).
+* ``make signoff`` builds and signs off the lane, release 1.2's top and the
+  ECO's top, and ``make handoff`` hands off the ECO's top with the lane as
+  released.
 
-2. Release 1.1
+2. Release 1.2
+==============
+
+Release 1.2 is the engine as built at commit e0eca1c (run of record r26).
+Both levels were signed off. Each memory's clock pins are gated by their
+ports' enables, the result port's valid is masked by its keep bits, and the
+layout closes a bound on crosstalk. Its record is
+runs/r26_run_of_record.rst. It stays as released at that commit.
+
+3. Release 1.1
 ==============
 
 Release 1.1 is the engine as built at commit e2d3820 (run of record r20). Its
@@ -70,7 +79,7 @@ lane was signed off, and its top was open on the power goal, 195.7 mW on the
 workload against 195.0 mW, with every other check passing. Its record is
 runs/r20_run_of_record.rst. It stays as released at that commit.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
 Release 1.0 is the engine as built at commit c49103d (run of record r17). Its
@@ -78,37 +87,44 @@ lane was signed off, and its top was open on the static drop, which the
 sign-off command drew at one node for each lane. Its record is
 runs/r17_run_of_record.rst. It stays as released at that commit.
 
-4. Contents
+5. Contents
 ===========
 
-Release 1.2 holds the items listed below.
+Release 1.3 holds the items listed below.
 
 ==============================  ===============================================================
 Item                            Content
 ==============================  ===============================================================
 RTL                             The lane ``smj_lane`` and the top ``smj_top``, frozen, with the
-                                four changes after freeze of doc/plan.rst, section 12
+                                four changes after freeze of doc/plan.rst, section 12, and the
+                                ECO's patch in eco/, which make applies to a copy
 Testbench                       ``smj_tb`` with 13 runs, the lane's unit bench and the cases in
-                                tests/cases/, locked at release 1.0
+                                tests/cases/, locked from release 1.0 to 1.2; release 1.3 adds
+                                a figure and three cases, and eco/ the bench's buffer depth
 Constraints                     constraints/smj_lane.sdc and constraints/smj_top.sdc, modes
                                 ``func`` and ``shift``
 Flow                            Synthesis, scan, floorplan, power grid, placement, clock tree,
                                 routing, ECO, GDS and hand-off scripts in flow/ and tools/
-Sign-off                        signoff/ with the locked limits of both levels
+Sign-off                        signoff/ with the locked limits of both levels, and the ECO's
+                                configuration with its [frozen] table
 Hand-off views                  GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC of both
                                 modes and the pin order of each level (doc/integration.rst,
-                                section 2), rebuilt by ``make signoff`` and ``make handoff``
+                                section 2), the top's from the ECO's database, rebuilt by
+                                ``make signoff`` and ``make handoff``
 Documents                       The plan, interface specification, design review, testplan and
                                 integration notes in doc/, and the run records in runs/
 ==============================  ===============================================================
 
-5. Known limitations
+6. Known limitations
 ====================
 
 The limitations listed below are known at release.
 
-* The top's hold slack at FF is +4.7 ps at sign-off and +5.1 ps in flat
-  timing, against the ECO stage's margin of 3 ps.
+* The top's hold slack at FF is +0.5 ps at sign-off, with five endpoints
+  in the result arbiter under the ECO stage's margin of 3 ps, and +3.1 ps in
+  flat timing and in the crosstalk bound (runs/r30_run_of_record.rst,
+  section 4). The limit of 0 is met; the margin is not, and no hold repair
+  followed the ECO's sign-off.
 * The memories have typical Liberty views only, so power, the static drop and
   the timing at the memories' pins are estimates.
 * The drop figures hold only if the chip's bumps land on the pads of
@@ -124,13 +140,21 @@ The limitations listed below are known at release.
   top 403 of its 858 (455 never drawn), runs/r26_run_of_record.rst, section 5.
 * The locked cells limits (54,000 for the lane and 36,000 for the top) are
   twice the specification's 27,000 and 18,000.
-* The run read adapter's response buffer of four beats keeps one tuple a cycle
-  only up to a fabric latency of about 9 cycles (doc/plan.rst, section 2.3).
-  The testbench's sustained rates at a latency of 12 are 4.0 a cycle, so the
-  effect was not seen.
+* Five response beats per lane keep one lane streaming an older run at one
+  tuple a cycle up to a fabric latency of 13 cycles. With four lanes
+  streaming at the 12-cycle bound, a fetch of another lane that takes the
+  shared response port for five cycles can idle a streaming lane for four
+  (doc/design_review.rst, E2); the figure is taken at the ports and does not
+  show it (E3).
+* The ECO's hold cells are removed by the flow's timer with 5 ps kept; the
+  scan links between gated branches keep 1,582 hold cells, and reordering the
+  chains was not tried (runs/r29_response_buffer_eco.rst, section 3).
 * The top's timing views leave out path exceptions given with ``-through`` or
   ``-to``, which the timer cannot carry into a model, so they may be tighter
   than the top.
+* Mutant 20 of the ECO's draw (19 of release 1.2's), the result arbiter's
+  reset of ``delivered`` never taken, survives: no port or register can tell
+  it apart in legal operation (doc/testplan.rst, section 10).
 * The masked ``pair_valid`` adds a mutation site that no test can tell apart,
   since it differs only before the first reset edge, which the four-state
   simulation of the RTL leaves unknown.

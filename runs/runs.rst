@@ -75,6 +75,16 @@ r27    lane         r26 rebuilt on a    +27.7       0        +11.9 (FF)  0      
 r27    top          r26 rebuilt on a    +60.8       0        +4.7 (FF)   0         0      9,272
                     new machine, same
                     figures; DRC draws
+r28    top          older run's stream  n/a         n/a      n/a         n/a       n/a    n/a
+                    at RTL, 0.842
+r29    top (ECO)    bring-up of the     +28.5 (2x)  n/a      +3.1 (FF)   0         0      9,407
+                    ECO, flat bound
+r30    lane         run of record,      +27.7       0        +11.9 (FF)  0         0      6,402
+                    SIGNOFF PASS
+r30    top          run of record,      +60.8       0        +4.7 (FF)   0         0      9,272
+                    1.2, SIGNOFF PASS
+r30    top (ECO)    run of record,      +66.7       0        +0.5 (FF)   0         0      9,407
+                    1.3, SIGNOFF PASS
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The r15 and r19 rows give the flow's own timer after the ECO stage, which reads setup
