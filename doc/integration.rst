@@ -669,6 +669,8 @@ Response buffer, release 1.2   4 beats against 5 derived, 16 tuples in 19      r
 Shared response port           Four lanes streaming at the 12-cycle bound: a   review   Open (doc/design_review.rst, E2)
                                5-beat fetch of another lane can idle a
                                streaming lane for 4 cycles
+Project's proof of the ECO     ``make eco-equiv`` undecided in three attempts  r30      Open; the sign-off command's
+                               with the lanes boxed                                     ``rtl`` and ``equiv`` pass
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 

@@ -152,6 +152,10 @@ The limitations listed below are known at release.
 * The top's timing views leave out path exceptions given with ``-through`` or
   ``-to``, which the timer cannot carry into a model, so they may be tighter
   than the top.
+* The project's own proof of the ECO's final netlist against the patched RTL
+  (``make eco-equiv``) ended undecided in three attempts with the lanes
+  boxed, and fails (runs/r30_run_of_record.rst, section 7). The sign-off
+  command's ``rtl`` and ``equiv`` checks of the ECO pass.
 * Mutant 20 of the ECO's draw (19 of release 1.2's), the result arbiter's
   reset of ``delivered`` never taken, survives: no port or register can tell
   it apart in legal operation (doc/testplan.rst, section 10).

@@ -72,8 +72,8 @@ in this run, on the patched RTL, the ECO's synthesized netlist and its final
 netlist. The proof now writes its reference with the lane as a black box,
 compares each lane at its pins by the lane's SS timing view, lists the three
 clocks and holds the four resets low for the first eight cycles
-(tools/proof.mk). Its outcome on this run's build folder is given in
-section 7.
+(tools/proof.mk). It stayed undecided on this run's build folder
+(section 7).
 
 3. Release 1.2 and release 1.3
 ==============================
@@ -177,7 +177,39 @@ DRAWS
 7. The proof and the hand-off after the run
 ===========================================
 
-AFTER
+The checkout of r30 was then brought to commit 20364a7, which adds the
+boxed proof (tools/proof.mk) and hands off the ECO's top, and its build
+folder was used as it stood: no stage was rebuilt, since the stages'
+fingerprints did not change.
+
+``make eco-equiv`` then ran three times on the ECO's final netlist, at three
+threads, each time with the lane boxed in the reference and compared at its
+pins by its view: with no reset named, with the four resets held for eight
+cycles, and with registers that no reset sets chosen after the reset. Each
+ended undecided after 14 to 26 minutes, with 6,698 to 7,815 of the
+reference's registers paired with none of the netlist's, and an undecided
+proof fails the check. The project's own proof of the ECO therefore stays
+open. The sign-off command's ``rtl`` and ``equiv`` checks, which compare the
+patched RTL with the ECO's synthesized netlist and that netlist with the final
+one, passed in this run. A proof of the run read adapter alone, as a unit,
+was not tried.
+
+``make handoff THREADS=2`` wrote 24 views into build/handoff/ (432.4 MB), the
+lane's from its released database and the top's from the ECO's
+(build/smj_top_eco), in about 4 minutes, with DRC draws running beside it.
+The manifest gives commit 20364a7. The read-back passed 31 items and failed
+none, among them:
+
+.. code-block:: text
+
+    smj_top    stream   smj_top.gds                  layout      PASS top cell smj_top, 320.166 x 250.560 um as frozen, 213 cells, smj_lane merged 4 times
+    smj_top    timing   smj_top_logic.v              link        PASS 48483 instances, each with a view at ss, tt and ff
+    smj_top    timing   smj_top_func.sdc             constraints PASS no unmatched object, worst setup at ss 55.1 ps, hold at ff 3.1 ps
+    smj_top    layout   smj_top_pins.txt             pin order   PASS 2351 pins, each on its edge and layer in the abstract
+
+The read-back times the top's own views with the lanes as views, from the
+flow's parasitics, and so reads the hold of the flow's timer (+3.1 ps), not
+that of sign-off (+0.5 ps, section 4).
 
 8. Not run
 ==========
