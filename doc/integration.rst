@@ -658,9 +658,9 @@ Bump placement                 The drop figures need the bumps on the pads of  p
 Crosstalk                      Bounded in flat timing: +28.5 ps setup with     r30,     Bound met. No timing windows, no
                                coupling counted twice, +3.1 ps hold at FF      plan,    coupling between the top's wires
                                with none                                       10.6     and a lane's, no slew check
-DRC deck coverage              Windows drawn at least once by the own draw     r27      All 22 draws pass. Never drawn:
-                               and ten seeds: lane 116 of 144, top 403 of               28 lane and 455 top windows
-                               858 (runs/r26_run_of_record.rst, section 5)
+DRC deck coverage              Windows drawn at least once: lane 118 of 144    r30      All draws pass. Never drawn:
+                               (own draw and 14 seeds), ECO's top 397 of 858            26 lane and 461 top windows
+                               (10 seeds; runs/r30_run_of_record.rst, 6)
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
                                the specification's 27,000 and 18,000                    cells and the top to 35,086
                                                                                         (r30; 33,969 in release 1.2)

@@ -172,7 +172,35 @@ released top's and 1.016 on the ECO's.
 6. DRC draws
 ============
 
-DRAWS
+The sign-off DRC checks a drawn share of each die's 10 um windows: 36 of the
+lane's 144 and 172 of the top's 858. Beside and after the run, the DRC alone
+ran on r30's final layouts with further seeds, each in its own folder at two
+threads (``signoff run ... --only drc --seed N -j 2``): the lane's seeds 1 to 4
+and 11 to 20, and the ECO's top's seeds 1 to 10, from 20:14 to 00:53. Under
+the load of the run a lane seed took about 24 minutes and a top seed 94 to
+107. The lane's layout is r27's (its seeds gave r27's marker counts), so its
+seeds 5 to 10 were not drawn again. ``make drc-windows`` then counted the
+windows drawn at least once (runs/excerpts/drc_windows_r30.txt). The sign-off
+report does not list the windows that it draws, so scripts/drc_windows.py
+names each by its place on the die's grid from the layers in its GDS.
+
+=====  ========  ====================  ===========  ==========  ======================
+Level  Windows   Draws                 Drawn at     Never       Verdict of every draw
+                                       least once   drawn
+=====  ========  ====================  ===========  ==========  ======================
+Lane   144       own + 14              118 (81.9%)  26          PASS, 0 violations
+Top    858       10 (own draw left     397 (46.3%)  461         PASS, 0 violations
+(ECO)            out of the count)
+=====  ========  ====================  ===========  ==========  ======================
+
+The script placed two of the ECO's own draw's 172 windows on one grid place
+and stopped, as it is written to, rather than undercount, so that draw is
+not in the top's union; its verdict is in runs/excerpts/smj_top_eco_signoff.txt.
+Counting the windows that each candidate place holds whole, in place of the
+layers' cover, separated all 172 in a trial outside the project's scripts,
+but took 30 minutes a draw and was not adopted. Every marker of every draw
+lies in a rule that stock blocks break too, which the sign-off command does
+not judge.
 
 7. The proof and the hand-off after the run
 ===========================================
