@@ -60,3 +60,12 @@ set cfg(eco_coupling)     {ss 2.0 ff 1.0}
 if {[info exists ::env(STAGE)] && $::env(STAGE) eq "eco_hold"} {
     set cfg(eco_coupling) {ss 2.0 ff 0.0}
 }
+
+# A third round, eco_rc (flow/eco_rc.tcl), holds the margins on the
+# parasitics that sign-off extracts, with coupling at its value at both
+# corners. The first two rounds left five scan links at 0.3 to 0.5 ps of
+# hold at FF there, below the hold margin, where the layout's extraction
+# read 3.1 ps (run r30).
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "eco_rc"} {
+    set cfg(eco_coupling) {ss 1.0 ff 1.0}
+}

@@ -99,15 +99,16 @@ endef
 
 $(eval $(call eco_stage,eco,flow/eco.tcl,$(ECO)/logic.odb,tools/repair_options.tcl))
 $(eval $(call eco_stage,eco_hold,flow/eco.tcl,$(ECO)/eco.odb,tools/repair_options.tcl))
-$(eval $(call eco_stage,final,flow/top_final.tcl,$(ECO)/eco_hold.odb,$(TOP_TIMING) flow/final.tcl))
+$(eval $(call eco_stage,eco_rc,flow/eco_rc.tcl,$(ECO)/eco_hold.odb,flow/eco.tcl flow/extract_rc.tcl tools/repair_options.tcl))
+$(eval $(call eco_stage,final,flow/top_final.tcl,$(ECO)/eco_rc.odb,$(TOP_TIMING) flow/final.tcl))
 
 .PHONY: eco-edits eco-logic eco-timing eco-final
 eco-edits: $(ECO)/edits.txt
 
 eco-logic: $(ECO)/logic.odb
 
-eco-timing: $(ECO)/eco_hold.odb
-	@sed -n '2,9p' $(ECO)/reports/eco.rpt $(ECO)/reports/eco_hold.rpt
+eco-timing: $(ECO)/eco_rc.odb
+	@sed -n '2,9p' $(ECO)/reports/eco.rpt $(ECO)/reports/eco_hold.rpt $(ECO)/reports/eco_rc.rpt
 
 
 # ============================================================================
@@ -154,7 +155,7 @@ eco-final: $(ECO)/final.odb $(ECO)/final.gds $(ECO)/final.png $(ECO)/changes.png
 # when the ECO as built lists other cells.
 $(ECO)/frozen.toml: $(ECO)/final.odb scripts/eco_frozen.py
 	@python3 scripts/eco_frozen.py --logic $(ECO)/reports/logic.rpt \
-	  --timing $(ECO)/reports/eco.rpt --timing $(ECO)/reports/eco_hold.rpt \
+	  --timing $(ECO)/reports/eco.rpt --timing $(ECO)/reports/eco_hold.rpt --timing $(ECO)/reports/eco_rc.rpt \
 	  --edits $(ECO)/edits.txt --start $(ECO_START).def --final $(ECO)/final.def -o $@.tmp
 	@mv $@.tmp $@
 
@@ -202,6 +203,13 @@ eco-scan-shift:
 	@$(SCAN_RUN) $(SCAN_SHIFT)/eco $(ECO)/final.v $(ECO)/scan_chains.txt \
 	  $(LANE)/scan_stitch.v $(LANE)/scan_chains.txt
 
+# The patched buffer reads entry[read_ptr] of five entries with a 3-bit
+# pointer, so the reference holds an x where read_ptr is 5 to 7 (findings
+# "x Index" and "x u_read.g_lane[*].u_lane.head"). read_ptr is 0 at reset
+# and steps by read_next, which wraps 4 to 0, so it never gets there and
+# that x may stand for any value. Taken as free, it left 256 data bits of
+# the lanes' senders apart and the proof undecided (run r30).
+eco-equiv: PROOF_UNREACHED_X = yes
 eco-equiv: PROOF_BLOCK_LIBS = $(realpath $(VIEWS)/smj_lane_ss.lib)
 eco-equiv: PROOF_CLOCKS = core_clk fab_clk reg_clk
 eco-equiv: PROOF_RESETS = core_rst_n fab_rst_n reg_rst_n por_n
