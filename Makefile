@@ -142,8 +142,14 @@ check-selftest: $(LANE)/place.odb
 	  && { echo "selftest: withdrawn shape in the memory list"; exit 1; } || echo "selftest: memory list asked for the withdrawn shape fails as it should"
 	@python3 scripts/check_withdrawn.py tests/cases/withdrawn_shape.v > /dev/null \
 	  && { echo "selftest: withdrawn shape not found"; exit 1; } || echo "selftest: withdrawn shape fails as it should"
-	@python3 scripts/drc_windows.py --total 1 bad=tests/cases/drc_windows_bad > /dev/null 2>&1 \
-	  && { echo "selftest: DRC windows read from a folder without windows"; exit 1; } || echo "selftest: DRC windows of a bad folder fail as it should"
+	@python3 scripts/drc_windows.py --total 6 good=tests/cases/drc_windows_good 2>&1 \
+	  | grep -qx 'drc_windows: never drawn (column,row): 0,1 1,1 2,0 2,1' \
+	  || { echo "selftest: DRC windows of a good draw misnamed"; exit 1; }
+	@for case in bad:1 twice:4 blank:4; do \
+	   python3 scripts/drc_windows.py --total $${case#*:} $${case%:*}=tests/cases/drc_windows_$${case%:*} > /dev/null 2>&1 \
+	     && { echo "selftest: DRC windows of the case $${case%:*} named"; exit 1; }; \
+	   echo "selftest: DRC windows of the case $${case%:*} fail as they should"; \
+	 done
 	@python3 scripts/module_cells.py tests/cases/module_cells_bad.v --lib tests/cases/module_cells.lib > /dev/null 2>&1 \
 	  && { echo "selftest: cells counted in a bad netlist"; exit 1; } || echo "selftest: cell count of a bad netlist fails as it should"
 	@python3 scripts/check_ir_total.py --top tests/cases/ir_total/top_pass --connections tests/cases/ir_total/connections_pass.rpt \

@@ -13,6 +13,7 @@ every marker is counted by rule and draw.
 
 import argparse
 import glob
+import heapq
 import math
 import os
 import re
@@ -20,67 +21,133 @@ import sys
 
 import klayout.db as db
 
+# The clips reach about 0.6 um past their window. EDGE keeps that halo out
+# of the cores of the neighbouring places and inside the window's own box
+# grown by EDGE.
 WINDOW = 10.0
+EDGE   = 1.0
 MARKER = re.compile(r"^(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s*$")
 
 
+# ----------------------------------------------------------------------------
+# Window places
+# ----------------------------------------------------------------------------
+class Grid:
+    """The die's grid of windows, seen from one window GDS."""
+
+    def __init__(self, layout, top, total):
+        self.die = top.dbbox()
+        self.columns = math.ceil(round(self.die.width(), 3) / WINDOW)
+        self.rows = math.ceil(round(self.die.height(), 3) / WINDOW)
+        if self.columns * self.rows != total:
+            raise ValueError(f"a die of {self.die.width()} by {self.die.height()} um holds "
+                             f"{self.columns * self.rows} windows, not {total}")
+        self.pitch_x = self.die.width() / self.columns
+        self.pitch_y = self.die.height() / self.rows
+
+        self.layout = layout
+        self.top = top
+        self.layers = list(layout.layer_indexes())
+        self.shapes = self.count(self.die.enlarged(EDGE, EDGE), False)
+
+    def count(self, box, overlapping):
+        """Shapes whose bounding box overlaps (or only touches) a box in um."""
+        search = box.to_itype(self.layout.dbu)
+        shapes = db.RecursiveShapeIterator(self.layout, self.top, self.layers, search, overlapping)
+        return db.Region(shapes).count()
+
+    def box(self, block):
+        first_column, first_row, end_column, end_row = block
+        return db.DBox(self.die.left + first_column * self.pitch_x, self.die.bottom + first_row * self.pitch_y,
+                       self.die.left + end_column * self.pitch_x, self.die.bottom + end_row * self.pitch_y)
+
+    def best(self):
+        """The place of highest score, its score, and a bound on the others.
+
+        A place scores the shapes over its core, EDGE inside its edges, less
+        the shapes lying wholly more than EDGE outside it. Blocks of places
+        (first column, first row, end column, end row) are searched highest
+        bound first, and the shapes over a block's core bound the score of
+        every place in it. The search stops once the other places are
+        bounded by half the best score.
+        """
+        whole = (0, 0, self.columns, self.rows)
+        queue = [(-self.count(self.box(whole).enlarged(-EDGE, -EDGE), True), whole, False)]
+        best = None
+        while queue:
+            key, block, exact = heapq.heappop(queue)
+            if best is not None and (exact or -2 * key <= best[0]):
+                return best + (-key,)
+            if exact:
+                best = (-key, block[:2])
+                continue
+
+            first_column, first_row, end_column, end_row = block
+            if end_column - first_column == 1 and end_row - first_row == 1:
+                grown = self.count(self.box(block).enlarged(EDGE, EDGE), False)
+                heapq.heappush(queue, (key - grown + self.shapes, block, True))
+                continue
+
+            # Split in quarters each way, so the bulk of the window is counted
+            # about four times on the way down rather than ten.
+            columns = sorted(set(first_column + (end_column - first_column) * part // 4 for part in range(5)))
+            rows = sorted(set(first_row + (end_row - first_row) * part // 4 for part in range(5)))
+            for left, right in zip(columns, columns[1:]):
+                for bottom, top in zip(rows, rows[1:]):
+                    part = (left, bottom, right, top)
+                    heapq.heappush(queue, (-self.count(self.box(part).enlarged(-EDGE, -EDGE), True), part, False))
+        return best + (None,)
+
+
 def windows(folder, total):
-    """Grid places (column, row) of the windows of one draw.
+    """Grid places (column, row) of the windows of one draw, and the grid size.
 
     The die is cut into columns and rows of at most 10 um, as many as the
     die's count of windows gives, and the die is the top cell's extent. A
-    window's GDS holds every shape that touches it, so single layers reach
-    beyond it and cover its neighbours in part. Of the places around the
-    median of its layers' centres, the one that its layers' extents cover
-    most is the window.
+    window's GDS holds every shape that touches the window and a short halo
+    around it. Long shapes reach far beyond it, but the bulk lies over the
+    window and hardly a shape lies wholly more than EDGE outside it. The
+    window is the place of highest score (Grid.best), which must be at least
+    twice the score of any other place.
     """
-    found = set()
-    paths = glob.glob(os.path.join(folder, "window*.gds"))
+    paths = sorted(glob.glob(os.path.join(folder, "window*.gds")))
     if not paths:
         sys.exit(f"drc_windows: no window in {folder}")
+
+    places = {}
+    size = None
     for path in paths:
         layout = db.Layout()
         layout.read(path)
         tops = layout.top_cells()
         if len(tops) != 1:
             sys.exit(f"drc_windows: {path} has {len(tops)} top cells")
-        die = tops[0].dbbox()
-        columns = math.ceil(round(die.width(), 3) / WINDOW)
-        rows = math.ceil(round(die.height(), 3) / WINDOW)
-        if columns * rows != total:
-            sys.exit(f"drc_windows: a die of {die.width()} by {die.height()} um holds {columns * rows} windows, "
-                     f"not {total}")
-        regions = []
-        xs, ys = [], []
-        for index in layout.layer_indexes():
-            region = db.Region(tops[0].begin_shapes_rec(index))
-            if region.is_empty():
-                continue
-            box = region.bbox().to_dtype(layout.dbu)
-            regions.append(box)
-            xs.append(box.center().x)
-            ys.append(box.center().y)
-        if not xs:
+        if tops[0].bbox().empty():
             sys.exit(f"drc_windows: {path} is empty")
-        xs.sort()
-        ys.sort()
-        pitch_x, pitch_y = die.width() / columns, die.height() / rows
-        near_column = int((xs[len(xs) // 2] - die.left) / pitch_x)
-        near_row = int((ys[len(ys) // 2] - die.bottom) / pitch_y)
-        best, place = -1.0, None
-        for column in range(max(0, near_column - 1), min(columns, near_column + 2)):
-            for row in range(max(0, near_row - 1), min(rows, near_row + 2)):
-                cell = db.DBox(die.left + column * pitch_x, die.bottom + row * pitch_y,
-                               die.left + (column + 1) * pitch_x, die.bottom + (row + 1) * pitch_y)
-                area = sum((box & cell).area() for box in regions if not box.empty() and box.overlaps(cell))
-                if area > best:
-                    best, place = area, (column, row)
-        found.add(place)
-    if len(found) != len(paths):
-        sys.exit(f"drc_windows: {len(paths)} windows of {folder} fall on {len(found)} grid places")
-    return found
+        try:
+            grid = Grid(layout, tops[0], total)
+        except ValueError as error:
+            sys.exit(f"drc_windows: {path}: {error}")
+        if size not in (None, (grid.columns, grid.rows)):
+            sys.exit(f"drc_windows: {path} has a grid of {grid.columns} by {grid.rows}, "
+                     f"the windows before it {size[0]} by {size[1]}")
+        size = (grid.columns, grid.rows)
+
+        score, place, others = grid.best()
+        if score <= 0 or (others is not None and 2 * others > score):
+            sys.exit(f"drc_windows: {path} matches no place clearly "
+                     f"(place {place[0]},{place[1]} scores {score}, another up to {others})")
+        places.setdefault(place, []).append(os.path.basename(path))
+
+    if len(places) != len(paths):
+        shared = "; ".join(f"{x},{y}: {' '.join(names)}" for (x, y), names in sorted(places.items()) if len(names) > 1)
+        sys.exit(f"drc_windows: {len(paths)} windows of {folder} fall on {len(places)} grid places ({shared})")
+    return set(places), size
 
 
+# ----------------------------------------------------------------------------
+# Markers
+# ----------------------------------------------------------------------------
 def markers(folder):
     """Markers of one draw, by rule."""
     path = os.path.join(folder, "violations.txt")
@@ -99,6 +166,9 @@ def markers(folder):
     return counts
 
 
+# ----------------------------------------------------------------------------
+# Report
+# ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--total", type=int, required=True, help="the die's count of windows")
@@ -110,12 +180,17 @@ def main():
     union = set()
     rules = {}
     names = []
+    size = None
     for draw in args.draws:
         name, _, folder = draw.partition("=")
         if not folder:
             sys.exit(f"drc_windows: {draw} is not NAME=FOLDER")
         names.append(name)
-        drawn = windows(folder, total)
+        drawn, grid = windows(folder, total)
+        if size not in (None, grid):
+            sys.exit(f"drc_windows: {name} has a grid of {grid[0]} by {grid[1]}, "
+                     f"the draws before it {size[0]} by {size[1]}")
+        size = grid
         union |= drawn
         counts = markers(folder)
         for rule, count in counts.items():
@@ -127,7 +202,8 @@ def main():
     for rule in sorted(rules):
         print(f"drc_windows: {rule:<16}" + "".join(f" {rules[rule].get(name, 0):8d}" for name in names))
     print("drc_windows: windows drawn (column,row): " + " ".join(f"{x},{y}" for x, y in sorted(union)))
-    never = sorted(set((x, y) for x in range(max(x for x, _ in union) + 1) for y in range(max(y for _, y in union) + 1)) - union)
+    columns, rows = size
+    never = sorted(set((x, y) for x in range(columns) for y in range(rows)) - union)
     print("drc_windows: never drawn (column,row): " + " ".join(f"{x},{y}" for x, y in never))
 
 
