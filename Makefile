@@ -144,6 +144,7 @@ check-selftest: $(LANE)/place.odb
 	  && { echo "selftest: withdrawn shape not found"; exit 1; } || echo "selftest: withdrawn shape fails as it should"
 	@python3 scripts/drc_windows.py --total 6 good=tests/cases/drc_windows_good 2>&1 \
 	  | grep -qx 'drc_windows: never drawn (column,row): 0,1 1,1 2,0 2,1' \
+	  && echo "selftest: DRC windows of a good draw are named as drawn" \
 	  || { echo "selftest: DRC windows of a good draw misnamed"; exit 1; }
 	@for case in bad:1 twice:4 blank:4; do \
 	   python3 scripts/drc_windows.py --total $${case#*:} $${case%:*}=tests/cases/drc_windows_$${case%:*} > /dev/null 2>&1 \
