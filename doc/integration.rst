@@ -16,8 +16,8 @@ The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
 east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-The main figures of the block are listed below from the run of record r30
-(runs/r30_run_of_record.rst), which is release 1.3: the lane as released in
+The main figures of the block are listed below from the run of record r32
+(runs/r32_run_of_record.rst), which is release 1.3: the lane as released in
 1.2 and the top of the ECO on 1.2's routed top (doc/plan.rst, section 10.7).
 Where release 1.2 (r26) differs, its figure is given in brackets. Figures
 that rest on the memories' typical-only views are marked as estimates.
@@ -26,13 +26,13 @@ that rest on the memories' typical-only views are marked as estimates.
 Item                             Value
 ===============================  ======================================================
 Die                              320.166 x 250.560 um, 80,220.8 um2
-Standard cells, routed           186,237 (4 x 34,441 in the lanes, 48,473 in the
+Standard cells, routed           186,260 (4 x 34,441 in the lanes, 48,496 in the
                                  top), and 26 macros [190,394, top 52,630]
 Setup slack, SS, ``func``        top +66.7 ps and lane +27.7 ps at sign-off, +51.4 ps
                                  flat, +28.5 ps flat with coupling counted twice
                                  [top +60.8, flat +37.4 and +15.0]
-Hold slack, FF, ``func``         top +0.5 ps and lane +11.9 ps at sign-off, +3.1 ps
-                                 flat, +3.1 ps flat with no coupling [top +4.7,
+Hold slack, FF, ``func``         top +3.1 ps and lane +11.9 ps at sign-off, +3.2 ps
+                                 flat, +3.2 ps flat with no coupling [top +4.7,
                                  flat +5.1 and +3.3]
 Older run's stream, latency 12   1.016 tuples a cycle a lane [0.842]
 Power on the workload, TT        130.4 mW (*estimate*)
@@ -414,7 +414,7 @@ timing views are written in that mode.
 The engine has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
 of which holds one clock domain. They are listed below. The lanes' chains
 pass through the top unchanged, and their lengths follow from the lane's
-10,324 flops in nine chains. The lengths are those of the run of record r30.
+10,324 flops in nine chains. The lengths are those of the run of record r32.
 The ECO put the 1,024 flops of the new response buffer entries on the top's
 ``core_clk`` chains, in 16 segments (doc/plan.rst, section 10.7).
 
@@ -429,7 +429,7 @@ Chains       Domain        Registers                         Flops a chain
 ===========  ============  ================================  ===================
 
 A full load therefore takes as many ``shift`` cycles as the longest chain,
-1,190 cycles or 11.90 us at 100 MHz (r30), which is one of the top's
+1,190 cycles or 11.90 us at 100 MHz (r32), which is one of the top's
 ``core_clk`` chains. In release 1.2 the longest was a lane's, 1,149.
 
 The kit's scan flip-flops have only an inverted output. The chains are
@@ -449,14 +449,14 @@ longest chain at 10 ns. A chain fails if ``scan_out`` carries a known value
 before the chain's length, or if any later bit differs from ``scan_in`` of
 that many cycles before with the chain's polarity applied.
 ``make scan-shift-selftest`` crosses the input of one lane chain and must fail
-on that chain alone. In the run of record r30 all 9 lane chains and all 52
+on that chain alone. In the run of record r32 all 9 lane chains and all 52
 chains of the released top and of the ECO's top pass (``make
 eco-scan-shift``).
 
 In ``func`` every ``scan_out`` carries the state of its chain's last flop,
 which the reset ports set, so the ports are known once the reset has been
 applied. The pair loop on both final netlists from random starts shows no
-unknown output (``make bench-final``, r26 and r30). Capture and pattern generation
+unknown output (``make bench-final``, r26 and r32). Capture and pattern generation
 were not run (r03).
 
 8. Power
@@ -648,29 +648,31 @@ weaknesses are listed below with the run or file that gave their figures.
 =============================  ==============================================  =======  =================================
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
-Hold slack of the top          +0.5 ps at FF at sign-off, five endpoints in    r30      Limit met; under the ECO
-                               the result arbiter under 3 ps; +3.1 ps in                stage's margin of 3 ps at
-                               flat timing                                              sign-off
+Hold slack of the top          +3.1 ps at FF at sign-off, at the ECO's margin  r32      Met. Mended in r31 by a timing
+                               of 3 ps; +0.5 ps in r30                                  round on sign-off's parasitics
+Hand-off parasitics            SPEF from the router's extraction, about 6%     r31      Open; the views read the flow's
+                               more capacitance than sign-off's                         timing, not sign-off's
 Typical-only memory views      Timing at the memories with a 10% derate,       r26      Estimates
                                memory power and static drop
 Bump placement                 The drop figures need the bumps on the pads of  plan     Integration (section 8)
                                section 8, within about 2 um
-Crosstalk                      Bounded in flat timing: +28.5 ps setup with     r30,     Bound met. No timing windows, no
-                               coupling counted twice, +3.1 ps hold at FF      plan,    coupling between the top's wires
+Crosstalk                      Bounded in flat timing: +28.5 ps setup with     r32,     Bound met. No timing windows, no
+                               coupling counted twice, +3.2 ps hold at FF      plan,    coupling between the top's wires
                                with none                                       10.6     and a lane's, no slew check
 DRC deck coverage              Windows drawn at least once: lane 118 of 144    r30      All draws pass. Never drawn:
                                (own draw and 14 seeds), ECO's top 397 of 858            26 lane and 461 top windows
                                (10 seeds; runs/r30_run_of_record.rst, 6)
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
                                the specification's 27,000 and 18,000                    cells and the top to 35,086
-                                                                                        (r30; 33,969 in release 1.2)
+                                                                                        (r32; 33,969 in release 1.2)
 Response buffer, release 1.2   4 beats against 5 derived, 16 tuples in 19      r28      Mended in release 1.3, which holds
                                cycles at a 12-cycle latency                             5 beats
 Shared response port           Four lanes streaming at the 12-cycle bound: a   review   Open (doc/design_review.rst, E2)
                                5-beat fetch of another lane can idle a
                                streaming lane for 4 cycles
-Project's proof of the ECO     ``make eco-equiv`` undecided in three attempts  r30      Open; the sign-off command's
-                               with the lanes boxed                                     ``rtl`` and ``equiv`` pass
+Project's proof of the ECO     ``make eco-equiv`` EQUIVALENT in both steps,    r31,     Passes. Rests on the read pointer
+                               with the reference's x at the buffer's read     r32      staying in 0 to 4, which no
+                               index taken as any value                                 testbench assertion checks
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 

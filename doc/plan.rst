@@ -136,7 +136,7 @@ causes:
 
 Each level is listed below with its plan, the synthesis and the routed
 netlist of the run of record r26 (commit e0eca1c), and the ECO's top of
-release 1.3 from the run of record r30 (commit 4ac5982), whose lane is
+release 1.3 from the run of record r32 (commit 0f51f80), whose lane is
 release 1.2's. The counts are standard
 cells. The 26 macros and the tap and boundary cells are not counted, and the
 lanes stand in the top netlist as black boxes. Areas are standard cell areas.
@@ -151,20 +151,20 @@ Level                              Plan     Synthesized  Routed   Flops   Synthe
 Lane                                27,000       29,317   34,441  10,324      5,107.7    6,401.9
 Top                                 18,000       33,969   52,630  16,148      6,536.1    9,272.1
 Engine, top and four lanes         126,000      151,237  190,394  57,444     26,966.9   34,879.7
-Top, release 1.3 (ECO, r30)         18,000       35,086   48,473  17,172      6,898.4    9,407.3
-Engine, release 1.3 (r30)          126,000      152,354  186,237  58,468     27,329.2   35,014.9
+Top, release 1.3 (ECO, r32)         18,000       35,086   48,496  17,172      6,898.4    9,408.7
+Engine, release 1.3 (r32)          126,000      152,354  186,260  58,468     27,329.2   35,016.3
 =================================  =======  ===========  =======  ======  ===========  =========
 
 The routed counts include the cells that layout adds and that belong to no RTL
 module. In the top they are listed below by the names that layout gives them,
 beside releases 1.0 and 1.1, and the ECO's top of release 1.3 (runs r18,
-r20, r26 and r30).
+r20, r26 and r32).
 
 =====================================  ==========  ==========  ==========  ==========
-Cells added in layout, top             r17         r20         r26         r30 (ECO)
+Cells added in layout, top             r17         r20         r26         r32 (ECO)
 =====================================  ==========  ==========  ==========  ==========
 Clock tree buffers                            837       1,067       1,258       1,290
-Hold buffers                                9,242       7,927       8,400       2,610
+Hold buffers                                9,242       7,927       8,400       2,633
 Repair buffers (``load_slew``,             25,061       6,210       6,695       7,191
 ``rebuffer``)
 Port buffers                                1,712       2,329       2,329       2,329
@@ -923,8 +923,14 @@ of hold cells is timed on the released parasitics at SS and FF, in both modes,
 with coupling at its value and at none, and is shortened while its endpoint
 keeps 5 ps (the ECO margin of 3 ps and 2 ps for what the removal leaves
 behind). Chains fed by an input port are kept whole, because their budgets
-move with the clock's mean arrival. The ECO's two timing rounds then repair
-with flow/eco.tcl on the top's settings, with the margins below.
+move with the clock's mean arrival. The ECO's three timing rounds then
+repair with flow/eco.tcl on the top's settings, with the margins below. The
+first two time on the router's own extraction. The third, eco_rc
+(flow/eco_rc.tcl), times on OpenROAD's extraction of the round's DEF
+(flow/extract_rc.tcl), which gives the same parasitics as sign-off. The
+router's extraction reads about 6% more capacitance, and on r30's layout
+five scan links that it timed at +3.1 ps of hold at FF read +0.3 to +0.5 ps
+at sign-off (run r31).
 
 ========  =======  ====  ============  =============================================
 Round     Setup    Hold  Coupling      Reason
@@ -941,6 +947,11 @@ eco_hold  45 ps    3 ps  2.0, 0.0      The released top's bound: hold at FF with
                                        coupling doubled. Judged at SS with coupling
                                        at its value, it left a port path that read
                                        -67 ps in flat timing (run r29)
+eco_rc    45 ps    3 ps  1.0, 1.0      Both margins as sign-off reads them, on its
+                                       parasitics with coupling at its value. On
+                                       r30's layout it added 23 delay cells and
+                                       took hold at FF from +0.3 to +3.1 ps (run
+                                       r31)
 ========  =======  ====  ============  =============================================
 
 11. Figures measured by the testbench

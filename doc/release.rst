@@ -9,14 +9,17 @@ Dhahran-SMJ releases
 1. Release 1.3
 ==============
 
-Release 1.3 is the engine as built at commit 4ac5982, whose run of record
-r30 rebuilt the lane, release 1.2's top and the ECO from an empty build
+Release 1.3 is the engine as built at commit 0f51f80, whose run of record
+r32 rebuilt the lane, release 1.2's top and the ECO from an empty build
 folder with ``make signoff`` at eight threads. The sign-off command gave
 SIGNOFF PASS on the lane, on release 1.2's top and on the ECO's top
 (signoff/smj_top_eco.toml, with the same locked limits and a [frozen] table
-whose start is release 1.2's routed top). The later commits of the release
-change the project's own proof of the ECO (tools/proof.mk), the hand-off and
-the documents, and no database.
+whose start is release 1.2's routed top), and every own script passed on
+each layout, the project's proof of the ECO included. The later commits of
+the release change the DRC window script, its self-test and the documents,
+and no database. The first run of record of 1.3, r30 at commit 4ac5982,
+left the top's hold at FF under the ECO's margin and the project's proof
+undecided. Both were mended in run r31.
 
 Each lane's run read response buffer holds five beats, as doc/plan.rst,
 section 2.3 derives, where release 1.2 held four. The change is a functional
@@ -29,24 +32,24 @@ release 1.2's. The figures that changed are listed below. Power figures are
 estimates, because the memories have typical views only.
 
 ==============================  =====================  =====================
-Figure                          1.2 (r26)              1.3 (r30)
+Figure                          1.2 (r26)              1.3 (r32)
 ==============================  =====================  =====================
 Older run's stream at a         0.842                  1.016
 latency of 12, per cycle
-Top, standard cell area         9,272.1 um2            9,407.3 um2
-Top, cells in the final         52,630                 48,473
+Top, standard cell area         9,272.1 um2            9,408.7 um2
+Top, cells in the final         52,630                 48,496
 database
-Top, hold cells                 8,400                  2,610
+Top, hold cells                 8,400                  2,633
 Top, registers (synthesis)      16,148                 17,172
 Power on the workload, TT       130.4 mW               130.4 mW
-Top, setup / hold slack         +60.8 / +4.7 ps        +66.7 / +0.5 ps
-Flat setup / hold slack         +37.4 / +5.1 ps        +51.4 / +3.1 ps
-Crosstalk bound, setup / hold   +15.0 / +3.3 ps        +28.5 / +3.1 ps
+Top, setup / hold slack         +60.8 / +4.7 ps        +66.7 / +3.1 ps
+Flat setup / hold slack         +37.4 / +5.1 ps        +51.4 / +3.2 ps
+Crosstalk bound, setup / hold   +15.0 / +3.3 ps        +28.5 / +3.2 ps
 Longest scan chain              1,149 flops            1,190 flops
 Top's sign-off                  PASS                   PASS
 ==============================  =====================  =====================
 
-The changes since release 1.2 are listed below (records r28 to r30).
+The changes since release 1.2 are listed below (records r28 to r32).
 
 * Five entries in each lane's response buffer, and the scheduler's count of
   outstanding beats per lane follows, so that ``rr_rsp_ready`` still never
@@ -54,6 +57,13 @@ The changes since release 1.2 are listed below (records r28 to r30).
 * The ECO removed 5,861 of the released top's 8,343 hold cells that no
   corner, mode or coupling needed with 5 ps kept, which holds the top's area
   under the locked 9,500 um2 (runs/r29_response_buffer_eco.rst, section 3).
+* A third timing round of the ECO times on OpenROAD's extraction, whose
+  parasitics equal sign-off's, and added 23 delay cells, which took the
+  top's hold at FF from +0.5 to +3.1 ps at sign-off
+  (runs/r31_eco_hold_and_proof.rst).
+* The project's proof of the ECO's final netlist passes. It takes the
+  reference's x at the patched buffer's read index, which the design never
+  reaches, as any value (runs/r31_eco_hold_and_proof.rst, section 3).
 * The testbench measures the older run's stream at the fabric's latency
   bound (``FIGURE old_stream_per_cycle``), kills two of release 1.2's three
   surviving mutants with the cases open_groups and tail_reuse, and judges
@@ -120,11 +130,6 @@ Documents                       The plan, interface specification, design review
 
 The limitations listed below are known at release.
 
-* The top's hold slack at FF is +0.5 ps at sign-off, with five endpoints
-  in the result arbiter under the ECO stage's margin of 3 ps, and +3.1 ps in
-  flat timing and in the crosstalk bound (runs/r30_run_of_record.rst,
-  section 4). The limit of 0 is met; the margin is not, and no hold repair
-  followed the ECO's sign-off.
 * The memories have typical Liberty views only, so power, the static drop and
   the timing at the memories' pins are estimates.
 * The drop figures hold only if the chip's bumps land on the pads of
@@ -152,10 +157,12 @@ The limitations listed below are known at release.
 * The top's timing views leave out path exceptions given with ``-through`` or
   ``-to``, which the timer cannot carry into a model, so they may be tighter
   than the top.
-* The project's own proof of the ECO's final netlist against the patched RTL
-  (``make eco-equiv``) ended undecided in three attempts with the lanes
-  boxed, and fails (runs/r30_run_of_record.rst, section 7). The sign-off
-  command's ``rtl`` and ``equiv`` checks of the ECO pass.
+* The project's proof of the ECO takes an x of the reference as any value.
+  That holds only because the patched buffer's read pointer never leaves 0
+  to 4 after reset, which the RTL gives and no testbench assertion checks.
+* The hand-off SPEF files and the timing views made from them come from the
+  router's extraction, which reads about 6% more capacitance than sign-off's
+  (run r31). Timed with them, the top reads the flow's hold, not sign-off's.
 * Mutant 20 of the ECO's draw (19 of release 1.2's), the result arbiter's
   reset of ``delivered`` never taken, survives: no port or register can tell
   it apart in legal operation (doc/testplan.rst, section 10).

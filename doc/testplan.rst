@@ -474,51 +474,51 @@ made it. The gate-level runs of the sign-off command hold one level as its
 final netlist and the other as RTL. The lane's sign-off runs this testbench
 with all four lanes as the lane's final netlist.
 
-The figures are those of the run of record named with each. Run r30 signed
+The figures are those of the run of record named with each. Run r32 signed
 off release 1.2's top and the ECO's top of release 1.3 side by side.
 
 =============================  ===================================  ======================================  ====================
 Item                           Checked by                           Figure and run                          Outcome
 =============================  ===================================  ======================================  ====================
 ``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels and on the   Met
-                                                                    ECO's RTL, r30
+                                                                    ECO's RTL, r32
 ``pair_issue_cycles``, top's   Sign-off gate-level runs,            6 from three random starts and all      Met
-final netlist                  final/test=pairloop, lanes as RTL    ones, released and ECO's top, r30
+final netlist                  final/test=pairloop, lanes as RTL    ones, released and ECO's top, r32
 ``pair_issue_cycles``, lane's  Lane's sign-off gate-level runs,     6 from three random starts and all      Met
-final netlist                  final/test=pairloop, top as RTL      ones, r30
+final netlist                  final/test=pairloop, top as RTL      ones, r32
 ``pair_issue_cycles``, both    ``make bench-final``                 6 and 0 unknown edges on the netlists   Met
 final netlists                                                      of the released and the ECO's top,
-                                                                    r30. Failed on r17 (below)
+                                                                    r32. Failed on r17 (below)
 ``old_stream_per_cycle``       test=stale, sign-off bench and its   1.016 on the ECO's RTL and final        Met on the ECO's top
                                gate-level runs                      netlist from four starts (goal 1.0);
-                                                                    0.842 on release 1.2's, r30
+                                                                    0.842 on release 1.2's, r32
 ``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
-                               second round                         final netlists, r30
+                               second round                         final netlists, r32
 ``fab_rst_n`` alone            test=resets step 7                   As above                                Met
 ``reg_rst_n`` alone            test=resets step 3                   As above                                Met
 ``por_n`` alone                test=por                             Failed at RTL before the fix of the     Met at RTL
                                                                     job tag (r15). Passes at RTL in the
                                                                     sign-off coverage and mutants runs,
-                                                                    r30; not run on the netlists
+                                                                    r32; not run on the netlists
 Sustained workload for power   test=workload, taken by the sign-    Top 130.4 mW at TT (ECO's and           Met (*estimate*)
-                               off command's power check            released), each lane 24.0 mW, r30
+                               off command's power check            released), each lane 24.0 mW, r32
 Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of branches   Met
                                                                     (released and ECO's). Lane 100% and
-                                                                    99.6%, r30
+                                                                    99.6%, r32
 Mutants                        Sign-off mutants                     Top 29 of 30 and 20 of 20 in the        Met
                                                                     released and the ECO's draws. Lane 30
-                                                                    of 30 and 20 of 20, r30
+                                                                    of 30 and 20 of 20, r32
 Scan shift                     ``make scan-shift-lane``, ``make     All 9 lane chains and all 52 top        Met
                                scan-shift-top``, ``make eco-scan-   chains, 261 to 1,149 flops; ECO's top
-                               shift``                              261 to 1,190, r30
+                               shift``                              261 to 1,190, r32
 Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL and on the       Met at RTL
-                               and test=resets                      ECO's RTL, r30
-Flat timing                    ``make flat-timing``                 Setup +51.4 ps at SS, hold +3.1 ps at   Met
+                               and test=resets                      ECO's RTL, r32
+Flat timing                    ``make flat-timing``                 Setup +51.4 ps at SS, hold +3.2 ps at   Met
                                                                     FF on the ECO's top (released: +37.4,
-                                                                    +5.1), r30
+                                                                    +5.1), r32
 Crosstalk bound                ``make flat-coupling``               Setup +28.5 ps at SS with coupling      Met
-                                                                    twice, hold +3.1 ps at FF with none,
-                                                                    ECO's top (released: +15.0, +3.3), r30
+                                                                    twice, hold +3.2 ps at FF with none,
+                                                                    ECO's top (released: +15.0, +3.3), r32
 =============================  ===================================  ======================================  ====================
 
 ``make bench-final`` on the final netlists of r17 gave ``pair_issue_cycles``
@@ -571,7 +571,7 @@ have tests that kill them at the ports, and one stays as a listed miss.
   202.
 
 Both kills hold from all-zero, all-one and random starts of the flip-flops.
-In r30 the released top's draw left mutant 19 alone, and the ECO's draw
+In r30 and r32 the released top's draw left mutant 19 alone, and the ECO's draw
 left only its mutant 20, the same fault of ``delivered``; each draw set
 aside one mutant of a clock gate's ``scan_en`` (25 and 26).
 The draw changes with the design, so these are the survivors of r26's draw

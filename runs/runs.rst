@@ -85,6 +85,17 @@ r30    top          run of record,      +60.8       0        +4.7 (FF)   0      
                     1.2, SIGNOFF PASS
 r30    top (ECO)    run of record,      +66.7       0        +0.5 (FF)   0         0      9,407
                     1.3, SIGNOFF PASS
+r31    top (ECO)    third timing round  +66.7       0        +3.1 (FF)   0         0      n/a
+                    on r30's folder,
+                    sign-off slack;
+                    proof passes
+r32    lane         run of record,      +27.7       0        +11.9 (FF)  0         0      6,402
+                    SIGNOFF PASS
+r32    top          run of record,      +60.8       0        +4.7 (FF)   0         0      9,272
+                    1.2, SIGNOFF PASS
+r32    top (ECO)    run of record,      +66.7       0        +3.1 (FF)   0         0      9,409
+                    1.3, SIGNOFF PASS,
+                    every own check
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The r15 and r19 rows give the flow's own timer after the ECO stage, which reads setup

@@ -42,16 +42,16 @@ smj_top_eco,bench_old_stream_per_cycle,1.016
 smj_top_eco,bench_pair_issue_cycles,6
 smj_top_eco,bench_result_peak_per_cycle,4
 smj_top_eco,bench_result_sustained_per_cycle,4
-smj_top_eco,cell_area_um2,9407.31
+smj_top_eco,cell_area_um2,9408.65
 smj_top_eco,core_area_um2,78992.7
 smj_top_eco,die_area_um2,80220.8
 smj_top_eco,excepted_endpoints,1914
 smj_top_eco,exceptions,20
-smj_top_eco,hold_slack_ns,0.000475
+smj_top_eco,hold_slack_ns,0.003057
 smj_top_eco,max_delays_ns,12.25
 smj_top_eco,period_ns,1.25
 smj_top_eco,power_mw,130.377
 smj_top_eco,setup_slack_ns,0.066692
 smj_top_eco,synth_cells,35086
 smj_top_eco,timed_endpoints,73353
-smj_top_eco,wire_length_um,807373
+smj_top_eco,wire_length_um,807380
