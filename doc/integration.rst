@@ -659,9 +659,10 @@ Bump placement                 The drop figures need the bumps on the pads of  p
 Crosstalk                      Bounded in flat timing: +28.5 ps setup with     r32,     Bound met. No timing windows, no
                                coupling counted twice, +3.2 ps hold at FF      plan,    coupling between the top's wires
                                with none                                       10.6     and a lane's, no slew check
-DRC deck coverage              Windows drawn at least once: lane 118 of 144    r30      All draws pass. Never drawn:
-                               (own draw and 14 seeds), ECO's top 397 of 858            26 lane and 461 top windows
-                               (10 seeds; runs/r30_run_of_record.rst, 6)
+DRC deck coverage              Windows drawn at least once: lane 119 of 144    r32      All draws pass. Never drawn:
+                               (own draw and 16 seeds), ECO's top 408 of                25 lane and 450 top windows
+                               858 (own draw and 10 seeds; run record r32,
+                               section 3)
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
                                the specification's 27,000 and 18,000                    cells and the top to 35,086
                                                                                         (r32; 33,969 in release 1.2)

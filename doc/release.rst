@@ -139,10 +139,10 @@ The limitations listed below are known at release.
   coupling between the top's wires over a lane and the lane's own wires, and
   checks no slew (doc/plan.rst, section 10.6).
 * The DRC deck of the sign-off command checks a share of the die's windows.
-  On r30's layouts every draw passed: the lane had 118 of its 144 windows
-  drawn at least once by its own draw and 14 seeds (26 never drawn), and the
-  ECO's top 397 of its 858 by ten seeds (461 never drawn), its own draw left
-  out of the count (runs/r30_run_of_record.rst, section 6).
+  On 1.3's final layouts every draw passed: the lane had 119 of its 144
+  windows drawn at least once (25 never drawn, mostly over its memories), and
+  the ECO's top 408 of its 858 by its own draw and ten seeds (450 never
+  drawn; runs/r32_run_of_record.rst, section 3).
 * The locked cells limits (54,000 for the lane and 36,000 for the top) are
   twice the specification's 27,000 and 18,000.
 * Five response beats per lane keep one lane streaming an older run at one

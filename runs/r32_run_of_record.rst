@@ -108,7 +108,30 @@ The DRC alone ran with the seeds 1 to 10 on the ECO's final layout as built
 in r31 (``signoff run signoff/smj_top_eco.toml --only drc --seed N -j 2``,
 one folder a seed), whose GDS equals r32's but for its dates. The lane's
 seeds ran on r30's lane layout, which also equals r32's but for its dates.
-The seeds 8 to 10 were still running when this section was first written.
+The seeds ran beside the run and after it, from 03:10 to 07:35, at two
+threads, and the seeds 9 and 10 at four once the run had ended. Under the
+run's load a seed took about two hours. The lane's seeds 21 and 23 were
+added on the lane's layout. ``scripts/drc_windows.py`` then counted the
+windows drawn at least once (runs/excerpts/drc_windows_r32.txt).
+
+=====  ========  ===========================  ===========  ==========  ======================
+Level  Windows   Draws                        Drawn at     Never       Verdict of every draw
+                                              least once   drawn
+=====  ========  ===========================  ===========  ==========  ======================
+Lane   144       own + seeds 1-4, 11-21, 23   119 (82.6%)  25          PASS, 0 violations
+Top    858       own + seeds 1-10             408 (47.6%)  450         PASS, 0 violations
+(ECO)
+=====  ========  ===========================  ===========  ==========  ======================
+
+Of the lane's 25 windows never drawn, 23 lie over three memories
+(``u_store.u_bank0.u_mem``, ``u_store.u_bank1.u_mem`` and
+``u_sort.u_cell7.u_buf.u_mem``), which have no layout of their own, and two
+at the lane's south-west corner. Seed 21 drew none of them and seed 23 one
+(11,5). With the corrected naming the ECO's own draw counts, and four seed
+windows that r30's excerpt placed at 12,13, 16,20, 18,23 and 19,16 are named
+13,13, 16,22, 17,23 and 19,15. The union of r30's draws on r30's layout
+is also 408 of 858. Every marker of every draw lies in a rule that stock
+blocks break too, which the sign-off command does not judge.
 
 4. Hand-off
 ===========
