@@ -16,8 +16,8 @@ SIGNOFF PASS on the lane, on release 1.2's top and on the ECO's top
 (signoff/smj_top_eco.toml, with the same locked limits and a [frozen] table
 whose start is release 1.2's routed top), and every own script passed on
 each layout, the project's proof of the ECO included. The later commits of
-the release change the DRC window script, its self-test and the documents,
-and no database. The first run of record of 1.3, r30 at commit 4ac5982,
+the release change the DRC window script and its self-test, the tool notes
+and the documents, and no database. The first run of record of 1.3, r30 at commit 4ac5982,
 left the top's hold at FF under the ECO's margin and the project's proof
 undecided. Both were mended in run r31.
 
