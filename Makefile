@@ -195,7 +195,7 @@ check-selftest: $(LANE)/place.odb
 # ============================================================================
 # The command that CI runs. Each step stops the run on its first failure,
 # and the last line counts the steps that passed.
-TEST_STEPS := test-model test-xcheck test-bench-top eco-bench test-bench-lane ci-lane lane-equiv scan-shift-lane \
+TEST_STEPS := test-model test-xcheck test-bench-top test-bench-lane ci-lane lane-equiv scan-shift-lane \
               check-lane-floorplan check-slvt check-selftest lane-early ci-top
 
 .PHONY: test $(filter test-%,$(TEST_STEPS))
@@ -237,11 +237,6 @@ include flow/checks.mk
 include flow/scan.mk
 include flow/lane_backend.mk
 include flow/flat.mk
-# The ECO's own checks run the top's targets on the ECO's folder, in a make
-# that leaves the ECO's stages out.
-ifndef ECO_CHECKS_RUN
-include flow/top_eco.mk
-endif
 include flow/handoff.mk
 
 # ============================================================================
@@ -266,24 +261,20 @@ bench-final: | $(TOP_NETLIST) $(LANE_NETLIST)
 # ============================================================================
 # Sign-off of every level
 # ============================================================================
-# From a clean checkout: both levels to GDS and the ECO on the released
-# top, the sign-off command on the lane, the released top and the ECO's
-# top, and the project's own scripts on the final layouts of each.
+# From a clean checkout: both levels to GDS, the sign-off command on each,
+# and the project's own scripts on the final layouts.
 .PHONY: signoff
-signoff: lane-final top-final top-views eco-final eco-views
+signoff: lane-final top-final top-views
 	@failed=""; \
 	 signoff run signoff/smj_lane.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_lane \
 	   || failed="$$failed smj_lane"; \
 	 signoff run signoff/smj_top.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top \
 	   || failed="$$failed smj_top"; \
-	 signoff run signoff/smj_top_eco.toml -j $(THREADS) --record --out $(BUILD)/signoff/smj_top_eco \
-	   || failed="$$failed smj_top_eco"; \
 	 for check in top-lane-drop drop-total scan-shift-lane scan-shift-top flat-timing flat-coupling coupling-share \
 	              check-lane-floorplan check-top-floorplan check-slvt test-xcheck bench-final; do \
 	   $(MAKE) --no-print-directory $$check LANE_PLACED=$(LANE)/final TOP_PLACED=$(TOP)/final \
 	     || failed="$$failed $$check"; \
 	 done; \
-	 $(MAKE) --no-print-directory eco-checks || failed="$$failed eco-checks"; \
 	 if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
 	 echo "signoff: every level and every own check ran without a failure"
 
@@ -304,7 +295,6 @@ DRC_SEEDS ?= 1 2 3 4 5 6 7 8 9 10
 DRC_JOBS  ?= 3
 DRC_TOTAL_smj_lane := 144
 DRC_TOTAL_smj_top  := 858
-DRC_TOTAL_smj_top_eco := 858
 
 .PHONY: drc-seeds drc-windows
 drc-seeds:
@@ -325,5 +315,3 @@ drc-windows:
 runs-pictures:
 	convert $(LANE)/final.png -resize 640x -colors 128 runs/smj_lane_layout.png
 	convert $(firstword $(wildcard $(TOP)/final.png) $(TOP)/smj_top_placed.png) -resize 800x -colors 128 runs/smj_top_layout.png
-	convert $(ECO)/final.png -resize 800x -colors 128 runs/smj_top_eco_layout.png
-	convert $(ECO)/changes.png -resize 800x -colors 64 runs/smj_top_eco_changes.png

@@ -223,5 +223,5 @@ proc remove_hold_cells {names} {
     }
     return $removed
 }
-puts [format "eco_logic: %d of %d hold cells in %d chains can go, %d chains from ports kept" \
+puts [format "hold_cells: %d of %d hold cells in %d chains can go, %d chains from ports kept" \
     [llength $removable] [dict size $hold_cells] [llength $chains] $port_chains]

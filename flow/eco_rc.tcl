@@ -1,14 +1,14 @@
 # ----------------------------------------------------------------------------
 # eco_rc.tcl  Timing ECO on the parasitics that sign-off extracts
 # ----------------------------------------------------------------------------
-# The third round of the ECO's timing. It is flow/eco.tcl, whose margins,
-# repairs and routing it keeps, with the layout's extraction replaced by
-# OpenROAD's on the stage's DEF (flow/extract_rc.tcl), which gives the same
-# SPEF as sign-off's. The layout's extractor reads about 6% more
-# capacitance, so that on the ECO's first top (run r30) five scan links
-# kept 3.1 ps of hold at FF in the flow and 0.3 to 0.5 ps at sign-off.
-# Coupling counts at its value at both corners (flow/smj_top_eco.cfg.tcl),
-# as sign-off grounds it.
+# The third round of the top's timing ECO. It is flow/eco.tcl, whose
+# margins, repairs and routing it keeps, with the layout's extraction
+# replaced by OpenROAD's on the stage's DEF (flow/extract_rc.tcl), which
+# gives the same SPEF as sign-off's. The layout's extractor reads about 6%
+# more capacitance, so that on one top (run r30) five scan links kept
+# 3.1 ps of hold at FF in the flow and 0.3 to 0.5 ps at sign-off. Coupling
+# counts at its value at both corners (flow/smj_top.cfg.tcl), as sign-off
+# grounds it.
 
 rename extract_parasitics layout_extract_parasitics
 rename write_spef layout_write_spef

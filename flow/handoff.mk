@@ -16,10 +16,10 @@ HANDOFF_TABLE := smj_lane.gds:smj_lane/gds:flow/lane_gds.py \
                  smj_lane.lef:smj_lane/views:flow/lane_views.tcl \
                  smj_lane_all_corners.spef:smj_lane/final:flow/final.tcl \
                  $(foreach name,$(call handoff_made,smj_lane),$(name):smj_lane/handoff:flow/handoff_views.tcl) \
-                 smj_top.gds:smj_top_eco/gds:flow/lane_gds.py \
-                 smj_top.lef:smj_top_eco/views:flow/top_views.tcl \
-                 smj_top_all_corners.spef:smj_top_eco/final:flow/top_final.tcl \
-                 $(foreach name,$(call handoff_made,smj_top),$(name):smj_top_eco/handoff:flow/handoff_views.tcl) \
+                 smj_top.gds:smj_top/gds:flow/lane_gds.py \
+                 smj_top.lef:smj_top/views:flow/top_views.tcl \
+                 smj_top_all_corners.spef:smj_top/final:flow/top_final.tcl \
+                 $(foreach name,$(call handoff_made,smj_top),$(name):smj_top/handoff:flow/handoff_views.tcl) \
                  memories.txt:kit/memories:scripts/memory_list.py \
                  memory_list.py:source:scripts/memory_list.py
 
@@ -30,8 +30,6 @@ HANDOFF_MANIFEST  = python3 scripts/handoff_manifest.py $(foreach entry,$(HANDOF
 # Copies of the flow's views
 # ============================================================================
 # The flow's own GDS, abstracts and parasitics are handed off as they are.
-# Release 1.3 hands off the top of the ECO's database (flow/top_eco.mk),
-# under the level's own name smj_top, with the lane as released.
 # Sign-off uses one set of RC rules for every ASAP7 corner, so one SPEF
 # serves SS, TT and FF, and its name says so.
 # $(call handoff_copy,NAME,SOURCE,PREREQUISITE)
@@ -44,9 +42,9 @@ endef
 $(eval $(call handoff_copy,smj_lane.gds,$(LANE)/final.gds,$(LANE)/final.gds))
 $(eval $(call handoff_copy,smj_lane.lef,$(VIEWS)/smj_lane.lef,$(VIEWS)/smj_lane.lef))
 $(eval $(call handoff_copy,smj_lane_all_corners.spef,$(LANE)/final.spef,$(LANE)/final.odb))
-$(eval $(call handoff_copy,smj_top.gds,$(ECO)/final.gds,$(ECO)/final.gds))
-$(eval $(call handoff_copy,smj_top.lef,$(ECO_HANDOFF)/smj_top.lef,$(ECO_HANDOFF)/smj_top.lef))
-$(eval $(call handoff_copy,smj_top_all_corners.spef,$(ECO)/final.spef,$(ECO)/final.odb))
+$(eval $(call handoff_copy,smj_top.gds,$(TOP)/final.gds,$(TOP)/final.gds))
+$(eval $(call handoff_copy,smj_top.lef,$(TOP_HANDOFF)/smj_top.lef,$(TOP_HANDOFF)/smj_top.lef))
+$(eval $(call handoff_copy,smj_top_all_corners.spef,$(TOP)/final.spef,$(TOP)/final.odb))
 $(eval $(call handoff_copy,memories.txt,$(MEMORY_LIST),$(MEMORY_LIST)))
 $(eval $(call handoff_copy,memory_list.py,scripts/memory_list.py,scripts/memory_list.py))
 
@@ -75,10 +73,9 @@ $(addprefix $(HANDOFF_FOLDER)/,$(call handoff_made,$(1))) &: $(2)/handoff.sum
 	   done ) || { rm -f $(addprefix $(HANDOFF_FOLDER)/,$(call handoff_made,$(1))); exit 1; }
 endef
 
-# The top's timing views are built on the lane's of the same corner, from
-# the ECO's final database.
+# The top's timing views are built on the lane's of the same corner.
 $(eval $(call handoff_level,smj_lane,$(LANE),$(LANE_ENV),$(LANE_FLOW)))
-$(eval $(call handoff_level,smj_top,$(ECO),$(ECO_VIEW_ENV),$(ECO_FLOW) \
+$(eval $(call handoff_level,smj_top,$(TOP),$(TOP_ENV),$(TOP_FLOW) \
   $(foreach corner,ss tt ff,$(HANDOFF_FOLDER)/smj_lane_func_$(corner).lib)))
 
 # ============================================================================

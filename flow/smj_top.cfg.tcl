@@ -244,17 +244,37 @@ set cfg(route_iters)    64
 set cfg(fill_cells)     {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 
 # ============================================================================
+# Hold cells
+# ============================================================================
+# The repair on global routes pads hold to cfg(hold_margin), and most padded
+# endpoints read far more once extracted. On the routed top a chain of hold
+# cells is shortened while its endpoint keeps cfg(hold_keep) of slack at
+# both corners and in both modes, with coupling at its value and at none.
+# That is the ECO's hold margin and 2 ps for the wire and load that a
+# removed cell leaves behind.
+set cfg(eco_hold_names)   {^hold[0-9]+$}
+set cfg(eco_hold_keep)    5.0
+
+# ============================================================================
 # ECO
 # ============================================================================
-# The routed top is repaired where extracted wires leave less than these
-# margins. The flow read the top's hold as flat timing did and 2.3 ps
-# worse than sign-off (run r14), so the top keeps only a little in hand.
-# The margins hold with coupling counted twice for setup and not at all
-# for hold (the crosstalk bound). Flat timing counts the port budgets from
-# the mean arrival of the lanes' registers too, which read the top's
-# output ports 16 to 23 ps worse under the bound than the top alone does
-# (runs r23 and r25), so setup keeps 30 ps.
-set cfg(eco_setup_margin) 30
+# Three rounds repair the routed top where extracted wires leave less than
+# the margins. The first repairs setup and the limits at SS with coupling
+# at twice its value, and hold at FF with coupling at its value. The
+# second, eco_hold, repairs hold at FF with no coupling, the crosstalk
+# bound. The third, eco_rc (flow/eco_rc.tcl), holds the margins on the
+# parasitics that sign-off extracts, with coupling at its value, because
+# the router's extraction reads about 6% more capacitance (run r31).
+# Flat timing counts the port budgets from the mean arrival of the lanes'
+# registers, which read an output port +31.3 ps here and -1.6 ps there
+# with coupling at twice its value (run r29), so setup keeps 45 ps.
+set cfg(eco_setup_margin) 45
 set cfg(eco_hold_margin)  3
-set cfg(eco_coupling)     {ss 2.0 ff 0.0}
-set cfg(eco_passes)       2
+set cfg(eco_passes)       3
+set cfg(eco_coupling)     {ss 2.0 ff 1.0}
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "eco_hold"} {
+    set cfg(eco_coupling) {ss 2.0 ff 0.0}
+}
+if {[info exists ::env(STAGE)] && $::env(STAGE) eq "eco_rc"} {
+    set cfg(eco_coupling) {ss 1.0 ff 1.0}
+}

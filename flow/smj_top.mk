@@ -62,7 +62,8 @@ $(eval $(call top_stage,place,flow/top_place.tcl,$(TOP)/pdn.odb))
 $(eval $(call top_stage,scan_stitch,flow/scan_stitch.tcl,$(TOP)/place.odb))
 $(eval $(call top_stage,detail_place,flow/top_detail_place.tcl,$(TOP)/scan_stitch.odb,tools/repair_options.tcl))
 
-# Clock trees and repair, routing, the ECO and the final database with
+# Clock trees and repair, routing, the hold cells that no analysis needs
+# taken out, three rounds of the timing ECO, and the final database with
 # extraction. Routing and the ECO run the lane's own scripts on the top's
 # settings. The placement areas are dropped between routing and the ECO.
 TOP_TIMING := flow/lane_timing.tcl flow/top_timing.tcl
@@ -70,8 +71,11 @@ TOP_TIMING := flow/lane_timing.tcl flow/top_timing.tcl
 $(eval $(call top_stage,cts,flow/top_cts.tcl,$(TOP)/detail_place.odb,$(TOP_TIMING) tools/tree_options.tcl))
 $(eval $(call top_stage,route,flow/route.tcl,$(TOP)/cts.odb,flow/lane_timing.tcl))
 $(eval $(call top_stage,routed,flow/top_routed.tcl,$(TOP)/route.odb))
-$(eval $(call top_stage,eco,flow/eco.tcl,$(TOP)/routed.odb,tools/repair_options.tcl))
-$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/eco.odb,$(TOP_TIMING) flow/final.tcl))
+$(eval $(call top_stage,prune,flow/top_prune.tcl,$(TOP)/routed.odb,flow/eco_hold_cells.tcl))
+$(eval $(call top_stage,eco,flow/eco.tcl,$(TOP)/prune.odb,tools/repair_options.tcl))
+$(eval $(call top_stage,eco_hold,flow/eco.tcl,$(TOP)/eco.odb,tools/repair_options.tcl))
+$(eval $(call top_stage,eco_rc,flow/eco_rc.tcl,$(TOP)/eco_hold.odb,flow/eco.tcl flow/extract_rc.tcl tools/repair_options.tcl))
+$(eval $(call top_stage,final,flow/top_final.tcl,$(TOP)/eco_rc.odb,$(TOP_TIMING) flow/final.tcl))
 
 # ============================================================================
 # Top: timing by clock and picture
