@@ -55,14 +55,14 @@ lib  = { slow = "$lane_slow", typical = "$lane_typical", fast = "$lane_fast" }
 # The scan ports in func and every port in shift have budgets of the
 # project's own: the outside takes 60% of the period of the port's clock.
 [[timing.port]]
-name      = "scan_in*"
-modes     = ["func"]
-input_ns  = [0.0, 0.6]
+name       = "scan_in*"
+modes      = ["func"]
+input_pct  = [0, 60]
 
 [[timing.port]]
-name      = "scan_out*"
-modes     = ["func"]
-output_ns = [0.0, 0.6]
+name       = "scan_out*"
+modes      = ["func"]
+output_pct = [0, 60]
 
 [[timing.port]]
 name      = "*"
@@ -81,7 +81,7 @@ output_ns = [0.0, 6.0]
 scheme = "reset"
 from   = ["core_rst_n", "fab_rst_n", "reg_rst_n", "por_n"]
 modes  = ["func"]
-reason = "every reset pin enters a two-flop synchronizer on its own clock, for assertion and release"
+reason = "every reset pin enters a two-flop synchronizer on its own clock, for assertion and release, and reg_rst_n a second one on core_clk for the power-up detection"
 
 [[crossing]]
 scheme = "synchroniser"

@@ -15,7 +15,14 @@ gds   = "build/smj_top/final.gds"
 [[allow]]
 what   = "constant_output"
 names  = ["rr_req_beats[3]", "rr_req_beats[4]", "rr_req_beats[5]", "rr_req_beats[6]"]
-reason = "a read request asks for at most the 4 beats of a lane's response buffer, so bits 6:3 of the 1 to 64 beat field stay 0"
+reason = "a read request asks for at most the 5 beats of a lane's response buffer, so bits 6:3 of the 1 to 64 beat field stay 0"
+
+# ============================================================================
+# Goals of the project
+# ============================================================================
+[[goal]]
+figure = "bench_old_stream_per_cycle"
+min    = 1.0
 
 # ============================================================================
 # Extra runs
