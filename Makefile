@@ -209,8 +209,10 @@ test:
 test-model:
 	python3 -m pytest model -q
 
+# The sign-off command's bench check runs design.json's runs only, so the
+# runs that stand in its extra benches are judged here as well.
 test-xcheck:
-	tools/sim_xcheck.sh
+	tools/sim_xcheck.sh rtl/smj_top.f pairloop resets por abort_por abort_wrap
 
 # Coverage and mutants run at the top, whose bench and draw cover the
 # lanes' modules too. Mutants take the longest, so they get more cores

@@ -31,7 +31,7 @@ tb/smj_tb_pkg.sv              Register offsets, engine sizes, case file fields a
                               agents' random number generator
 tb/smj_tuple_source.sv        Ingest source of section 4, with random valid gaps
 tb/smj_fabric_model.sv        Memory fabric of section 6, with random readiness, read
-                              latency and gaps
+                              latency and gaps, or a fixed read latency
 tb/smj_pair_sink.sv           Result port ready, random in some runs and held low in one
 tb/smj_csr_host.sv            Register port host of section 7
 tb/smj_scoreboard.sv          Run writes and result pairs against the model
@@ -136,6 +136,18 @@ open_groups        528      16     0      Runs of 129 tuples and three one-tuple
 tail_reuse         2456     12     0      Runs of 102, 256 and 256 random tuples per lane, after
                                           which a list tail of lane 3's merge cell 7 still names
                                           entry 20 when the other list reuses it
+sustained          16384    64     0      4,096 full R beats of random keys, 16 full runs per lane,
+                                          with the ingest window on beats 512 to 4,095
+abort_first        160      8      400    20 full R beats, then 20 full S beats, keys 0 to 15 and
+                                          record IDs 0xA1xxxxxx
+abort_next         160      8      412    As abort_first with other keys and record IDs
+                                          0xA2xxxxxx, so that no pair of one job can pass for a
+                                          pair of the other
+stagger_29         1088     8      4      The stream case with one lane's S run at a time, 500
+                                          cycles after the R runs. Lane k's run is closed by an
+                                          empty R beat 29 x k beats after lane 0's
+stagger_41         1088     8      4      As stagger_29, 41 x k beats apart
+stagger_53         1088     8      4      As stagger_29, 53 x k beats apart
 =================  =======  =====  =====  ===========================================================
 
 3. Checks
@@ -198,8 +210,13 @@ accepted.
 
 The fabric model holds every read beat that it has accepted until the design
 takes it. In normal runs it returns the first beat of each request within 12
-cycles. In test=stale it holds the responses owed to an aborted job until the
-next job's first read request, so that they arrive after that request.
+cycles, and it returns a beat early when a later request needs the port to
+meet that bound. In test=stale it holds the responses owed to an aborted job
+until the next job's first read request, so that they arrive after that
+request. With a fixed latency it returns the first beat of each request
+exactly that many cycles after accepting it, or later if the beats of earlier
+requests still hold the port, and never early. A beat is counted for the job
+that issued its request, whatever its tag.
 
 4. Runs
 =======
@@ -208,31 +225,36 @@ The runs are listed below with the behavior of the outside ports. "Ready"
 means every outside port always ready, and a percentage is the share of cycles
 in which a ready is high.
 
-==============  ===============================  =======================================  ==========================
-Run             Jobs                             Ports                                    Covers
-==============  ===============================  =======================================  ==========================
-test=workload   workload                         Ready, read latency 12                   R1, R2, S6, figures
-test=pairloop   pairloop                         Ready, read latency 4                    Pair loop figure
-test=stalls     mixed_unsigned, mixed_signed     Valid gaps 30% and 10%, ready 60% and    R1, R2, R5
-                                                 35%, read latency 1 to 12 with gaps
-test=groups     tail_reuse, groups, open_groups  Ready, read latency 1 to 3               R3, merge cell 7
-test=ranges     ranges                           Ready 90%, read latency 1 to 12          R4
-test=partial    partial_sides, partial_edges,    Valid gaps 20%, ready 80%                R5, S5
-                single, empty
-test=formats    the four format_* cases          Ready, read latency 1 to 6               Key formats
-test=overflow   overflow_fill, overflow_last,    Ready 90%                                R8, S4, bitmap bank 3
-                late_runs
-test=resets     mixed_unsigned, groups,          Ready 80%                                R6, R9, S1, S3
-                single, mixed_signed,
-                partial_edges
-test=stale      stale_long, stale_short, twice,  Ready, read latency 12, stale responses  R7, S2, stream figure
-                stream                           held back
-test=csr        config, single                   Ready 90%                                Register port
-test=backlog    sorted, backlog_deep,            Ready, read latency 1 to 12, pair_ready  R5, full sorters
-                backlog_front                    held low in the backlog jobs
-test=por        single, single, mixed_signed,    Ready 80%, read latency 1 to 12, all     ``por_n`` alone
-                single                           ready around the mid-job release
-==============  ===============================  =======================================  ==========================
+===============  ===============================  =======================================  ==========================
+Run              Jobs                             Ports                                    Covers
+===============  ===============================  =======================================  ==========================
+test=workload    workload                         Ready, read latency 12                   R1, R2, S6, figures
+test=pairloop    pairloop                         Ready, read latency 4                    Pair loop figure
+test=stalls      mixed_unsigned, mixed_signed     Valid gaps 30% and 10%, ready 60% and    R1, R2, R5
+                                                  35%, read latency 1 to 12 with gaps
+test=groups      tail_reuse, groups, open_groups  Ready, read latency 1 to 3               R3, merge cell 7
+test=ranges      ranges                           Ready 90%, read latency 1 to 12          R4
+test=partial     partial_sides, partial_edges,    Valid gaps 20%, ready 80%                R5, S5
+                 single, empty
+test=formats     the four format_* cases          Ready, read latency 1 to 6               Key formats
+test=overflow    overflow_fill, overflow_last,    Ready 90%                                R8, S4, bitmap bank 3
+                 late_runs
+test=resets      mixed_unsigned, groups,          Ready 80%                                R6, R9, S1, S3
+                 single, mixed_signed,
+                 partial_edges
+test=stale       stale_long, stale_short, twice,  Ready, read latency 12, stale responses  R7, S2, stream figure
+                 stream                           held back
+test=csr         config, single                   Ready 90%                                Register port
+test=backlog     sustained, sorted,               Ready, read latency 1 to 12, pair_ready  R5, full sorters,
+                 backlog_deep, backlog_front      held low in the backlog jobs             sustained ingest figure
+test=por         single, single, mixed_signed,    Ready 80%, read latency 1 to 12, all     ``por_n`` alone
+                 single                           ready around the mid-job release
+test=abort_por   abort_first, abort_next          Ready, read latency fixed at 1,500       R7 with ``por_n``
+test=abort_wrap  abort_first, 15 x empty,         Ready, read latency fixed at 12,000 for  R7 with a job number
+                 abort_next                       the aborted job, then 12                 that comes round
+test=stagger     stagger_29, stagger_41,          Ready, read latency fixed at 12          Staggered stream figure
+                 stagger_53                                                                (listed miss)
+===============  ===============================  =======================================  ==========================
 
 test=overflow also runs late_runs, which joins runs in the last column bank of
 the completion bitmap (runs 192 to 255). A bit that is not written back there
@@ -287,10 +309,43 @@ exact result and JOB reading 0, and the next job must again be number 1. From
 the pulse to the job's end the fabric model takes read tags of the old and of
 the cleared job number as the job's own.
 
+test=abort_por aborts abort_first with ``por_n`` and ``core_rst_n`` low
+together for 8 ``core_clk`` cycles, as soon as three of its read requests are
+owed, and leaves ``reg_rst_n`` and ``fab_rst_n`` high. The fabric answers every
+request 1,500 cycles after accepting it. The cleared job counter gives the next
+job number 1 again, so the aborted job's beats arrive during that job with its
+own tags. JOB must read 0 after the reset, and abort_next, started with the
+same RUN_BASE, must deliver exactly its own pairs and end. Release 1.3's RTL
+takes the stale beats as abort_next's data and delivers pairs whose R tuple
+abort_next never placed, such as s 0xA2C05825 with r 0xA1681B49.
+
+test=abort_wrap aborts abort_first in the same way with ``core_rst_n`` alone,
+with the fabric answering its requests 12,000 cycles after accepting them.
+Fifteen empty jobs follow at a read latency of 12, so that abort_next runs
+under the aborted job's number while its beats are still owed. It must
+deliver exactly its own pairs and end. Release 1.3's RTL takes the stale beats
+here as well.
+
+Both abort runs fail unless some of the aborted job's beats reach the engine
+during the next job. Each waits after the reset until STATUS shows ABORTED
+without BUSY before the next START, because the port ignores a START while
+its snapshot still shows the aborted job busy.
+
+test=stagger runs the three stagger cases and prints the slowest lane's
+stream rate of each. The S runs commit 29, 41 or 53 cycles apart per lane,
+and every lane's fetches stay about that far apart. A lane that opens a fetch
+takes the shared response port for up to five beats while the others stream
+(doc/design_review.rst, E2). The fabric takes the full 12 cycles here, because
+the early return of normal runs gives a streaming lane slack that a fabric at
+the bound does not have. With early return the three cases read 1.008, 1.005
+and 1.005 on both RTLs.
+
 design.json lists twelve runs, the most that the sign-off command takes, so
-test=por stands in signoff/smj_top.toml as an extra bench of the same
-testbench. The sign-off command then counts it in coverage and mutants, but
-not in its bench and gate-level checks.
+test=por, test=abort_por and test=abort_wrap stand in signoff/smj_top.toml as
+extra benches of the same testbench. The sign-off command then counts them in
+coverage and mutants, but not in its bench and gate-level checks. test=stagger
+fails on the RTL and on release 1.3's alike and is a listed miss, so it is in
+neither list and runs only by hand.
 
 test=csr reads every register at its reset value, checks the write masks of
 CTRL and RUN_BASE, the ignored address bits 1:0, addresses without a register
@@ -305,7 +360,14 @@ cycles after the START's ``csr_ack`` and then until START_PENDING clears. A
 START that is no longer pending has been answered and its job has begun, so
 every read with START_PENDING clear must show BUSY set and DONE clear.
 
-test=backlog first runs the sorted case with every port ready. Because the
+test=backlog first runs the sustained case, right after power-up and with
+every port ready. Four lanes that take a tuple in every cycle fill the run
+write port exactly, so once the sorters' buffers are full a lost write cycle
+stalls ingest. The run fails when ingest over beats 512 to 4,095 falls below
+4.0 tuples a cycle, or when the run write port is idle in any cycle of that
+window.
+
+test=backlog then runs the sorted case with every port ready. Because the
 first half of each merge stage drains before the sparse second half has
 arrived, the last stages of the ascending lanes receive tuples of the second
 half with the first half empty.
@@ -325,30 +387,44 @@ never stalls, so that the backlog is always built.
 The runs print the figures listed below as ``FIGURE name value`` lines. A run
 fails when a figure misses its bound.
 
-================================  ==========  ======================================================  ============
-Figure                            Run         Definition                                              Bound
-================================  ==========  ======================================================  ============
-``ingest_peak_per_cycle``         workload    Most tuples accepted in any 64 cycles, divided by 64    at least 4.0
-``result_peak_per_cycle``         workload    Most pairs delivered in any 64 cycles, divided by 64    at least 4.0
-``ingest_sustained_per_cycle``    workload    Tuples of beats 256 to 767 (the second and third R      at least 4.0
-                                              run of every lane) divided by the cycles from the
-                                              transfer of beat 256 to that of beat 767
-``result_sustained_per_cycle``    workload    Pairs delivered between the cycle at which one eighth   at least 4.0
-                                              of the job's pairs have left and the cycle at which
-                                              seven eighths have, divided by the cycles between
-``pair_issue_cycles``             pairloop    LOOP_MAX after the job                                  at most 7
-``old_stream_per_cycle``          stale       Tuples (four a beat) returned on the run read port to   none in the
-                                              each lane over its fetches of the stream job, from a    bench. At
-                                              fetch's first response beat to its run's last beat,     least 1.0 in
-                                              divided by those cycles, the lowest of the four lanes   the ECO's
-                                                                                                      sign-off
-================================  ==========  ======================================================  ============
+====================================  ==========  ======================================================  ============
+Figure                                Run         Definition                                              Bound
+====================================  ==========  ======================================================  ============
+``ingest_peak_per_cycle``             workload    Most tuples accepted in any 64 cycles, divided by 64    at least 4.0
+``result_peak_per_cycle``             workload    Most pairs delivered in any 64 cycles, divided by 64    at least 4.0
+``ingest_sustained_per_cycle``        backlog     Tuples of beats 512 to 4,095 of the sustained job       at least 4.0
+                                                  (the third to the sixteenth run of every lane)
+                                                  divided by the cycles from the transfer of beat 512
+                                                  to that of beat 4,095. The run write port must take
+                                                  a beat in every one of those cycles
+``result_sustained_per_cycle``        workload    Pairs delivered between the cycle at which one eighth   at least 4.0
+                                                  of the job's pairs have left and the cycle at which
+                                                  seven eighths have, divided by the cycles between
+``pair_issue_cycles``                 pairloop    LOOP_MAX after the job                                  at most 7
+``old_stream_per_cycle``              stale       Tuples (four a beat) returned on the run read port to   none in the
+                                                  each lane over its fetches of the stream job, from a    bench. At
+                                                  fetch's first response beat to its run's last beat,     least 1.0 in
+                                                  divided by those cycles, the lowest of the four lanes   the ECO's
+                                                                                                          sign-off
+``old_stream_staggered_per_cycle``    stagger     As ``old_stream_per_cycle`` for each stagger case       at least 1.0
+                                                  at a fixed read latency of 12, the lowest of the
+                                                  three
+====================================  ==========  ======================================================  ============
 
-The ingest window starts after each lane's first full run, when the sorters'
-buffers are full, and the R runs commit no pair, so ingest never waits on the
-join. The result window lies inside the four lanes' joins of one S run against
-one R run each, where every lane emits groups of 8 against 8, the size of the
-group buffer.
+The ingest window starts with each lane's third run, when the sorters'
+buffers are full, and the job has one side, so ingest never waits on the
+join. It covers 14 runs a lane in 3,584 cycles, so one idle write cycle in
+257 reads 3.990 (release 1.3's RTL, with 14 idle write cycles in the window).
+Beats 256 to 767 of the workload are too few for that, and release 1.3's RTL
+still reads 4.000 over them.
+
+The result window lies inside the four lanes' joins of one S run against one
+R run each, where every lane emits groups of 8 against 8, the size of the
+group buffer. It is 1,536 cycles long, so one lost cycle in 257 would read
+3.984. It cannot span consecutive fresh runs, because every further S run of
+a lane costs a pair trip and a fetch. A trial workload of three S runs a lane,
+which is not among the cases, read 3.870 on both RTLs, so the figure is kept
+inside one run pair.
 
 In the pairloop job lane 0 holds one R run of four tuples, closed by an empty S
 beat. The S run follows 400 cycles later, so every pair request of the job meets
@@ -372,7 +448,7 @@ R3       The group rate check of test=groups
 R4       The ranges case of test=ranges
 R5       Valid gaps, side changes and partial runs in test=stalls and test=partial
 R6       Steps 1 to 6 of test=resets
-R7       test=stale
+R7       test=stale, test=abort_por and test=abort_wrap
 R8       test=overflow
 R9       The reset check in every run, and test=resets
 S1       Steps 4 to 6 of test=resets, and the mid-job configuration writes of
@@ -381,7 +457,8 @@ S2       test=stale, first round
 S3       The reset check in every run
 S4       overflow_fill in test=overflow
 S5       partial_sides and partial_edges in test=partial
-S6       The sustained figures of test=workload
+S6       The sustained ingest figure of test=backlog and the sustained result
+         figure of test=workload
 =======  =========================================================================
 
 7. Four-state check
@@ -492,6 +569,12 @@ final netlists                                                      of the relea
 ``old_stream_per_cycle``       test=stale, sign-off bench and its   1.016 on the ECO's RTL and final        Met on the ECO's top
                                gate-level runs                      netlist from four starts (goal 1.0);
                                                                     0.842 on release 1.2's, r32
+Sustained ingest               test=backlog, sign-off bench         4.000 at RTL, with the run write port   Met at RTL
+                                                                    busy in 3,584 of 3,584 cycles. 3.990
+                                                                    on release 1.3's RTL, busy in 3,579
+                                                                    of 3,593. No run of record yet
+Older-run stream with          test=stagger, by hand                0.970, 0.966 and 0.966 (figure 0.966)   Listed miss (E2)
+staggered fetches                                                   at RTL and on release 1.3's RTL
 ``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
                                second round                         final netlists, r32
 ``fab_rst_n`` alone            test=resets step 7                   As above                                Met
@@ -500,6 +583,12 @@ final netlists                                                      of the relea
                                                                     job tag (r15). Passes at RTL in the
                                                                     sign-off coverage and mutants runs,
                                                                     r32; not run on the netlists
+``por_n`` and ``core_rst_n``   test=abort_por, sign-off coverage    Pass at RTL, 15 stale beats taken.      Met at RTL
+together, reads owed           and mutants runs                     Release 1.3's RTL delivers pairs of
+                                                                    the aborted job's tuples
+``core_rst_n`` alone, reads    test=abort_wrap, sign-off coverage   As above                                Met at RTL
+owed as the job number comes   and mutants runs
+round
 Sustained workload for power   test=workload, taken by the sign-    Top 130.4 mW at TT (ECO's and           Met (*estimate*)
                                off command's power check            released), each lane 24.0 mW, r32
 Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of branches   Met
@@ -583,7 +672,10 @@ entry 20.
 ``old_stream_per_cycle`` is taken at the run read port, so it cannot see a
 lane that lost cycles to another lane's fetch while its beats still arrived
 in time. Opening every lane's fetch together, the stream job does not show
-the shared-port limit of doc/design_review.rst, E2.
+the shared-port limit of doc/design_review.rst, E2. test=stagger shows it
+with fetches opened 29 to 53 cycles apart at a fixed latency of 12, where the
+slowest lane streams at 0.966, and stays a listed miss until the response
+port is shared differently.
 
 Each single reset is asserted in the middle of a job with traffic on the
 ports, and every port of its domain is driven from the first cycle after the

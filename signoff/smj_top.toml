@@ -28,11 +28,28 @@ min    = 1.0
 # Extra runs
 # ============================================================================
 # design.json holds twelve runs of the bench, the most it may list. The
-# power-on reset run is the same bench with a plusarg of its own.
+# power-on reset run and the two aborts with read beats still owed are the
+# same bench with a plusarg of their own.
 [[extra_bench]]
 top       = "smj_tb"
 files     = ["tb/smj_tb_pkg.sv", "tb/smj_fabric_model.sv", "tb/smj_tuple_source.sv", "tb/smj_pair_sink.sv",
              "tb/smj_csr_host.sv", "tb/smj_neighbor_bus.sv", "tb/smj_port_monitor.sv", "tb/smj_scoreboard.sv",
              "tb/smj_tb.sv"]
 plusargs  = ["+test=por"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top       = "smj_tb"
+files     = ["tb/smj_tb_pkg.sv", "tb/smj_fabric_model.sv", "tb/smj_tuple_source.sv", "tb/smj_pair_sink.sv",
+             "tb/smj_csr_host.sv", "tb/smj_neighbor_bus.sv", "tb/smj_port_monitor.sv", "tb/smj_scoreboard.sv",
+             "tb/smj_tb.sv"]
+plusargs  = ["+test=abort_por"]
+timescale = "1ns/1ps"
+
+[[extra_bench]]
+top       = "smj_tb"
+files     = ["tb/smj_tb_pkg.sv", "tb/smj_fabric_model.sv", "tb/smj_tuple_source.sv", "tb/smj_pair_sink.sv",
+             "tb/smj_csr_host.sv", "tb/smj_neighbor_bus.sv", "tb/smj_port_monitor.sv", "tb/smj_scoreboard.sv",
+             "tb/smj_tb.sv"]
+plusargs  = ["+test=abort_wrap"]
 timescale = "1ns/1ps"

@@ -34,6 +34,7 @@ module smj_fabric_model
     int          request_ready_percent;
     int          latency_min;
     int          latency_max;
+    int          fixed_latency;
     int          gap_percent;
     bit          hold_stale;
     logic [3:0]  job_number;
@@ -53,6 +54,8 @@ module smj_fabric_model
         bit           first;
         bit           held;
         bit           run_end;
+        bit           fixed;
+        int           epoch;
         longint       earliest;
         longint       deadline;
     } response_t;
@@ -67,6 +70,7 @@ module smj_fabric_model
     int           errors;
     int           requests;
     int           stale_after_request;
+    int           stale_taken;
     bit           stale_waiting;
     bit           reset_seen;
     int           write_beats;
@@ -93,6 +97,7 @@ module smj_fabric_model
         request_ready_percent = 100;
         latency_min           = 1;
         latency_max           = 1;
+        fixed_latency         = 0;
         gap_percent           = 0;
         hold_stale            = 1'b0;
         job_number            = '0;
@@ -104,6 +109,7 @@ module smj_fabric_model
         errors                = 0;
         requests              = 0;
         stale_after_request   = 0;
+        stale_taken           = 0;
         stale_waiting         = 1'b0;
         reset_seen            = 1'b0;
         write_beats           = 0;
@@ -129,10 +135,12 @@ module smj_fabric_model
 
     // A new job: reads may only touch beats that this job wrote
     task automatic begin_job(logic [3:0] number);
-        job_number = number;
-        renumbered = 1'b0;
-        epoch      = epoch + 1;
-        requests   = 0;
+        job_number          = number;
+        renumbered          = 1'b0;
+        epoch               = epoch + 1;
+        requests            = 0;
+        stale_taken         = 0;
+        stale_after_request = 0;
         for (int lane = 0; lane < LANES; lane++) begin
             outstanding[lane] = 0;
         end
@@ -149,6 +157,18 @@ module smj_fabric_model
 
     function automatic bit own_job(logic [3:0] number);
         return number == job_number || (renumbered && number == job_earlier);
+    endfunction
+
+    // Requests of the running job whose first beat has not been taken
+    function automatic int unanswered();
+        int count;
+        count = 0;
+        foreach (queue[i]) begin
+            if (queue[i].first && queue[i].epoch == epoch) begin
+                count = count + 1;
+            end
+        end
+        return count;
     endfunction
 
     function automatic void fail(string text);
@@ -190,13 +210,17 @@ module smj_fabric_model
         return 4.0 * real'(fetch_beats[lane]) / real'(fetch_cycles[lane]);
     endfunction
 
-    // Slack of the queue's most urgent request if the next beat is delayed
+    // Slack of the queue's most urgent request if the next beat is delayed.
+    // A beat of fixed latency keeps its own time, so the scan ends there.
     function automatic longint slack();
         longint best;
         int     ahead;
         best  = 1 << 30;
         ahead = 0;
         foreach (queue[i]) begin
+            if (queue[i].fixed) begin
+                break;
+            end
             if (queue[i].first && !queue[i].held) begin
                 if (queue[i].deadline - cycle - ahead < best) begin
                     best = queue[i].deadline - cycle - ahead;
@@ -216,6 +240,7 @@ module smj_fabric_model
         int          lane;
         int          latency;
         bit          send;
+        bit          current;
 
         cycle        = cycle + 1;
         random_state = next_random(random_state);
@@ -245,16 +270,22 @@ module smj_fabric_model
             stale_waiting = (queue.size() > 0);
         end
 
-        // Read response transfer
+        // Read response transfer. A beat owed to an earlier job may carry the
+        // running job's tag, after a power-on reset or once the job number
+        // comes round, so the beat's own job decides.
         if (rr_rsp_valid && rr_rsp_ready) begin
-            lane = int'(rr_rsp_tag[1:0]);
-            if (own_job(rr_rsp_tag[5:2]) && outstanding[lane] > 0) begin
+            lane    = int'(rr_rsp_tag[1:0]);
+            current = own_job(rr_rsp_tag[5:2]) && queue[0].epoch == epoch;
+            if (current && outstanding[lane] > 0) begin
                 outstanding[lane] = outstanding[lane] - 1;
             end
-            if (stale_waiting && requests > 0 && !own_job(rr_rsp_tag[5:2])) begin
-                stale_after_request = stale_after_request + 1;
+            if (queue[0].epoch != epoch) begin
+                stale_taken = stale_taken + 1;
+                if (requests > 0) begin
+                    stale_after_request = stale_after_request + 1;
+                end
             end
-            if (own_job(rr_rsp_tag[5:2])) begin
+            if (current) begin
                 stream_beat(lane, queue[0].run_end);
             end
             read_beats = read_beats + 1;
@@ -293,8 +324,10 @@ module smj_fabric_model
                 item.last     = (beat == int'(rr_req_beats) - 1);
                 item.first    = (beat == 0);
                 item.held     = 1'b0;
-                item.earliest = cycle + latency;
-                item.deadline = cycle + READ_LATENCY_MAX;
+                item.fixed    = (fixed_latency > 0);
+                item.epoch    = epoch;
+                item.earliest = cycle + (item.fixed ? fixed_latency : latency);
+                item.deadline = item.fixed ? item.earliest : cycle + READ_LATENCY_MAX;
                 queue.push_back(item);
             end
             if (stale_waiting) begin
@@ -309,7 +342,9 @@ module smj_fabric_model
         if (!(rr_rsp_valid && !rr_rsp_ready)) begin
             send = 1'b0;
             if (queue.size() > 0 && !queue[0].held) begin
-                if (slack() <= 1) begin
+                if (queue[0].fixed) begin
+                    send = !queue[0].first || queue[0].earliest <= cycle;
+                end else if (slack() <= 1) begin
                     send = 1'b1;
                 end else if (!queue[0].first || queue[0].earliest <= cycle) begin
                     send = !chance(random_state, gap_percent);

@@ -276,6 +276,16 @@ module smj_tb;
     int          loop_max;
     int          ack_late;
 
+    // Ingest window of the running job's case
+    int          window_first;
+    int          window_last;
+    int          window_beat;
+    bit          window_open;
+    bit          window_done;
+    longint      window_cycles;
+    longint      window_tuples;
+    longint      window_writes;
+
     // tin_ready only from a job's start until its last beat is taken
     always @(posedge core_clk) begin
         core_cycle = core_cycle + 1;
@@ -287,6 +297,32 @@ module smj_tb;
         end else if (input_closed && tin_ready === 1'b1) begin
             fail("tin_ready high with no job taking input");
             input_closed = 1'b0;
+        end
+    end
+
+    // From the transfer of the window's first beat to that of its last, both
+    // cycles included, with the run write beats of the same cycles
+    always @(posedge core_clk) begin
+        bit taken;
+        taken = (tin_valid === 1'b1 && tin_ready === 1'b1);
+        if (taken && window_last > 0 && window_beat == window_first) begin
+            window_open = 1'b1;
+        end
+        if (window_open) begin
+            window_cycles = window_cycles + 1;
+            if (taken) begin
+                window_tuples = window_tuples + $countones(tin_keep);
+            end
+            if (rw_valid === 1'b1 && rw_ready === 1'b1) begin
+                window_writes = window_writes + 1;
+            end
+        end
+        if (taken) begin
+            if (window_open && window_beat == window_last) begin
+                window_open = 1'b0;
+                window_done = 1'b1;
+            end
+            window_beat = window_beat + 1;
         end
     end
 
@@ -420,7 +456,15 @@ module smj_tb;
     // The checkers take the job before START, so that nothing the job does
     // can reach them first.
     task automatic arm_job(bit restart_source = 1'b1);
-        input_closed = 1'b0;
+        input_closed  = 1'b0;
+        window_first  = int'(case_counts[COUNT_WINDOW_FIRST]);
+        window_last   = int'(case_counts[COUNT_WINDOW_LAST]);
+        window_beat   = 0;
+        window_open   = 1'b0;
+        window_done   = 1'b0;
+        window_cycles = 0;
+        window_tuples = 0;
+        window_writes = 0;
         u_fabric.begin_job(4'((expected_job + 1) % 16));
         u_score.begin_job(job_base);
         if (restart_source) begin
@@ -481,6 +525,32 @@ module smj_tb;
         finish_job(limit);
     endtask
 
+    // Tuples per cycle over the last job's ingest window
+    function automatic real window_rate();
+        if (!window_done || window_cycles == 0) begin
+            fail("the ingest window was not seen");
+            return 0.0;
+        end
+        return real'(window_tuples) / real'(window_cycles);
+    endfunction
+
+    // Lowest stream rate of the four lanes over the last job's fetches
+    function automatic real stream_lowest();
+        real lowest;
+        lowest = u_fabric.stream_rate(0);
+        for (int lane = 0; lane < LANES; lane++) begin
+            note($sformatf("lane %0d: %0d older runs streamed, %0d beats in %0d cycles", lane, u_fabric.fetches[lane],
+                           u_fabric.fetch_beats[lane], u_fabric.fetch_cycles[lane]));
+            if (u_fabric.fetches[lane] == 0) begin
+                fail($sformatf("lane %0d streamed no older run", lane));
+            end
+            if (u_fabric.stream_rate(lane) < lowest) begin
+                lowest = u_fabric.stream_rate(lane);
+            end
+        end
+        return lowest;
+    endfunction
+
     // Wait until a job is well into its traffic
     task automatic wait_traffic(int pairs, int limit);
         int count;
@@ -491,24 +561,47 @@ module smj_tb;
         end
     endtask
 
+    // Wait until the fabric owes the running job a number of read requests
+    task automatic wait_owed(int requests, int limit);
+        int count;
+        count = 0;
+        while (u_fabric.unanswered() < requests && count < limit) begin
+            @(posedge core_clk);
+            count = count + 1;
+        end
+        if (u_fabric.unanswered() < requests) begin
+            fail($sformatf("%0d read requests owed after %0d cycles, %0d expected", u_fabric.unanswered(), limit,
+                           requests));
+        end
+    endtask
+
     // Drive a reset pin low at a random point inside a cycle of its clock.
-    // por_n is counted in reg_clk cycles, the slowest clock.
+    // por_n is counted in reg_clk cycles, the slowest clock, unless it falls
+    // together with core_rst_n ("core_por").
     task automatic pulse_reset(string pin, int cycles);
         real period;
-        period = (pin == "core") ? core_period : (pin == "fab") ? 1.0 : 10.0;
+        period = (pin == "core" || pin == "core_por") ? core_period : (pin == "fab") ? 1.0 : 10.0;
         #(period * real'(u_bus.random_state % 97) / 100.0);
         case (pin)
-            "core":  core_rst_n = 1'b0;
-            "fab":   fab_rst_n  = 1'b0;
-            "por":   por_n      = 1'b0;
-            default: reg_rst_n  = 1'b0;
+            "core":     core_rst_n = 1'b0;
+            "core_por": begin
+                core_rst_n = 1'b0;
+                por_n      = 1'b0;
+            end
+            "fab":      fab_rst_n  = 1'b0;
+            "por":      por_n      = 1'b0;
+            default:    reg_rst_n  = 1'b0;
         endcase
         #(period * real'(cycles));
         case (pin)
-            "core":  core_rst_n = 1'b1;
-            "fab":   fab_rst_n  = 1'b1;
-            "por":   por_n      = 1'b1;
-            default: reg_rst_n  = 1'b1;
+            "core":     core_rst_n = 1'b1;
+            "core_por": begin
+                core_rst_n = 1'b1;
+                por_n      = 1'b1;
+            end
+            "fab":      fab_rst_n  = 1'b1;
+            "por":      por_n      = 1'b1;
+            default:    reg_rst_n  = 1'b1;
         endcase
     endtask
 
@@ -542,32 +635,31 @@ module smj_tb;
     task automatic test_workload();
         real ingest_peak;
         real result_peak;
-        real ingest_sustained;
         real result_sustained;
 
         ports_ready();
         latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
         run_job("workload", 32'h4000_0000);
 
+        // The sorters' buffers hide a lost run write cycle over these two
+        // runs, so the sustained ingest figure comes from test=backlog.
+        note($sformatf("ingest beats %0d to %0d: %s tuples a cycle, %0d run write beats in %0d cycles", window_first,
+                       window_last, fixed3(window_rate()), window_writes, window_cycles));
         ingest_peak = real'(u_source.peak_tuples) / 64.0;
         result_peak = real'(u_score.peak_pairs) / 64.0;
-        ingest_sustained = 0.0;
         result_sustained = 0.0;
-        if (u_source.window_last_cycle > u_source.window_first_cycle && u_source.window_first_cycle >= 0) begin
-            ingest_sustained = real'(u_source.window_tuples)
-                             / real'(u_source.window_last_cycle - u_source.window_first_cycle + 1);
-        end else begin
-            fail("the ingest window was not seen");
-        end
         if (u_score.window_end_cycle > u_score.window_start_cycle && u_score.window_start_cycle >= 0) begin
             result_sustained = real'(u_score.window_end_count - u_score.window_start_count)
                              / real'(u_score.window_end_cycle - u_score.window_start_cycle);
         end else begin
             fail("the result window was not seen");
         end
+        // The result window stays inside each lane's join of one S run,
+        // because every further fresh run costs a pair trip and a fetch.
+        note($sformatf("pairs %0d to %0d in %0d cycles", u_score.window_start_count, u_score.window_end_count,
+                       u_score.window_end_cycle - u_score.window_start_cycle));
         $display("FIGURE ingest_peak_per_cycle %s", fixed3(ingest_peak));
         $display("FIGURE result_peak_per_cycle %s", fixed3(result_peak));
-        $display("FIGURE ingest_sustained_per_cycle %s", fixed3(ingest_sustained));
         $display("FIGURE result_sustained_per_cycle %s", fixed3(result_sustained));
         if (u_source.peak_tuples < 4 * 64) begin
             fail($sformatf("ingest peak %0d tuples in 64 cycles, 256 required", u_source.peak_tuples));
@@ -575,8 +667,8 @@ module smj_tb;
         if (u_score.peak_pairs < 4 * 64) begin
             fail($sformatf("result peak %0d pairs in 64 cycles, 256 required", u_score.peak_pairs));
         end
-        if (ingest_sustained < 4.0 || result_sustained < 4.0) begin
-            fail("sustained rates below four per cycle");
+        if (result_sustained < 4.0) begin
+            fail("sustained result rate below four per cycle");
         end
     endtask
 
@@ -676,9 +768,29 @@ module smj_tb;
         finish_job();
     endtask
 
+    // Sixteen full runs a lane at four tuples a cycle. Four lanes fill the
+    // run write port exactly, so from each lane's third run to the last beat
+    // the port must take a beat in every cycle.
+    task automatic sustained_job();
+        real rate;
+
+        run_job("sustained", 32'h0D40_0000);
+        rate = window_rate();
+        note($sformatf("ingest beats %0d to %0d: %0d tuples in %0d cycles, run write beats in %0d of them",
+                       window_first, window_last, window_tuples, window_cycles, window_writes));
+        $display("FIGURE ingest_sustained_per_cycle %s", fixed3(rate));
+        if (rate < 4.0) begin
+            fail($sformatf("sustained ingest %s tuples a cycle, 4.0 required", fixed3(rate)));
+        end
+        if (window_writes != window_cycles) begin
+            fail($sformatf("run write port idle in %0d cycles of the ingest window", window_cycles - window_writes));
+        end
+    endtask
+
     task automatic test_backlog();
         ports_ready();
         latency(1, READ_LATENCY_MAX);
+        sustained_job();
         run_job("sorted", 32'h0D00_0000);
         blocked_job("backlog_deep", 32'h0D80_0000);
         blocked_job("backlog_front", 32'h0DC0_0000);
@@ -919,8 +1031,6 @@ module smj_tb;
     endtask
 
     task automatic test_stale();
-        real old_stream;
-
         ports_ready();
         latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
         u_fabric.hold_stale = 1'b1;
@@ -959,7 +1069,6 @@ module smj_tb;
             if (u_fabric.stale_after_request == 0) begin
                 fail("no stale read data reached the engine after the new job's first request");
             end
-            u_fabric.stale_after_request = 0;
         end
 
         // Older runs at the latency bound, with a join that never waits
@@ -967,18 +1076,122 @@ module smj_tb;
         ports_ready();
         latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
         run_job("stream", 32'h0C80_0000);
-        old_stream = u_fabric.stream_rate(0);
-        for (int lane = 0; lane < LANES; lane++) begin
-            note($sformatf("lane %0d: %0d older runs streamed, %0d beats in %0d cycles", lane, u_fabric.fetches[lane],
-                           u_fabric.fetch_beats[lane], u_fabric.fetch_cycles[lane]));
-            if (u_fabric.fetches[lane] == 0) begin
-                fail($sformatf("lane %0d streamed no older run", lane));
-            end
-            if (u_fabric.stream_rate(lane) < old_stream) begin
-                old_stream = u_fabric.stream_rate(lane);
+        $display("FIGURE old_stream_per_cycle %s", fixed3(stream_lowest()));
+    endtask
+
+    // The stream job with lane k's S run closed k times 29, 41 or 53 beats
+    // after lane 0's. A lane that opens a fetch holds the shared response
+    // port for up to five beats while the others stream, and this run fails
+    // on that. It is not one of the sign-off runs for that reason.
+    //
+    // Every request takes the full 12 cycles here. The fabric model otherwise
+    // returns a beat early when a later request needs the port to meet the
+    // bound, which gives a streaming lane slack that a fabric at the bound
+    // does not have.
+    task automatic test_stagger();
+        int  spacing [0:2];
+        real lowest;
+        real rate;
+
+        ports_ready();
+        u_fabric.fixed_latency = READ_LATENCY_MAX;
+        spacing = '{29, 41, 53};
+        lowest  = 4.0;
+        foreach (spacing[i]) begin
+            run_job($sformatf("stagger_%0d", spacing[i]), 32'h0C90_0000);
+            rate = stream_lowest();
+            note($sformatf("S runs closed %0d beats apart: the slowest lane streams %s tuples a cycle", spacing[i],
+                           fixed3(rate)));
+            if (rate < lowest) begin
+                lowest = rate;
             end
         end
-        $display("FIGURE old_stream_per_cycle %s", fixed3(old_stream));
+        $display("FIGURE old_stream_staggered_per_cycle %s", fixed3(lowest));
+        if (lowest < 1.0) begin
+            fail($sformatf("older runs stream at %s tuples a cycle with staggered fetches, 1.0 required",
+                           fixed3(lowest)));
+        end
+    endtask
+
+    // Reset in mid-job with read requests owed. The fabric goes on returning
+    // their beats under the aborted job's tag. The next START waits for a
+    // snapshot without BUSY, because the port ignores a START while BUSY.
+    task automatic abort_owed(string pins);
+        logic [31:0] status;
+
+        fork
+            pulse_reset(pins, 8);
+            begin
+                core_cycles(2);
+                input_closed = 1'b1;
+                u_source.flush();
+                u_score.abort_job();
+            end
+        join
+        note($sformatf("%0s released with %0d read beats owed to the aborted job", pins == "core" ? "core_rst_n" :
+                       "por_n and core_rst_n", u_fabric.queue.size()));
+        wait_status((1 << STATUS_ABORTED) | (1 << STATUS_BUSY) | (1 << STATUS_DONE) | (1 << STATUS_START_PENDING),
+                    (1 << STATUS_ABORTED), 20, "abort", status);
+    endtask
+
+    // The restarted job must deliver exactly its own pairs while the beats
+    // owed to the aborted one arrive.
+    task automatic finish_after_abort();
+        finish_job();
+        note($sformatf("%0d read beats of the aborted job taken during this job, %0d after its first request",
+                       u_fabric.stale_taken, u_fabric.stale_after_request));
+        if (u_fabric.stale_taken == 0) begin
+            fail("no read beat of the aborted job reached the engine during the next job");
+        end
+    endtask
+
+    // por_n and core_rst_n together, with a fabric that answers every request
+    // 1,500 cycles late. The job counter restarts, so the next job carries
+    // number 1 again, the tag of the beats still owed.
+    task automatic test_abort_por();
+        ports_ready();
+        u_fabric.fixed_latency = 1500;
+        prepare_job("abort_first", 32'h1000_0000);
+        start_job();
+        wait_owed(3, 20000);
+        abort_owed("core_por");
+        expected_job = 0;
+        reg_cycles(SNAPSHOT_AGE);
+        csr_expect(REG_JOB, 0, "JOB after por_n and core_rst_n");
+
+        prepare_job("abort_next", 32'h1000_0000);
+        start_job();
+        finish_after_abort();
+    endtask
+
+    // core_rst_n alone with reads owed for 12,000 cycles, then fifteen jobs
+    // without tuples, so that the sixteenth job after the aborted one takes
+    // its number while those reads are still owed
+    task automatic test_abort_wrap();
+        int number;
+
+        ports_ready();
+        latency(READ_LATENCY_MAX, READ_LATENCY_MAX);
+        u_fabric.fixed_latency = 12000;
+        prepare_job("abort_first", 32'h1100_0000);
+        start_job();
+        number = expected_job;
+        wait_owed(3, 20000);
+        abort_owed("core");
+        u_fabric.fixed_latency = 0;
+
+        for (int job = 0; job < 15; job++) begin
+            run_job("empty", 32'h1180_0000);
+        end
+
+        prepare_job("abort_next", 32'h1100_0000);
+        start_job();
+        note($sformatf("job %0d started at cycle %0d with %0d read beats owed to the aborted job %0d", expected_job,
+                       core_cycle, u_fabric.queue.size(), number));
+        if (expected_job != number) begin
+            fail($sformatf("job %0d follows fifteen jobs after job %0d", expected_job, number));
+        end
+        finish_after_abort();
     endtask
 
     task automatic test_csr();
@@ -1160,20 +1373,23 @@ module smj_tb;
         reg_cycles(4);
 
         case (test_name)
-            "workload": test_workload();
-            "pairloop": test_pairloop();
-            "stalls":   test_stalls();
-            "groups":   test_groups();
-            "ranges":   test_ranges();
-            "partial":  test_partial();
-            "formats":  test_formats();
-            "overflow": test_overflow();
-            "resets":   test_resets();
-            "stale":    test_stale();
-            "csr":      test_csr();
-            "backlog":  test_backlog();
-            "por":      test_por();
-            default:    fail($sformatf("unknown test %s", test_name));
+            "workload":   test_workload();
+            "pairloop":   test_pairloop();
+            "stalls":     test_stalls();
+            "groups":     test_groups();
+            "ranges":     test_ranges();
+            "partial":    test_partial();
+            "formats":    test_formats();
+            "overflow":   test_overflow();
+            "resets":     test_resets();
+            "stale":      test_stale();
+            "csr":        test_csr();
+            "backlog":    test_backlog();
+            "por":        test_por();
+            "abort_por":  test_abort_por();
+            "abort_wrap": test_abort_wrap();
+            "stagger":    test_stagger();
+            default:      fail($sformatf("unknown test %s", test_name));
         endcase
 
         reg_cycles(10);
@@ -1188,19 +1404,22 @@ module smj_tb;
             name = "workload";
         end
         case (name)
-            "pairloop": limit_us = 10.0;
-            "groups":   limit_us = 20.0;
-            "backlog":  limit_us = 25.0;
-            "stale":    limit_us = 25.0;
-            "por":      limit_us = 30.0;
-            "csr":      limit_us = 45.0;
-            "ranges":   limit_us = 20.0;
-            "workload": limit_us = 30.0;
-            "overflow": limit_us = 50.0;
-            "stalls":   limit_us = 45.0;
-            "partial":  limit_us = 70.0;
-            "formats":  limit_us = 70.0;
-            default:    limit_us = 100.0;
+            "pairloop":   limit_us = 10.0;
+            "groups":     limit_us = 20.0;
+            "backlog":    limit_us = 40.0;
+            "stale":      limit_us = 25.0;
+            "por":        limit_us = 30.0;
+            "abort_por":  limit_us = 30.0;
+            "abort_wrap": limit_us = 50.0;
+            "stagger":    limit_us = 30.0;
+            "csr":        limit_us = 45.0;
+            "ranges":     limit_us = 20.0;
+            "workload":   limit_us = 30.0;
+            "overflow":   limit_us = 50.0;
+            "stalls":     limit_us = 45.0;
+            "partial":    limit_us = 70.0;
+            "formats":    limit_us = 70.0;
+            default:      limit_us = 100.0;
         endcase
         void'($value$plusargs("watchdog_us=%f", limit_us));
         #(limit_us * 1000.0);

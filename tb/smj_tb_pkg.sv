@@ -52,9 +52,9 @@ package smj_tb_pkg;
     // ------------------------------------------------------------------------
     localparam string CASE_ROOT = "tests/cases/";
 
-    localparam int MAX_BEATS  = 2048;
+    localparam int MAX_BEATS  = 4096;
     localparam int MAX_PAIRS  = 32768;
-    localparam int MAX_TUPLES = 8192;
+    localparam int MAX_TUPLES = 16384;
 
     localparam int COUNT_BEATS        = 0;
     localparam int COUNT_PAIRS        = 1;

@@ -22,8 +22,6 @@ module smj_tuple_source
     int          beat_count;
     int          gap_beat;
     int          gap_cycles;
-    int          window_first;
-    int          window_last;
     int          gap_percent;
     logic [31:0] random_state;
 
@@ -35,14 +33,9 @@ module smj_tuple_source
     // ------------------------------------------------------------------------
     // State and records
     // ------------------------------------------------------------------------
-    int          shown;
     int          next_beat;
     int          pause;
     bit          pause_taken;
-    longint      cycle;
-    longint      window_first_cycle;
-    longint      window_last_cycle;
-    longint      window_tuples;
     longint      tuples_sent;
     int          beats_sent;
     int          history [0:63];
@@ -59,19 +52,15 @@ module smj_tuple_source
         beat_count    = 0;
         gap_beat      = 0;
         gap_cycles    = 0;
-        window_first  = 0;
-        window_last   = 0;
         gap_percent   = 0;
         random_state  = 32'h0BEA_7001;
         start_request = 1'b0;
         flush_request = 1'b0;
         running       = 1'b0;
         done          = 1'b0;
-        shown         = 0;
         next_beat     = 0;
         pause         = 0;
         pause_taken   = 1'b0;
-        cycle         = 0;
         tuples_sent   = 0;
         beats_sent    = 0;
         clear_records();
@@ -81,22 +70,17 @@ module smj_tuple_source
         for (int i = 0; i < 64; i++) begin
             history[i] = 0;
         end
-        history_index      = 0;
-        history_sum        = 0;
-        peak_tuples        = 0;
-        window_first_cycle = -1;
-        window_last_cycle  = -1;
-        window_tuples      = 0;
+        history_index = 0;
+        history_sum   = 0;
+        peak_tuples   = 0;
     endtask
 
     task automatic load(string name);
         $readmemh({CASE_ROOT, name, "/beats.hex"}, beats);
         $readmemh({CASE_ROOT, name, "/counts.hex"}, counts);
-        beat_count   = int'(counts[COUNT_BEATS]);
-        gap_beat     = int'(counts[COUNT_GAP_BEAT]);
-        gap_cycles   = int'(counts[COUNT_GAP_CYCLES]);
-        window_first = int'(counts[COUNT_WINDOW_FIRST]);
-        window_last  = int'(counts[COUNT_WINDOW_LAST]);
+        beat_count = int'(counts[COUNT_BEATS]);
+        gap_beat   = int'(counts[COUNT_GAP_BEAT]);
+        gap_cycles = int'(counts[COUNT_GAP_CYCLES]);
     endtask
 
     // Present the loaded case from its first beat at the next edge
@@ -121,7 +105,6 @@ module smj_tuple_source
     always @(posedge core_clk) begin
         int accepted;
 
-        cycle        = cycle + 1;
         random_state = next_random(random_state);
         accepted     = 0;
 
@@ -130,15 +113,6 @@ module smj_tuple_source
             accepted    = kept(tin_keep);
             tuples_sent = tuples_sent + accepted;
             beats_sent  = beats_sent + 1;
-            if (window_last > 0 && shown >= window_first && shown <= window_last) begin
-                if (shown == window_first) begin
-                    window_first_cycle = cycle;
-                end
-                if (shown == window_last) begin
-                    window_last_cycle = cycle;
-                end
-                window_tuples = window_tuples + accepted;
-            end
             if (tin_last) begin
                 done    = 1'b1;
                 running = 1'b0;
@@ -187,7 +161,6 @@ module smj_tuple_source
                 tin_side  <= beats[next_beat][260];
                 tin_keep  <= beats[next_beat][259:256];
                 tin_data  <= beats[next_beat][255:0];
-                shown      = next_beat;
                 next_beat  = next_beat + 1;
             end
         end else begin
