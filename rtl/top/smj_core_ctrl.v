@@ -117,8 +117,7 @@ module smj_core_ctrl (
         end
     end
 
-    // The job number survives a core reset, so that read data still owed to
-    // an aborted job never matches the tag of the job that follows it.
+    // The job number survives a core reset and counts every start.
     always @(posedge clk) begin
         if (!por_rst_n) begin
             job_q <= 4'd0;

@@ -5,6 +5,7 @@ module smj_run_read (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         port_rst_n,
+    input  wire         owed_rst_n,
     input  wire         scan_en,
     input  wire [3:0]   job_number,
     input  wire [31:5]  run_base,
@@ -61,8 +62,67 @@ module smj_run_read (
         rsp_data <= rr_rsp_data;
     end
 
-    // A beat of another job, or for a lane that expects none, is dropped.
-    wire       current_job = (rsp_tag[5:2] == job_number);
+    // ------------------------------------------------------------------------
+    // Beats owed by the fabric
+    // ------------------------------------------------------------------------
+    // Both counts survive a core reset and a power-on reset of the job
+    // counter, and only a power-up clears them. Every beat owed when the core
+    // reset asserts is stale, and since the fabric answers in request order
+    // the next that many beats are dropped, whatever their tag and latency.
+    // New requests go out while stale beats are still owed, because a fabric
+    // may hold old data until it sees a new request. They only wait once 240
+    // beats are owed, which takes a dozen aborted jobs whose data the fabric
+    // still holds.
+    //
+    // Transfers are counted from registered copies, a cycle late, to keep the
+    // ports' budgets. The core reset lasts long enough for the last of them
+    // to reach the owed count before it is copied.
+    wire [2:0] rr_req_count;
+    reg        request_q;
+    reg  [2:0] request_beats_q;
+    reg        beat_q;
+    reg  [7:0] owed;
+    reg  [7:0] stale;
+    wire       draining   = (stale != 8'd0);
+    wire       stale_beat = beat_q & draining;
+    wire       owed_less  = beat_q & (owed != 8'd0);
+    wire       owed_room  = (owed < 8'd240);
+
+    always @(posedge clk) begin
+        if (!owed_rst_n) begin
+            request_q <= 1'b0;
+            beat_q    <= 1'b0;
+        end else begin
+            request_q <= rr_req_valid & rr_req_ready;
+            beat_q    <= rr_rsp_valid & rr_rsp_ready_q;
+        end
+    end
+
+    always @(posedge clk) begin
+        request_beats_q <= rr_req_count;
+    end
+
+    always @(posedge clk) begin
+        if (!owed_rst_n) begin
+            owed <= 8'd0;
+        end else begin
+            owed <= owed + (request_q ? {5'd0, request_beats_q} : 8'd0) - {7'd0, owed_less};
+        end
+    end
+
+    always @(posedge clk) begin
+        if (!owed_rst_n) begin
+            stale <= 8'd0;
+        end else if (!rst_n) begin
+            stale <= owed;
+        end else if (stale_beat) begin
+            stale <= stale - 8'd1;
+        end
+    end
+
+    // A stale beat, a beat of another job, or one for a lane that expects
+    // none, is dropped. The beat in rsp_data is the one that beat_q counts.
+    wire       current_job = (rsp_tag[5:2] == job_number) & ~stale_beat;
     wire [3:0] expecting;
     wire [3:0] beat_valid  = {4{rsp_valid & current_job}} & (4'b0001 << rsp_tag[1:0]) & expecting;
 
@@ -122,14 +182,15 @@ module smj_run_read (
         .any     (any_want)
     );
 
-    assign grant = {4{stage_ready & any_want}} & (4'b0001 << pick);
+    wire       issue = stage_ready & any_want & owed_room;
+
+    assign grant = {4{issue}} & (4'b0001 << pick);
 
     // ------------------------------------------------------------------------
     // Request output
     // ------------------------------------------------------------------------
     wire [31:5] request_addr = run_base + {13'd0, want_offset[pick]};
     wire [26:0] rr_req_word;
-    wire [2:0]  rr_req_count;
 
     smj_top_output_stage #(
         .WIDTH (36)
@@ -137,7 +198,7 @@ module smj_run_read (
         .clk        (clk),
         .port_rst_n (port_rst_n),
         .scan_en    (scan_en),
-        .in_valid   (stage_ready & any_want),
+        .in_valid   (issue),
         .in_ready   (stage_ready),
         .in_data    ({request_addr, want_beats[pick], job_number, pick}),
         .out_valid  (rr_req_valid),

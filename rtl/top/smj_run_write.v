@@ -141,23 +141,23 @@ module smj_run_write (
     // ------------------------------------------------------------------------
     // An entry is written when the last beat of its run is granted and
     // becomes visible once the fabric has taken that beat.
-    reg  [1:0] commit_write_ptr;
-    reg  [1:0] commit_read_ptr;
-    reg  [1:0] unconfirmed;
-    wire [1:0] commit_fill  = commit_write_ptr - commit_read_ptr;
+    reg  [2:0] commit_write_ptr;
+    reg  [2:0] commit_read_ptr;
+    reg  [2:0] unconfirmed;
+    wire [2:0] commit_fill  = commit_write_ptr - commit_read_ptr;
     wire       commit_write = stage_ready & any_ready & beat_last[pick];
     wire       confirm      = rw_valid & rw_ready & rw_last;
     wire       commit_pop   = commit_valid & commit_ready;
-    wire [83:0] entry [0:1];
+    wire [83:0] entry [0:3];
 
     generate
-        for (k = 0; k < 2; k = k + 1) begin : g_commit
+        for (k = 0; k < 4; k = k + 1) begin : g_commit
             wire        gated_clk;
             reg  [83:0] data;
 
             smj_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (commit_write && (commit_write_ptr[0] == k)),
+                .enable    (commit_write && (commit_write_ptr[1:0] == k)),
                 .scan_en   (scan_en),
                 .gated_clk (gated_clk)
             );
@@ -173,25 +173,25 @@ module smj_run_write (
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            commit_write_ptr <= 2'd0;
-            commit_read_ptr  <= 2'd0;
-            unconfirmed      <= 2'd0;
+            commit_write_ptr <= 3'd0;
+            commit_read_ptr  <= 3'd0;
+            unconfirmed      <= 3'd0;
         end else begin
-            commit_write_ptr <= commit_write_ptr + {1'b0, commit_write};
-            commit_read_ptr  <= commit_read_ptr + {1'b0, commit_pop};
-            unconfirmed      <= unconfirmed + {1'b0, commit_write} - {1'b0, confirm};
+            commit_write_ptr <= commit_write_ptr + {2'd0, commit_write};
+            commit_read_ptr  <= commit_read_ptr + {2'd0, commit_pop};
+            unconfirmed      <= unconfirmed + {2'd0, commit_write} - {2'd0, confirm};
         end
     end
 
-    assign commit_space   = (commit_fill != 2'd2);
+    assign commit_space   = (commit_fill != 3'd4);
     assign commit_valid   = (commit_fill > unconfirmed);
-    assign commit_lane    = entry[commit_read_ptr[0]][83:82];
-    assign commit_slot    = entry[commit_read_ptr[0]][81:74];
-    assign commit_count   = entry[commit_read_ptr[0]][73:65];
-    assign commit_side    = entry[commit_read_ptr[0]][64];
-    assign commit_min_key = entry[commit_read_ptr[0]][63:32];
-    assign commit_max_key = entry[commit_read_ptr[0]][31:0];
+    assign commit_lane    = entry[commit_read_ptr[1:0]][83:82];
+    assign commit_slot    = entry[commit_read_ptr[1:0]][81:74];
+    assign commit_count   = entry[commit_read_ptr[1:0]][73:65];
+    assign commit_side    = entry[commit_read_ptr[1:0]][64];
+    assign commit_min_key = entry[commit_read_ptr[1:0]][63:32];
+    assign commit_max_key = entry[commit_read_ptr[1:0]][31:0];
 
-    assign idle = (&lane_idle) & ~rw_valid & (commit_fill == 2'd0);
+    assign idle = (&lane_idle) & ~rw_valid & (commit_fill == 3'd0);
 
 endmodule

@@ -105,6 +105,19 @@ module smj_top (
         .logic_rst_n (por_logic_rst_n)
     );
 
+    // Power-up is por_n, core_rst_n and reg_rst_n low together. It alone
+    // clears the count of read beats that the fabric still owes.
+    wire reg_rst_core_n;
+    wire power_up_rst_n;
+
+    smj_sync u_reg_reset_core (
+        .clk (core_clk),
+        .d   (reg_rst_n),
+        .q   (reg_rst_core_n)
+    );
+
+    assign power_up_rst_n = por_logic_rst_n | core_logic_rst_n | reg_rst_core_n;
+
     // ------------------------------------------------------------------------
     // Neighbor bus pass-through
     // ------------------------------------------------------------------------
@@ -510,6 +523,7 @@ module smj_top (
         .clk          (core_clk),
         .rst_n        (core_logic_rst_n),
         .port_rst_n   (core_port_rst_n),
+        .owed_rst_n   (power_up_rst_n),
         .scan_en      (scan_en),
         .job_number   (job_number),
         .run_base     (run_base),
