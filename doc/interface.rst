@@ -99,29 +99,32 @@ together.
 When the synchronized reset asserts, the domain's handshake outputs
 (``tin_ready``, ``rw_valid``, ``rr_req_valid``, ``rr_rsp_ready``,
 ``pair_valid``, ``csr_ack``, ``pe_valid``) fall from their registers first, and
-the logic behind them is reset one cycle later. On release the outputs are
-cleared until the edge at which the logic leaves reset. A transfer completed on
-the edge at which the outputs fall is taken by the logic as usual. No port
-accepts or offers a transfer while the logic behind it is in reset, and the
-neighbors always see a clean, registered handshake edge.
+the logic behind them is reset one cycle later. On release the logic runs from
+the third edge after the first one at which the pin is sampled high, and the
+outputs are held clear until that edge. A transfer completed on the edge at
+which the outputs fall is taken by the logic as usual. No port accepts or
+offers a transfer while the logic behind it is in reset, and the neighbors
+always see a clean, registered handshake edge.
 
 From power-up, a domain's outputs are undefined until the first rising edge of
 the domain's clock at which its reset pin is low, and the handshake outputs
-are low from the third such edge on. A port is therefore judged from the edge
-after the first one at which its domain's reset pin is low.
+are low from the third such edge on. A port is therefore judged from the
+fourth such edge on.
 
 The effect of a reset of one domain alone is listed below.
 
 ==============  ================================================================
 Reset           Effect
 ==============  ================================================================
-``core_rst_n``  Aborts the running job. Every tuple, run and pair held in the
-                core is dropped. A START that arrives during the reset is
-                dropped. The register port reports ABORTED (section 8). Read
-                responses of the aborted job that the fabric still returns
-                are discarded, because the job number changes at every start.
-                TUPLES, PAIRS, RUNS and LOOP_MAX read zero after the reset,
-                and JOB keeps its value.
+``core_rst_n``  Aborts the running job, if any, and the register port then
+                reports ABORTED (section 8). Every tuple, run and pair held in
+                the core is dropped. A START that arrives during the reset is
+                dropped. Read beats that the fabric still owes for requests
+                made before the reset are discarded (section 6.2). TUPLES,
+                PAIRS, RUNS and LOOP_MAX read zero after the reset, and JOB
+                keeps its value. STATUS shows the abort within the snapshot
+                age (section 8), and a START written while it still shows
+                BUSY is ignored.
 ``reg_rst_n``   Returns every register to its reset value. A running job goes
                 on to its end with the configuration it started with. No job is
                 started by the reset or its release.
@@ -131,6 +134,11 @@ Reset           Effect
                 job 1. A running job goes on to its end, and its read requests
                 keep the job number that it started with.
 ==============  ================================================================
+
+The engine takes ``por_n``, ``core_rst_n`` and ``reg_rst_n`` sampled low together
+on a ``core_clk`` edge as power-up. At power-up the fabric must owe no read
+data, because power-up alone clears the engine's count of beats owed
+(section 6.2). Any other combination of resets keeps the count.
 
 4. Tuple ingest
 ===============
@@ -182,8 +190,9 @@ like the data, and it must be sampled on ``core_clk`` only. Once
 6.1 Run write
 -------------
 
-Each run is written to its fabric slot. Beat b of a run carries tuples 4b to
-4b+3 in slots 0 to 3 and goes to byte address
+Each run is written to its fabric slot. The tuples of a run are in ascending
+order of normalized key, equal keys in any order, and beat b carries tuples 4b
+to 4b+3 in slots 0 to 3. Beat b goes to byte address
 ``RUN_BASE + slot * 2048 + b * 32``. Keys are written in their normalized form.
 The last beat of a run has ``rw_last`` set. Slots of the last beat beyond the
 run's length hold undefined data. A beat is transferred on a ``core_clk`` edge
@@ -197,7 +206,8 @@ the beats in the order it accepts them.
 ------------
 
 A request is transferred on a ``core_clk`` edge at which ``rr_req_valid`` and
-``rr_req_ready`` are both high. It asks for ``rr_req_beats`` beats (1 to 5, so
+``rr_req_ready`` are both high, and ``rr_req_valid`` holds the request unchanged
+until then. It asks for ``rr_req_beats`` beats (1 to 5, so
 bits 6:3 are 0) from ``rr_req_addr`` upward in steps of 32 bytes. Its tag is
 ``{job[3:0], lane[1:0]}``.
 
@@ -210,9 +220,19 @@ latency lowers the join rate but never changes the result.
 
 The engine never issues more beats for a lane than that lane's response buffer
 can hold, so ``rr_rsp_ready`` stays high while the engine is out of reset. The
-buffer holds 5 beats in release 1.3, so up to five beats are outstanding per
-lane. Release 1.2 and earlier hold 4 beats and ask for 1 to 4. A response beat whose job number differs from the running job, or whose
-lane has no beat outstanding, is accepted and discarded.
+buffer holds 5 beats, so up to five beats are outstanding per lane. Release 1.2
+and earlier hold 4 beats and ask for 1 to 4. A response beat whose job number
+differs from the running job, or whose lane has no beat outstanding, is
+accepted and discarded.
+
+The engine counts the beats that the fabric owes, from the requests it has
+transferred and the beats it has accepted, and the count survives a core reset
+and ``por_n``. At a core reset every beat then owed is stale, and the engine
+discards that many beats first, in the order in which they arrive, whatever
+their tag. A job started after a core reset therefore never takes data that was
+requested before it, whatever the fabric's latency and however often the job
+number has come round. Requests of the new job go out while stale beats are
+still owed. The engine issues no request while 240 beats or more are owed.
 
 7. Register port
 ================
@@ -223,7 +243,7 @@ host must hold them and ``csr_req`` until it sees ``csr_ack``. ``csr_ack`` rises
 at the second ``reg_clk`` edge after the edge that starts the access and is high
 for exactly one cycle, with ``csr_rdata`` valid in that cycle. The host then
 lowers ``csr_req``. The engine starts no new access until it has sampled
-``csr_req`` low once, so every access takes at least five cycles. ``csr_rdata``
+``csr_req`` low once, so every access takes at least four cycles. ``csr_rdata``
 is zero outside ``csr_ack``.
 
 Addresses are byte addresses of 32-bit registers, and bits 1:0 are ignored.
@@ -248,15 +268,17 @@ Offset   Name        Access  Reset           Fields
 0x10     JOB         RO      0x0             Bits 3:0 job number of the running or last job
 0x14     TUPLES      RO      0x0             Tuples placed in runs by the running or last job
 0x18     PAIRS       RO      0x0             Pairs delivered by the running or last job
-0x1C     RUNS        RO      0x0             Runs committed by the running or last job
+0x1C     RUNS        RO      0x0             Runs of the running or last job entered by the scheduler,
+                                             which enters a committed run once no pair trip runs
+                                             (section 11)
 0x20     LOOP_MAX    RO      0x0             Longest pair request to grant time of any lane in the
                                              running or last job, in ``core_clk`` cycles
 =======  ==========  ======  ==============  =========================================================
 
-The read-only registers hold a snapshot of the core's state that is renewed
-continuously through a request and acknowledge handshake. A snapshot is at most
-16 ``reg_clk`` cycles old when it is read. After ``reg_rst_n`` they read zero
-until the first snapshot arrives.
+The read-only registers other than ID hold a snapshot of the core's state that
+is renewed continuously through a request and acknowledge handshake. A snapshot
+is at most 16 ``reg_clk`` cycles old when it is read. After ``reg_rst_n`` they
+read zero until the first snapshot arrives.
 
 The STATUS bits have these meanings:
 
@@ -266,7 +288,7 @@ Bit                Meaning
 BUSY               A job is running in the core.
 DONE               The last job completed: its input ended, every run was
                    committed and joined, and every pair was delivered.
-                   Cleared when a job starts.
+                   Cleared when a job starts and by a core reset.
 ABORTED            A core reset ended the job that the last START began.
                    Cleared by the next START.
 OVERFLOW           The running or last job ran out of fabric slots (section 4).
@@ -280,8 +302,8 @@ START_PENDING      A START is crossing to the core and has not been answered.
 ==============
 
 Keys are normalized in the lanes as listed below, so that unsigned comparison
-gives the order of the format. The format is taken from CTRL when the job
-starts.
+gives the order of the format. The format is the one in CTRL as the START
+write leaves it.
 
 ==========  ============  ===============================================
 KEY_FORMAT  Format        Normalized key
@@ -322,13 +344,18 @@ Case                                               Outcome
 A register write during a job                      Takes effect in the register at once. The running job keeps
                                                    the configuration it captured at its start.
 START while BUSY or START_PENDING                  Ignored.
+START during a job that BUSY does not yet show     START_PENDING rises and falls, and no job starts. This happens
+                                                   only after a register reset, before the first snapshot.
 START during a core reset                          Dropped. START_PENDING rises and falls, ABORTED is set, and no
                                                    job starts when the reset ends.
-START during a register reset                      Not acknowledged on ``csr_``. No job starts.
+An access during a register reset                  Not acknowledged, and no job starts. A request that is high at
+                                                   the last edge at which ``reg_rst_n`` is sampled low is served
+                                                   only after ``csr_req`` has been sampled low once the logic
+                                                   runs (section 3).
 Register reset while START_PENDING                 If the core has not yet seen the request, it is withdrawn and
                                                    no job starts. If it has, that job runs.
-Core reset during a job                            The job is aborted and ABORTED is set. Later read responses
-                                                   of that job are discarded.
+Core reset during a job                            The job is aborted and ABORTED is set. Read beats still owed
+                                                   for its requests are discarded (section 6.2).
 Two or more lanes ask for a pair in one cycle      Served one at a time, in round-robin order from the lane after
                                                    the one served last. Which pair each lane gets first is free.
 A run commits during a pair trip                   The commit waits until the trip has written back its bitmap
@@ -347,9 +374,10 @@ Result beats with ``pair_ready`` low               Held. The lanes stall once th
 12. Pass-through
 ================
 
-``pe_valid`` and ``pe_data`` repeat ``pw_valid`` and ``pw_data`` exactly two
-``fab_clk`` cycles later. There is no flow control. While ``fab_rst_n`` is
-asserted, ``pe_valid`` is low.
+``pe_valid`` repeats ``pw_valid``, and ``pe_data`` the ``pw_data`` of each valid
+beat, exactly two ``fab_clk`` cycles later. There is no flow control. At a
+``fab_rst_n`` pulse, ``pe_valid`` falls and is held low as section 3 gives for a
+reset.
 
 13. Scan and test
 =================

@@ -207,9 +207,8 @@ Response buffer, one a lane       ``rtl/top/smj_run_read_lane.v``         256   
                                                                                                       4), and a lane unpacks one beat every 4 cycles
 Slot FIFO, one a lane             ``rtl/top/smj_run_write_lane.v``          9      8        6     81  Three runs a lane between opening and their last beat at 256
 (``u_write``)                                                                                         tuples, plus three pushes while the full flag takes effect
-Commit queue (``u_write``)        ``rtl/top/smj_run_write.v``              84      2        4    174  One entry a lane, because the four lanes close their runs in
-                                                                                                      consecutive cycles and a commit waits while a trip runs.
-                                                                                                      Three suffice while the scheduler is idle
+Commit queue (``u_write``)        ``rtl/top/smj_run_write.v``              84      4        4    345  One entry a lane, because the four lanes close their runs in
+                                                                                                      consecutive cycles and a commit waits while a trip runs
 Run write output stage            ``rtl/top/smj_top_output_stage.v``      284      2        2    570  Output register, and one skid entry for the beat sent while the
 (``u_write``)                                                                                         registered ``in_ready`` falls
 Run read request output stage     ``rtl/top/smj_top_output_stage.v``       36      2        2     74  As the run write output stage
@@ -245,19 +244,18 @@ Total                           24        1,104        326.1         406.5
 
 The total is 3.6% of the top's routed cell area (11,243.9 um2, r17).
 
-The response buffer holds its derived 5 entries from release 1.3 on, so at the
-12-cycle latency bound a lane streams an older run at one tuple per cycle. The
-4 entries of release 1.2 streamed it at 16 tuples in 19 cycles, which the
-testbench measures as 0.842 (run r28). Release 1.3 adds the fifth entry as a
-functional ECO on the released top (section 10.7). The derivation counts one
-lane. When four lanes stream at the bound they fill the response port, and a
-lane that opens a fetch holds it for up to 5 beats, so a streaming lane can
-idle for up to 4 cycles at each fetch that another lane opens
-(doc/design_review.rst, E2). The commit queue of 2
-entries is shallower than its derivation. It holds back the third of four
-lanes that close runs together by one cycle while the scheduler is idle, and
-the later ones until a trip ends. It changes no result, and the testbench
-measures 4.0 for both sustained rates (r06, r14).
+The response buffer holds its derived 5 entries, so at the 12-cycle latency
+bound a lane streams an older run at one tuple per cycle. The 4 entries of
+release 1.2 streamed it at 16 tuples in 19 cycles, which the testbench measures
+as 0.842 (run r28). The derivation counts one lane. When four lanes stream at
+the bound they fill the response port, and a lane that opens a fetch holds it
+for up to 5 beats, so a streaming lane can idle for up to 4 cycles at each
+fetch that another lane opens (doc/design_review.rst, E2).
+
+The commit queue holds its derived 4 entries. At four tuples a cycle the run
+write port must carry a beat in every cycle, so any cycle in which no beat is
+granted is lost for good. The four lanes send their last beats in consecutive
+cycles, and each last beat needs a free entry when it is granted.
 
 The lane's own receive FIFOs sit on the same loops. The ``old_`` FIFO needs 6.
 The ``in_`` FIFO needs 7, because the distributor's credit counter uses a
@@ -467,10 +465,26 @@ cannot change a running job.
 The job number is a 4-bit counter in the core. It is incremented at every start
 and cleared only by the power-on reset ``por_n``, not by a domain reset. The
 read request and response tags carry the lane and a copy of the job number
-taken at the job's start, and the run
-read adapter discards any response of another job or of a lane with no beat
-outstanding. Data that the fabric returns for an aborted job can thus never be
-taken by the next job, even after a reset of both domains.
+taken at the job's start, and the run read adapter discards any response of
+another job or of a lane with no beat outstanding.
+
+The tag alone cannot tell an aborted job's data from the next job's, because
+the job number comes round every 16 starts and ``por_n`` clears it. The run
+read adapter therefore counts the beats that the fabric owes, adding each
+transferred request's beats and taking off each accepted beat, from registered
+copies of the two handshakes. At a core reset the count of stale beats is
+loaded with the beats then owed, and the adapter drops that many beats before
+it takes any, which is sound because the fabric answers requests in the order
+it accepted them. Neither count is cleared by ``core_rst_n`` or ``por_n``. Only
+power-up clears them, which the top detects as ``por_n``, ``core_rst_n`` and
+``reg_rst_n`` low together, with ``reg_rst_n`` taken through a two-flop
+synchronizer on ``core_clk``. Data that the fabric returns for an aborted job
+can thus never be taken by a later job, whatever its latency, unless the three
+resets are asserted together while the fabric still owes data. The counts are
+8 bits wide, and requests wait while 240 beats or more are owed, which only a
+dozen aborted jobs whose data the fabric still holds can reach. New requests
+are not held back while stale beats are owed, because a fabric may return old
+data only once it sees a new request.
 
 The status and counter registers on the ``reg_clk`` side hold a snapshot of the
 core's state, renewed continuously through a request and acknowledge handshake.
@@ -481,7 +495,8 @@ core's state, renewed continuously through a request and acknowledge handshake.
 Each domain has its own active-low reset port (``core_rst_n``, ``fab_rst_n``,
 ``reg_rst_n``), and ``por_n`` clears the job counter. Every reset pin passes
 through a two-flop synchronizer on its domain's clock for assertion as well as
-release (``core_clk`` for ``por_n``), and all other registers reset
+release (``core_clk`` for ``por_n``, and ``reg_rst_n`` also on ``core_clk`` for
+the power-up detection), and all other registers reset
 synchronously, which lets each functional flop take a mux-D scan cell.
 
 Each domain's handshake outputs (``tin_ready``, ``rw_valid``, ``rr_req_valid``,
@@ -507,7 +522,9 @@ Reset           Effect
 ``fab_rst_n``   The two valid bits of the pass-through are cleared.
 ``por_n``       The job counter is cleared. A running job goes on to its end,
                 since its read tags keep the number taken at its start. At
-                power-up it is asserted together with the three domain resets.
+                power-up it is asserted together with the three domain resets,
+                and with ``core_rst_n`` and ``reg_rst_n`` it clears the count of
+                read beats owed (section 6.2).
 ==============  ==============================================================
 
 6.4 Modes and scan
@@ -821,14 +838,16 @@ Lane   0 ps    6 ps   Hold inside a block can read 4 to 6 ps worse in flat timin
                       than in the block alone. The flow's extraction reads the
                       lane's hold within 0.2 ps of sign-off, so no further
                       allowance is needed.
-Top    30 ps   3 ps   The flow reads the top's hold as flat timing does, so only
+Top    45 ps   3 ps   The flow reads the top's hold as flat timing does, so only
                       a guard is kept for what the flow does not time (the TT
                       corner, and wires that the ECO's own route moves). Flat
                       timing counts the port budgets from the mean arrival of
-                      the lanes' registers too, and read the top's output
-                      ports 16 to 23 ps worse under the bound than the top
-                      alone (runs r23, r25 and r26), so setup keeps 30 ps.
+                      the lanes' registers too, and an output port that the
+                      ECO left at +31.3 ps read -1.6 ps in flat timing under
+                      the bound (run r29), so setup keeps 45 ps.
 =====  ======  =====  ===========================================================
+
+The top runs the stage three times, in the rounds of section 10.7.
 
 Setup needs no margin at the coupling's value, because the flow reads setup
 10 to 15 ps lower than sign-off at both levels (runs r15 and r17). Its repair path was exercised on
@@ -852,8 +871,11 @@ Clock tree        The tree, from buffers of four sizes, then slew, capacitance
                   and setup with propagated clocks. Hold is not repaired here.
 Global route      Slew, capacitance and setup on global routes, then hold to
                   10 ps with the kit's delay cells allowed.
-ECO               Setup below 30 ps on extracted wires with coupling counted
-                  twice, and hold below 3 ps with none.
+Hold cells        Hold cells that no corner, mode or coupling needs are taken
+                  out of the routed top (section 10.7).
+ECO               Three rounds: setup below 45 ps on extracted wires with
+                  coupling counted twice, and hold below 3 ps with coupling at
+                  its value, at none, and on sign-off's parasitics.
 ================  ==============================================================
 
 The router can also buffer nets that run into or over a hardened block
@@ -899,59 +921,41 @@ the need is the spread of the tree's own leaves (27 to 33 ps on ``core_clk``).
 A tree built to a 20 ps bound with no skew spent on setup needed 44% more hold
 cells (run r19), so the tree's settings stay as in release 1.0.
 
-10.7 Functional ECO of release 1.3
-----------------------------------
+10.7 Hold cells and the top's timing rounds
+-------------------------------------------
 
-Release 1.3 deepens the response buffer by an ECO on the routed database of
-release 1.2, whose RTL and flow stay as they are. The RTL change is
-eco/rsp_buffer_five.patch, and make synthesizes a patched copy. The released
-and patched netlists are compared register by register, and each register,
-clock gate or port whose fan-in logic differs is connected to its new cone
-(scripts/eco_diff.py). A net of a new cone is taken from the layout where the
-released logic already drives it, so the new cells are the response buffer's
-fifth entry, its clock gates and leaf buffers, and the logic between the
-patched module's registers. Cells that drive nothing any more are removed. The
-new cells are placed with every released cell fixed. Each new clock gate
-takes its sibling's master and clock, and its 256 flops are halved by place
-into groups of at most 32, each with a leaf buffer. The fifth entry of each
-lane is stitched into the top's existing ``core_clk`` chains in segments of 64
-flip-flops, each in front of a chain flop other than the last, so that every
-chain keeps its last flop and stays below 1,200 (flow/eco_logic.tcl).
+The repair on global routes pads hold to 10 ps on estimated wires, and most
+padded endpoints read far more once the routes are extracted. Stage prune
+(flow/top_prune.tcl) extracts the routed top and times each chain of hold
+cells, a run of hold cells each of which drives only the next, at SS and FF
+in both modes, with coupling at its value and at none
+(flow/eco_hold_cells.tcl). A chain is shortened, largest cells first, while
+its endpoint keeps 5 ps, the ECO margin of 3 ps and 2 ps for the wire and
+load that a removed cell leaves behind. Chains fed by an input port are kept
+whole, because their budgets move with the clock's mean arrival. The loads of
+a removed cell join its input's net, and the changed nets are routed again.
 
-Hold cells that no analysis needs are removed in the same stage. Each chain
-of hold cells is timed on the released parasitics at SS and FF, in both modes,
-with coupling at its value and at none, and is shortened while its endpoint
-keeps 5 ps (the ECO margin of 3 ps and 2 ps for what the removal leaves
-behind). Chains fed by an input port are kept whole, because their budgets
-move with the clock's mean arrival. The ECO's three timing rounds then
-repair with flow/eco.tcl on the top's settings, with the margins below. The
-first two time on the router's own extraction. The third, eco_rc
-(flow/eco_rc.tcl), times on OpenROAD's extraction of the round's DEF
-(flow/extract_rc.tcl), which gives the same parasitics as sign-off. The
-router's extraction reads about 6% more capacitance, and on r30's layout
-five scan links that it timed at +3.1 ps of hold at FF read +0.3 to +0.5 ps
-at sign-off (run r31).
+The ECO's three rounds then repair with flow/eco.tcl on the top's settings,
+with the margins below. The first two time on the router's own extraction.
+The third, eco_rc (flow/eco_rc.tcl), times on OpenROAD's extraction of the
+round's DEF (flow/extract_rc.tcl), which gives the same parasitics as
+sign-off. The router's extraction reads about 6% more capacitance, and on
+one layout five scan links that it timed at +3.1 ps of hold at FF read +0.3
+to +0.5 ps at sign-off (run r31).
 
 ========  =======  ====  ============  =============================================
 Round     Setup    Hold  Coupling      Reason
                          (SS, FF)
 ========  =======  ====  ============  =============================================
 eco       45 ps    3 ps  2.0, 1.0      Setup within the crosstalk bound, and hold at
-                                       FF as sign-off extracts. The setup margin is
-                                       15 ps above the released top's, because an
-                                       output port that the round left at +31.3 ps
-                                       read -1.6 ps in flat timing under the bound
-                                       (run r29)
-eco_hold  45 ps    3 ps  2.0, 0.0      The released top's bound: hold at FF with no
+                                       FF as sign-off extracts
+eco_hold  45 ps    3 ps  2.0, 0.0      The crosstalk bound: hold at FF with no
                                        coupling, and setup and limits at SS with
                                        coupling doubled. Judged at SS with coupling
-                                       at its value, it left a port path that read
-                                       -67 ps in flat timing (run r29)
+                                       at its value, one round left a port path
+                                       that read -67 ps in flat timing (run r29)
 eco_rc    45 ps    3 ps  1.0, 1.0      Both margins as sign-off reads them, on its
-                                       parasitics with coupling at its value. On
-                                       r30's layout it added 23 delay cells and
-                                       took hold at FF from +0.3 to +3.1 ps (run
-                                       r31)
+                                       parasitics with coupling at its value
 ========  =======  ====  ============  =============================================
 
 11. Figures measured by the testbench

@@ -188,7 +188,8 @@ Read response ready (R2)       ``rr_rsp_ready`` is high whenever ``core_rst_n`` 
                                high for more than 8 cycles.
 Handshake hold                 A valid that was not taken stays high with its beat
                                unchanged, on all five valid and ready ports.
-Pass-through                   ``pe_valid`` and ``pe_data`` repeat ``pw_`` two cycles later.
+Pass-through                   ``pe_valid`` repeats ``pw_valid``, and ``pe_data`` the ``pw_data``
+                               of each valid beat, two cycles later.
                                Beats may be lost only around a ``fab_rst_n`` pulse.
 Unknown outputs                Every valid, ready, ack, keep, last and ``scan_out`` bit is
                                0 or 1 at each edge of its clock once its domain has been out
@@ -404,7 +405,7 @@ Figure                                Run         Definition                    
 ``old_stream_per_cycle``              stale       Tuples (four a beat) returned on the run read port to   none in the
                                                   each lane over its fetches of the stream job, from a    bench. At
                                                   fetch's first response beat to its run's last beat,     least 1.0 in
-                                                  divided by those cycles, the lowest of the four lanes   the ECO's
+                                                  divided by those cycles, the lowest of the four lanes   the top's
                                                                                                           sign-off
 ``old_stream_staggered_per_cycle``    stagger     As ``old_stream_per_cycle`` for each stagger case       at least 1.0
                                                   at a fixed read latency of 12, the lowest of the
