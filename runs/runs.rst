@@ -96,6 +96,13 @@ r32    top          run of record,      +60.8       0        +4.7 (FF)   0      
 r32    top (ECO)    run of record,      +66.7       0        +3.1 (FF)   0         0      9,409
                     1.3, SIGNOFF PASS,
                     every own check
+r33    top          development,        -16.0       n/a      n/a         0         0      n/a
+                    failed ECO stage
+r33    lane         run of record,      +27.7       0        +11.9 (FF)  0         0      6,402
+                    SIGNOFF PASS
+r33    top          run of record,      +63.7       0        +3.2 (FF)   0         0      9,400
+                    1.4, SIGNOFF PASS,
+                    every own check
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The r15 and r19 rows give the flow's own timer after the ECO stage, which reads setup

@@ -1,7 +1,7 @@
 name,figure,value
 smj_lane,bench_ingest_peak_per_cycle,4
 smj_lane,bench_ingest_sustained_per_cycle,4
-smj_lane,bench_old_stream_per_cycle,0.842
+smj_lane,bench_old_stream_per_cycle,1.016
 smj_lane,bench_pair_issue_cycles,6
 smj_lane,bench_result_peak_per_cycle,4
 smj_lane,bench_result_sustained_per_cycle,4
@@ -12,30 +12,30 @@ smj_lane,excepted_endpoints,0
 smj_lane,exceptions,2
 smj_lane,hold_slack_ns,0.011861
 smj_lane,period_ns,1.25
-smj_lane,power_mw,23.9777
+smj_lane,power_mw,23.9775
 smj_lane,setup_slack_ns,0.027693
 smj_lane,synth_cells,29317
 smj_lane,timed_endpoints,43308
 smj_lane,wire_length_um,180409
 smj_top,bench_ingest_peak_per_cycle,4
 smj_top,bench_ingest_sustained_per_cycle,4
-smj_top,bench_old_stream_per_cycle,0.842
+smj_top,bench_old_stream_per_cycle,1.016
 smj_top,bench_pair_issue_cycles,6
 smj_top,bench_result_peak_per_cycle,4
 smj_top,bench_result_sustained_per_cycle,4
-smj_top,cell_area_um2,9272.11
+smj_top,cell_area_um2,9399.94
 smj_top,core_area_um2,78992.7
 smj_top,die_area_um2,80220.8
-smj_top,excepted_endpoints,1918
+smj_top,excepted_endpoints,1970
 smj_top,exceptions,20
-smj_top,hold_slack_ns,0.004696
+smj_top,hold_slack_ns,0.003151
 smj_top,max_delays_ns,12.25
 smj_top,period_ns,1.25
-smj_top,power_mw,130.359
-smj_top,setup_slack_ns,0.060812
-smj_top,synth_cells,33969
-smj_top,timed_endpoints,69251
-smj_top,wire_length_um,779492
+smj_top,power_mw,130.075
+smj_top,setup_slack_ns,0.063672
+smj_top,synth_cells,35094
+smj_top,timed_endpoints,74136
+smj_top,wire_length_um,775381
 smj_top_eco,bench_ingest_peak_per_cycle,4
 smj_top_eco,bench_ingest_sustained_per_cycle,4
 smj_top_eco,bench_old_stream_per_cycle,1.016
