@@ -16,37 +16,36 @@ The die is 320.166 x 250.560 um, fixed at RTL freeze, with its long side
 east-west. Ports, protocols and registers are specified in
 doc/interface.rst, and the design itself in doc/plan.rst.
 
-The main figures of the block are listed below from the run of record r32
-(runs/r32_run_of_record.rst), which is release 1.3: the lane as released in
-1.2 and the top of the ECO on 1.2's routed top (doc/plan.rst, section 10.7).
-Where release 1.2 (r26) differs, its figure is given in brackets. Figures
-that rest on the memories' typical-only views are marked as estimates.
+The main figures of the block are listed below from the run of record r33
+(runs/r33_run_of_record.rst), which is release 1.4. Where release 1.3 (r32)
+differs, its figure is given in brackets. Figures that rest on the memories'
+typical-only views are marked as estimates.
 
 ===============================  ======================================================
 Item                             Value
 ===============================  ======================================================
 Die                              320.166 x 250.560 um, 80,220.8 um2
-Standard cells, routed           186,260 (4 x 34,441 in the lanes, 48,496 in the
-                                 top), and 26 macros [190,394, top 52,630]
-Setup slack, SS, ``func``        top +66.7 ps and lane +27.7 ps at sign-off, +51.4 ps
-                                 flat, +28.5 ps flat with coupling counted twice
-                                 [top +60.8, flat +37.4 and +15.0]
-Hold slack, FF, ``func``         top +3.1 ps and lane +11.9 ps at sign-off, +3.2 ps
-                                 flat, +3.2 ps flat with no coupling [top +4.7,
-                                 flat +5.1 and +3.3]
-Older run's stream, latency 12   1.016 tuples a cycle a lane [0.842]
-Power on the workload, TT        130.4 mW (*estimate*)
+Standard cells, routed           185,752 (4 x 34,441 in the lanes, 47,988 in the
+                                 top), and 26 macros [186,260, top 48,496]
+Setup slack, SS, ``func``        top +63.7 ps and lane +27.7 ps at sign-off, +50.5 ps
+                                 flat, +36.5 ps flat with coupling counted twice
+                                 [top +66.7, flat +51.4 and +28.5]
+Hold slack, FF, ``func``         top +3.2 ps and lane +11.9 ps at sign-off, +4.0 ps
+                                 flat, +4.3 ps flat with no coupling [top +3.1,
+                                 flat +3.2 and +3.2]
+Sustained ingest                 4.0 tuples a cycle over 16 full runs a lane [3.990]
+Older run's stream, latency 12   1.016 tuples a cycle a lane, fetches opened together;
+                                 0.966 with the fetches staggered
+Power on the workload, TT        130.1 mW (*estimate*) [130.4]
 Static drop, both levels added   0.95% VDD, 1.11% VSS at the lanes' pins (*estimate*)
-Sign-off                         SIGNOFF PASS on the lane, release 1.2's top and the
-                                 ECO's top
+Sign-off                         SIGNOFF PASS on the lane and the top
 ===============================  ======================================================
 
 2. Hand-off views
 =================
 
 ``make handoff`` writes the views of both levels from their final databases
-into build/handoff/: the lane's as released, and the top's from the ECO's
-final database (build/smj_top_eco), under the level's name ``smj_top``. It runs after ``make signoff``, and from a clean checkout
+into build/handoff/. It runs after ``make signoff``, and from a clean checkout
 it builds every stage that it needs first. It then writes a manifest and reads
 every view back. It fails on a missing or empty view, on a file in the folder
 that is no view, and on any fault that the read-back finds. None of the views
@@ -382,13 +381,22 @@ engine's results depend:
 * return the data of every write beat that it accepted before it accepted the
   read request,
 * return the first beat of a request at most 12 ``core_clk`` cycles after it
-  accepts the request.
+  accepts the request,
+* owe no read data when ``por_n``, ``core_rst_n`` and ``reg_rst_n`` are
+  asserted together, which the engine takes as power-up.
+
+The engine counts the read beats that the fabric owes and, after a core reset,
+drops as many beats as were owed when the reset asserted, whatever their tag
+(doc/interface.rst, section 6.2). The fabric must therefore return every beat
+that it owes, also across a core reset and ``por_n``, and must not be reset
+on its own while it owes the engine data, unless the engine's three resets
+above are asserted with it.
 
 A longer latency lowers the join rate but never changes the result. The engine
 keeps ``rr_rsp_ready`` high while it is out of reset, so the fabric need not
 hold back response beats.
 
-Each lane's response buffer holds 5 beats in release 1.3, which its round trip
+Each lane's response buffer holds 5 beats, which its round trip
 needs at the latency bound. An entry turns in the latency plus 7 cycles, and a
 lane unpacks one beat in 4 cycles (doc/plan.rst, section 2.3), so a lane
 streams an older run at one tuple per cycle for any latency up to 12 cycles.
@@ -414,22 +422,19 @@ timing views are written in that mode.
 The engine has 52 scan chains on ``scan_in[51:0]`` and ``scan_out[51:0]``, each
 of which holds one clock domain. They are listed below. The lanes' chains
 pass through the top unchanged, and their lengths follow from the lane's
-10,324 flops in nine chains. The lengths are those of the run of record r32.
-The ECO put the 1,024 flops of the new response buffer entries on the top's
-``core_clk`` chains, in 16 segments (doc/plan.rst, section 10.7).
+10,324 flops in nine chains. The lengths are those of the run of record r33.
 
 ===========  ============  ================================  ===================
 Chains       Domain        Registers                         Flops a chain
 ===========  ============  ================================  ===================
 9k to 9k+8   ``core_clk``  Lane k (k = 0 to 3)               1,145 to 1,149
-36 to 41     ``core_clk``  Top logic                         1,061 to 1,063
-42 to 49     ``core_clk``  Top logic and the ECO's entries   1,187 to 1,190
+36 to 49     ``core_clk``  Top logic                         1,146 to 1,150
 50           ``fab_clk``   Pass-through                      1,029
 51           ``reg_clk``   Register port                     261
 ===========  ============  ================================  ===================
 
 A full load therefore takes as many ``shift`` cycles as the longest chain,
-1,190 cycles or 11.90 us at 100 MHz (r32), which is one of the top's
+1,150 cycles or 11.50 us at 100 MHz (r33), which is one of the top's
 ``core_clk`` chains. In release 1.2 the longest was a lane's, 1,149.
 
 The kit's scan flip-flops have only an inverted output. The chains are
@@ -449,14 +454,13 @@ longest chain at 10 ns. A chain fails if ``scan_out`` carries a known value
 before the chain's length, or if any later bit differs from ``scan_in`` of
 that many cycles before with the chain's polarity applied.
 ``make scan-shift-selftest`` crosses the input of one lane chain and must fail
-on that chain alone. In the run of record r32 all 9 lane chains and all 52
-chains of the released top and of the ECO's top pass (``make
-eco-scan-shift``).
+on that chain alone. In the run of record r33 all 9 lane chains and all 52
+chains of the top pass.
 
 In ``func`` every ``scan_out`` carries the state of its chain's last flop,
 which the reset ports set, so the ports are known once the reset has been
 applied. The pair loop on both final netlists from random starts shows no
-unknown output (``make bench-final``, r26 and r32). Capture and pattern generation
+unknown output (``make bench-final``, r33). Capture and pattern generation
 were not run (r03).
 
 8. Power
@@ -535,13 +539,13 @@ the lanes' pins. Added to the lane's own drop these give 1.81% and 2.05%. Eight
 points a bump, whose squares just fill the pad, read up to 0.08% more. These
 figures are from the layout of r17 with the new points (*estimate*). The run of
 record r20 read 2.42% VDD and 2.15% VSS at the lanes' centres. With the memory
-clocks gated, r26 reads 1.56% and 1.38% there, and its own figures at the
+clocks gated, r26 and r33 read 1.56% and 1.38% there, and their own figures at the
 lanes' pins are listed further below.
 
 The engine's static drop is at most 3% per rail, counted from the feed points.
 The two levels' drops add, so the 3% is shared as listed below.
 The sign-off command draws each lane's whole current at one node at the lane's
-centre, where the top reads at most 1.56% VDD and 1.38% VSS (r26).
+centre, where the top reads at most 1.56% VDD and 1.38% VSS (r33).
 
 ``make top-lane-drop`` measures the top's drop where the lanes take their
 current instead. The lane's sign-off run holds its M6 pins at the supply, and
@@ -571,10 +575,10 @@ has a line that it cannot read. Its bad inputs, and those of
 =====  =====  ============================================================  ========
 Level  Share  Static drop (*estimate*)                                      Run
 =====  =====  ============================================================  ========
-Lane   0.5%   0.12% VDD, 0.14% VSS from its M6 pins                         r26
-Top    2.5%   0.82% VDD, 0.97% VSS at the lanes' pins, 1.56% and 1.38% at   r26
-              the lanes' centres, and 0.75% and 0.65% at every other pin
-Sum    3%     0.95% VDD, 1.11% VSS at the lanes' pins                       r26
+Lane   0.5%   0.12% VDD, 0.14% VSS from its M6 pins                         r33
+Top    2.5%   0.82% VDD, 0.97% VSS at the lanes' pins, 1.56% and 1.38% at   r33
+              the lanes' centres, and 0.75% and 0.61% at every other pin
+Sum    3%     0.95% VDD, 1.11% VSS at the lanes' pins                       r33
 =====  =====  ============================================================  ========
 
 For the drop analysis the specification gives 3 mW for each 256x64 macro and
@@ -590,8 +594,8 @@ Macro                   Specification (mW)  Liberty (mW)    Total (mW)
 ``fakeregfile_128x64``  2.0                 about 4.4       about 6.4
 ======================  ==================  ==============  ===============
 
-The engine draws 130.4 mW at TT on the sign-off workload (*estimate*, run
-r26), of which each lane counts with the 24.0 mW of its own sign-off (r26).
+The engine draws 130.1 mW at TT on the sign-off workload (*estimate*, run
+r33), of which each lane counts with the 24.0 mW of its own sign-off (r33).
 Each memory clock pin runs only in the cycles in which its port is enabled,
 so the Liberty part of each macro's power follows the workload
 (doc/plan.rst, section 9). The drop analysis takes that part from the
@@ -641,39 +645,42 @@ Family                     Macros
 10. Open items
 ==============
 
-signoff/pending is empty, and the lane, release 1.2's top and the ECO's top
-are signed off. The engine's known
+signoff/pending is empty, and the lane and the top are signed off. The engine's known
 weaknesses are listed below with the run or file that gave their figures.
 
 =============================  ==============================================  =======  =================================
 Item                           Figure                                          Source   Status
 =============================  ==============================================  =======  =================================
-Hold slack of the top          +3.1 ps at FF at sign-off, at the ECO's margin  r32      Met. Mended in r31 by a timing
-                               of 3 ps; +0.5 ps in r30                                  round on sign-off's parasitics
+Hold slack of the top          +3.2 ps at FF at sign-off, at the ECO's margin  r33      Met, with a timing round on
+                               of 3 ps                                                  sign-off's parasitics
 Hand-off parasitics            SPEF from the router's extraction, about 6%     r31      Open; the views read the flow's
                                more capacitance than sign-off's                         timing, not sign-off's
 Typical-only memory views      Timing at the memories with a 10% derate,       r26      Estimates
                                memory power and static drop
 Bump placement                 The drop figures need the bumps on the pads of  plan     Integration (section 8)
                                section 8, within about 2 um
-Crosstalk                      Bounded in flat timing: +28.5 ps setup with     r32,     Bound met. No timing windows, no
-                               coupling counted twice, +3.2 ps hold at FF      plan,    coupling between the top's wires
+Crosstalk                      Bounded in flat timing: +36.5 ps setup with     r33,     Bound met. No timing windows, no
+                               coupling counted twice, +4.3 ps hold at FF      plan,    coupling between the top's wires
                                with none                                       10.6     and a lane's, no slew check
-DRC deck coverage              Windows drawn at least once: lane 119 of 144    r32      All draws pass. Never drawn:
-                               (own draw and 16 seeds), ECO's top 408 of                25 lane and 450 top windows
-                               858 (own draw and 10 seeds; run record r32,
-                               section 3)
+DRC deck coverage              Windows drawn at least once: lane 119 of 144    r32,     All draws pass. Never drawn:
+                               (own draw and 16 seeds, r32), top 353 of        r33      25 lane and 505 top windows
+                               858 (own draw and 5 seeds, r33, section 3)
 Locked cell limits             54,000 in the lane, 36,000 in the top, twice    limits   The lane synthesizes to 29,317
-                               the specification's 27,000 and 18,000                    cells and the top to 35,086
-                                                                                        (r32; 33,969 in release 1.2)
-Response buffer, release 1.2   4 beats against 5 derived, 16 tuples in 19      r28      Mended in release 1.3, which holds
-                               cycles at a 12-cycle latency                             5 beats
-Shared response port           Four lanes streaming at the 12-cycle bound: a   review   Open (doc/design_review.rst, E2)
-                               5-beat fetch of another lane can idle a
-                               streaming lane for 4 cycles
-Project's proof of the ECO     ``make eco-equiv`` EQUIVALENT in both steps,    r31,     Passes. Rests on the read pointer
-                               with the reference's x at the buffer's read     r32      staying in 0 to 4, which no
-                               index taken as any value                                 testbench assertion checks
+                               the specification's 27,000 and 18,000                    cells and the top to 35,094
+                                                                                        (r33)
+Shared response port           Four lanes streaming at the 12-cycle bound: a   review,  Open (doc/design_review.rst, E2).
+                               5-beat fetch of another lane can idle a         r33      A miss of the project target
+                               streaming lane for 4 cycles; 0.966 tuples a              of 1.0
+                               cycle with fetches 29 to 53 cycles apart
+Read data owed across resets   Dropped after a core reset as counted; needs a  r33      Integration (section 6)
+                               fabric that returns every owed beat and owes
+                               none at the engine's power-up
+START after a core reset       Ignored while STATUS still shows the aborted    r33      Host waits for ABORTED without
+                               job busy, up to 16 ``reg_clk`` cycles                    BUSY
+Read pointer range             The response buffer's read pointer stays in 0   RTL      No testbench assertion checks it
+                               to 4
+Mutant 20                      The result arbiter's reset of ``delivered``     r33      Survives; no port or register
+                               never taken                                              tells it apart
 Scan capture                   Capture and pattern generation not run          r03      Open
 =============================  ==============================================  =======  =================================
 

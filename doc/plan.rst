@@ -899,9 +899,9 @@ period (section 10.3). The bound counts every neighbour at its worst at
 once, with no timing windows, so it is pessimistic; it leaves out the
 coupling between the top's wires over a lane and the lane's own wires, which
 neither level's parasitics hold, and it scales clock nets as well. In the run
-of record r26 the bound reads +15.0 ps setup at SS and +15.2 ps and +3.3 ps
-hold at SS and FF, after the top's ECO repaired the long port wires to its
-setup margin of 30 ps (section 10.5).
+of record r33 the bound reads +36.5 ps setup at SS and +13.8 ps and +4.3 ps
+hold at SS and FF, after the top's ECO rounds repaired the long port wires to
+their setup margin of 45 ps (sections 10.5 and 10.7).
 
 The placer's own buffering made 11,499 repeaters on estimated wires in
 release 1.0, of which the later repairs removed a third. Buffering waits for
@@ -1057,6 +1057,16 @@ The register resets synchronously, so ``pair_valid`` is now the register's
 valid masked by the OR of ``pair_keep`` (``rtl/top/smj_result_arb.v``). After
 reset every valid beat holds at least one pair, so the port is unchanged from
 the first reset edge on.
+
+Three changes of the top's logic followed in releases 1.3 and 1.4, each for a
+report or a failing test. The response buffer holds its derived five entries,
+for the stream figure of run r28. The commit queue holds its derived four,
+for the sustained ingest of test=backlog, which lost a run write cycle at
+every set of run ends. The run read adapter counts the beats that the fabric
+owes across a core reset (section 6.2), for test=abort_por and
+test=abort_wrap, in which a later job took an aborted job's read data. The
+outline, the pins and the floorplan are unchanged, and the mends are
+recorded in run r33.
 
 The coverage holes left at freeze are
 one branch of ``rtl/lane/smj_lane_reset.v`` and one case item of

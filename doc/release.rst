@@ -6,7 +6,86 @@
 Dhahran-SMJ releases
 ===========================
 
-1. Release 1.3
+1. Release 1.4
+==============
+
+Release 1.4 is the engine as built at commit f07425f, whose run of record
+r33 built the lane and the top from an empty build folder with ``make
+signoff`` at eight threads. The sign-off command gave SIGNOFF PASS on both
+levels, and every own script passed on the final layouts. The later commits
+of the release change the documents and runs/ only.
+
+Release 1.4 mends two faults of release 1.3's RTL and lays the top out
+afresh from the mended RTL, which now holds the five-beat response buffer of
+release 1.3 in rtl/ itself. The lane is release 1.2's, unchanged. The
+figures that changed are listed below. Power figures are estimates, because
+the memories have typical views only.
+
+==============================  =====================  =====================
+Figure                          1.3 (r32)              1.4 (r33)
+==============================  =====================  =====================
+Sustained ingest over 16 runs   3.990                  4.000
+a lane, per cycle
+Aborted job's read data taken   yes (test=abort_por,   no
+by a later job                  test=abort_wrap)
+Older run's stream at a         1.016                  1.016
+latency of 12, per cycle
+Top, standard cell area         9,408.7 um2            9,399.9 um2
+Top, cells in the final         48,496                 47,988
+database
+Top, hold cells                 2,633                  3,020
+Top, registers (synthesis)      17,172                 17,366
+Top, cells (synthesis)          35,086                 35,094
+Power on the workload, TT       130.4 mW               130.1 mW
+Top, setup / hold slack         +66.7 / +3.1 ps        +63.7 / +3.2 ps
+Flat setup / hold slack         +51.4 / +3.2 ps        +50.5 / +4.0 ps
+Crosstalk bound, setup / hold   +28.5 / +3.2 ps        +36.5 / +4.3 ps
+Longest scan chain              1,190 flops            1,150 flops
+Top's sign-off                  PASS                   PASS
+==============================  =====================  =====================
+
+The changes since release 1.3 are listed below (record r33).
+
+* The run write adapter's commit queue holds its derived four entries, not
+  two. At four tuples a cycle the run write port must carry a beat in every
+  cycle, and with two entries one write cycle was lost each time the four
+  lanes ended their runs, so sustained ingest over 16 full runs a lane read
+  3.990 instead of 4.0 (doc/plan.rst, section 2.3).
+* The run read adapter counts the read beats that the fabric owes, across a
+  core reset and ``por_n``, and drops the beats that were owed when a core
+  reset asserted before it takes any. Before, only the 4-bit job number in
+  the tag told them apart, which comes round every 16 starts and which
+  ``por_n`` clears, so a later job could take an aborted job's data. Power-up,
+  detected as ``por_n``, ``core_rst_n`` and ``reg_rst_n`` low together, alone
+  clears the count (doc/interface.rst, sections 3 and 6.2).
+* The top is built from the RTL by the full flow, which now takes out the
+  hold cells that no corner, mode or coupling needs and repairs in three
+  timing rounds, as release 1.3's ECO did (doc/plan.rst, section 10.7).
+  ``make signoff`` and ``make handoff`` build and hand off this top. The
+  ECO's make include, scripts, patches and sign-off configuration
+  (flow/top_eco.mk, flow/eco_logic.tcl, flow/smj_top_eco.cfg.tcl,
+  scripts/eco_*.py, eco/, signoff/smj_top_eco*.toml) stay in the tree
+  outside the build and CI. They run at commit 783d266.
+* The testbench measures sustained ingest over runs 3 to 16 of every lane
+  with the run write port busy in every cycle (test=backlog), aborts jobs
+  with read data owed with ``por_n`` and ``core_rst_n`` together and with a
+  job number that comes round (test=abort_por, test=abort_wrap), and
+  measures the older-run stream with staggered fetches (test=stagger, a
+  listed miss below).
+* Sign-off holds the top's scan ports to 60% of their own clock's period in
+  ``func``, where it held them to 0.6 ns.
+* doc/interface.rst states twelve behaviours where it was silent or untrue
+  of the design (release 1.3's design behaves the same in each).
+
+Known limitation. With the lanes' fetches opened 29 to 53 cycles apart and
+the fabric at a fixed latency of 12 cycles, the slowest lane streams an older
+run at 0.966 tuples a cycle, below the project target of 1.0
+(``FIGURE old_stream_staggered_per_cycle``, test=stagger, run by hand). A
+lane that opens a fetch holds the shared response port for up to 5 beats
+(doc/design_review.rst, E2). The target is met with the fetches opened
+together (1.016).
+
+2. Release 1.3
 ==============
 
 Release 1.3 is the engine as built at commit 0f51f80, whose run of record
@@ -72,7 +151,7 @@ The changes since release 1.2 are listed below (records r28 to r32).
   ECO's top, and ``make handoff`` hands off the ECO's top with the lane as
   released.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
 Release 1.2 is the engine as built at commit e0eca1c (run of record r26).
@@ -81,7 +160,7 @@ ports' enables, the result port's valid is masked by its keep bits, and the
 layout closes a bound on crosstalk. Its record is
 runs/r26_run_of_record.rst. It stays as released at that commit.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 is the engine as built at commit e2d3820 (run of record r20). Its
@@ -89,7 +168,7 @@ lane was signed off, and its top was open on the power goal, 195.7 mW on the
 workload against 195.0 mW, with every other check passing. Its record is
 runs/r20_run_of_record.rst. It stays as released at that commit.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
 Release 1.0 is the engine as built at commit c49103d (run of record r17). Its
@@ -100,27 +179,26 @@ runs/r17_run_of_record.rst. It stays as released at that commit.
 5. Contents
 ===========
 
-Release 1.3 holds the items listed below.
+Release 1.4 holds the items listed below.
 
 ==============================  ===============================================================
 Item                            Content
 ==============================  ===============================================================
 RTL                             The lane ``smj_lane`` and the top ``smj_top``, frozen, with the
-                                four changes after freeze of doc/plan.rst, section 12, and the
-                                ECO's patch in eco/, which make applies to a copy
-Testbench                       ``smj_tb`` with 13 runs, the lane's unit bench and the cases in
-                                tests/cases/, locked from release 1.0 to 1.2; release 1.3 adds
-                                a figure and three cases, and eco/ the bench's buffer depth
+                                four changes after freeze of doc/plan.rst, section 12, release
+                                1.3's fifth response buffer entry and release 1.4's two mends
+Testbench                       ``smj_tb`` with 16 runs, the lane's unit bench and the cases in
+                                tests/cases/; release 1.4 adds the sustained, abort and stagger
+                                cases
 Constraints                     constraints/smj_lane.sdc and constraints/smj_top.sdc, modes
                                 ``func`` and ``shift``
 Flow                            Synthesis, scan, floorplan, power grid, placement, clock tree,
                                 routing, ECO, GDS and hand-off scripts in flow/ and tools/
-Sign-off                        signoff/ with the locked limits of both levels, and the ECO's
-                                configuration with its [frozen] table
+Sign-off                        signoff/ with the locked limits of both levels. Release 1.3's
+                                ECO configuration stays, for commit 783d266
 Hand-off views                  GDS, LEF, netlists, SPEF, Liberty at SS, TT and FF, SDC of both
                                 modes and the pin order of each level (doc/integration.rst,
-                                section 2), the top's from the ECO's database, rebuilt by
-                                ``make signoff`` and ``make handoff``
+                                section 2), rebuilt by ``make signoff`` and ``make handoff``
 Documents                       The plan, interface specification, design review, testplan and
                                 integration notes in doc/, and the run records in runs/
 ==============================  ===============================================================
@@ -139,31 +217,36 @@ The limitations listed below are known at release.
   coupling between the top's wires over a lane and the lane's own wires, and
   checks no slew (doc/plan.rst, section 10.6).
 * The DRC deck of the sign-off command checks a share of the die's windows.
-  On 1.3's final layouts every draw passed: the lane had 119 of its 144
-  windows drawn at least once (25 never drawn, mostly over its memories), and
-  the ECO's top 408 of its 858 by its own draw and ten seeds (450 never
-  drawn; runs/r32_run_of_record.rst, section 3).
+  On 1.4's final layouts every draw passed: the lane, unchanged since 1.2,
+  had 119 of its 144 windows drawn at least once in r32 (25 never drawn,
+  mostly over its memories), and the top 353 of its 858 by its own
+  draw and the seeds 1 to 5 (runs/r33_run_of_record.rst, section 3).
 * The locked cells limits (54,000 for the lane and 36,000 for the top) are
   twice the specification's 27,000 and 18,000.
 * Five response beats per lane keep one lane streaming an older run at one
   tuple a cycle up to a fabric latency of 13 cycles. With four lanes
   streaming at the 12-cycle bound, a fetch of another lane that takes the
   shared response port for five cycles can idle a streaming lane for four
-  (doc/design_review.rst, E2); the figure is taken at the ports and does not
-  show it (E3).
-* The ECO's hold cells are removed by the flow's timer with 5 ps kept; the
-  scan links between gated branches keep 1,582 hold cells, and reordering the
-  chains was not tried (runs/r29_response_buffer_eco.rst, section 3).
+  (doc/design_review.rst, E2). With the fetches opened 29 to 53 cycles apart
+  at a fixed latency of 12, the slowest lane streams 0.966 tuples a cycle
+  (test=stagger), below the project target of 1.0.
+* Hold cells are removed by the flow's timer with 5 ps kept, and reordering
+  the scan chains to need fewer was not tried.
+* After a core reset the engine drops as many read beats as the fabric owed
+  when the reset asserted. That holds only while the fabric returns every
+  owed beat, in order, and owes none when ``por_n``, ``core_rst_n`` and
+  ``reg_rst_n`` are asserted together, which the engine takes as power-up.
+* A START written while STATUS still shows a job that a core reset ended as
+  busy is ignored, for up to the snapshot age of 16 ``reg_clk`` cycles.
 * The top's timing views leave out path exceptions given with ``-through`` or
   ``-to``, which the timer cannot carry into a model, so they may be tighter
   than the top.
-* The project's proof of the ECO takes an x of the reference as any value.
-  That holds only because the patched buffer's read pointer never leaves 0
-  to 4 after reset, which the RTL gives and no testbench assertion checks.
+* The response buffer's read pointer never leaves 0 to 4 after reset, which
+  the RTL gives and no testbench assertion checks.
 * The hand-off SPEF files and the timing views made from them come from the
   router's extraction, which reads about 6% more capacitance than sign-off's
   (run r31). Timed with them, the top reads the flow's hold, not sign-off's.
-* Mutant 20 of the ECO's draw (19 of release 1.2's), the result arbiter's
+* Mutant 20 of the top's draw (19 of release 1.2's), the result arbiter's
   reset of ``delivered`` never taken, survives: no port or register can tell
   it apart in legal operation (doc/testplan.rst, section 10).
 * The masked ``pair_valid`` adds a mutation site that no test can tell apart,

@@ -176,8 +176,7 @@ Ingest                         ``tin_ready`` is low from the beat with ``tin_las
 Fabric                         Every read tag carries the running job's number, a request
                                asks for 1 to 64 aligned beats that this job has written,
                                and no lane has more beats outstanding than its response
-                               buffer holds (``RESPONSE_BUFFER``, 4, and 5 in the ECO's
-                               patched testbench).
+                               buffer holds (``RESPONSE_BUFFER``, 5).
 Register access                ``csr_ack`` is high for one cycle, on the third edge after
                                the host raises ``csr_req`` (two cycles after the engine
                                samples it). ``csr_rdata`` is zero outside ``csr_ack``.
@@ -552,63 +551,61 @@ made it. The gate-level runs of the sign-off command hold one level as its
 final netlist and the other as RTL. The lane's sign-off runs this testbench
 with all four lanes as the lane's final netlist.
 
-The figures are those of the run of record named with each. Run r32 signed
-off release 1.2's top and the ECO's top of release 1.3 side by side.
+The figures are those of the run of record named with each. Run r33 built
+and signed off release 1.4.
 
 =============================  ===================================  ======================================  ====================
 Item                           Checked by                           Figure and run                          Outcome
 =============================  ===================================  ======================================  ====================
-``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels and on the   Met
-                                                                    ECO's RTL, r32
+``pair_issue_cycles``, RTL     test=pairloop, sign-off bench        6 (bound 7) at both levels, r33         Met
 ``pair_issue_cycles``, top's   Sign-off gate-level runs,            6 from three random starts and all      Met
-final netlist                  final/test=pairloop, lanes as RTL    ones, released and ECO's top, r32
+final netlist                  final/test=pairloop, lanes as RTL    ones, r33
 ``pair_issue_cycles``, lane's  Lane's sign-off gate-level runs,     6 from three random starts and all      Met
-final netlist                  final/test=pairloop, top as RTL      ones, r32
-``pair_issue_cycles``, both    ``make bench-final``                 6 and 0 unknown edges on the netlists   Met
-final netlists                                                      of the released and the ECO's top,
-                                                                    r32. Failed on r17 (below)
-``old_stream_per_cycle``       test=stale, sign-off bench and its   1.016 on the ECO's RTL and final        Met on the ECO's top
-                               gate-level runs                      netlist from four starts (goal 1.0);
-                                                                    0.842 on release 1.2's, r32
-Sustained ingest               test=backlog, sign-off bench         4.000 at RTL, with the run write port   Met at RTL
-                                                                    busy in 3,584 of 3,584 cycles. 3.990
-                                                                    on release 1.3's RTL, busy in 3,579
-                                                                    of 3,593. No run of record yet
+final netlist                  final/test=pairloop, top as RTL      ones, r33
+``pair_issue_cycles``, both    ``make bench-final``                 6 and 0 unknown edges, r33. Failed on   Met
+final netlists                                                      r17 (below)
+``old_stream_per_cycle``       test=stale, sign-off bench and its   1.016 at RTL and on the final netlist   Met
+                               gate-level runs                      from four starts (goal 1.0), r33;
+                                                                    0.842 in release 1.2
+Sustained ingest               test=backlog, sign-off bench and     4.000 with the run write port busy in   Met
+                               its gate-level runs                  3,584 of 3,584 cycles, r33. 3.990 on
+                                                                    release 1.3's RTL, busy in 3,579 of
+                                                                    3,593
 Older-run stream with          test=stagger, by hand                0.970, 0.966 and 0.966 (figure 0.966)   Listed miss (E2)
 staggered fetches                                                   at RTL and on release 1.3's RTL
 ``core_rst_n`` alone           test=resets step 1, test=stale       Pass at RTL and on the synthesized and  Met
-                               second round                         final netlists, r32
+                               second round                         final netlists, r33
 ``fab_rst_n`` alone            test=resets step 7                   As above                                Met
 ``reg_rst_n`` alone            test=resets step 3                   As above                                Met
 ``por_n`` alone                test=por                             Failed at RTL before the fix of the     Met at RTL
                                                                     job tag (r15). Passes at RTL in the
-                                                                    sign-off coverage and mutants runs,
-                                                                    r32; not run on the netlists
-``por_n`` and ``core_rst_n``   test=abort_por, sign-off coverage    Pass at RTL, 15 stale beats taken.      Met at RTL
-together, reads owed           and mutants runs                     Release 1.3's RTL delivers pairs of
+                                                                    sign-off coverage and mutants runs and
+                                                                    in four states, r33; not run on the
+                                                                    netlists
+``por_n`` and ``core_rst_n``   test=abort_por, sign-off coverage    Pass at RTL in both and in four states  Met at RTL
+together, reads owed           and mutants runs, make test-xcheck   with 15 stale beats taken, r33.
+                                                                    Release 1.3's RTL delivers pairs of
                                                                     the aborted job's tuples
-``core_rst_n`` alone, reads    test=abort_wrap, sign-off coverage   As above                                Met at RTL
-owed as the job number comes   and mutants runs
+``core_rst_n`` alone, reads    test=abort_wrap, as above            As above                                Met at RTL
+owed as the job number comes
 round
-Sustained workload for power   test=workload, taken by the sign-    Top 130.4 mW at TT (ECO's and           Met (*estimate*)
-                               off command's power check            released), each lane 24.0 mW, r32
-Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of branches   Met
-                                                                    (released and ECO's). Lane 100% and
-                                                                    99.6%, r32
-Mutants                        Sign-off mutants                     Top 29 of 30 and 20 of 20 in the        Met
-                                                                    released and the ECO's draws. Lane 30
-                                                                    of 30 and 20 of 20, r32
-Scan shift                     ``make scan-shift-lane``, ``make     All 9 lane chains and all 52 top        Met
-                               scan-shift-top``, ``make eco-scan-   chains, 261 to 1,149 flops; ECO's top
-                               shift``                              261 to 1,190, r32
-Four-state simulation          tools/sim_xcheck.sh, test=pairloop   0 unknown edges at RTL and on the       Met at RTL
-                               and test=resets                      ECO's RTL, r32
-Flat timing                    ``make flat-timing``                 Setup +51.4 ps at SS, hold +3.2 ps at   Met
-                                                                    FF on the ECO's top (released: +37.4,
-                                                                    +5.1), r32
-Crosstalk bound                ``make flat-coupling``               Setup +28.5 ps at SS with coupling      Met
-                                                                    twice, hold +3.2 ps at FF with none,
-                                                                    ECO's top (released: +15.0, +3.3), r32
+Sustained workload for power   test=workload, taken by the sign-    Top 130.1 mW at TT, each lane 24.0 mW,  Met (*estimate*)
+                               off command's power check            r33
+Coverage                       Sign-off coverage                    Top 99.9% of lines, 99.6% of branches.  Met
+                                                                    Lane 100% and 99.6%, r33
+Mutants                        Sign-off mutants                     Top 29 of 30 and 20 of 20. Lane 30 of   Met
+                                                                    30 and 20 of 20, r33
+Scan shift                     ``make scan-shift-lane``, ``make     All 9 lane chains (1,145 to 1,149       Met
+                               scan-shift-top``                     flops) and all 52 top chains (261 to
+                                                                    1,150), r33
+Four-state simulation          tools/sim_xcheck.sh, test=pairloop,  0 unknown edges at RTL, r33             Met at RTL
+                               resets, por, abort_por and
+                               abort_wrap
+Flat timing                    ``make flat-timing``                 Setup +50.5 ps at SS, hold +4.0 ps at   Met
+                                                                    FF, r33
+Crosstalk bound                ``make flat-coupling``               Setup +36.5 ps at SS with coupling      Met
+                                                                    twice, hold +13.8 ps at SS and +4.3 ps
+                                                                    at FF with none, r33
 =============================  ===================================  ======================================  ====================
 
 ``make bench-final`` on the final netlists of r17 gave ``pair_issue_cycles``
@@ -663,7 +660,9 @@ have tests that kill them at the ports, and one stays as a listed miss.
 Both kills hold from all-zero, all-one and random starts of the flip-flops.
 In r30 and r32 the released top's draw left mutant 19 alone, and the ECO's draw
 left only its mutant 20, the same fault of ``delivered``; each draw set
-aside one mutant of a clock gate's ``scan_en`` (25 and 26).
+aside one mutant of a clock gate's ``scan_en`` (25 and 26). In r33 the draw
+left only mutant 20, the same fault, and set aside mutant 27 by the sign-off
+command's rule.
 The draw changes with the design, so these are the survivors of r26's draw
 only; the lane's draw of r26 had none. A weakness of tail_reuse is that it
 depends on the free-entry order after reset and on exact timing, so a change
