@@ -383,7 +383,9 @@ engine's results depend:
 * return the first beat of a request at most 12 ``core_clk`` cycles after it
   accepts the request,
 * owe no read data when ``por_n``, ``core_rst_n`` and ``reg_rst_n`` are
-  asserted together, which the engine takes as power-up.
+  asserted together, nor when ``reg_rst_n`` falls less than two ``core_clk``
+  cycles after ``por_n`` and ``core_rst_n`` rise, since the engine may take
+  either as power-up (doc/interface.rst, section 3).
 
 The engine counts the read beats that the fabric owes and, after a core reset,
 drops as many beats as were owed when the reset asserted, whatever their tag

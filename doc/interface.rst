@@ -136,7 +136,9 @@ Reset           Effect
 ==============  ================================================================
 
 The engine takes ``por_n``, ``core_rst_n`` and ``reg_rst_n`` sampled low together
-on a ``core_clk`` edge as power-up. At power-up the fabric must owe no read
+on a ``core_clk`` edge as power-up. A ``reg_rst_n`` that falls less than two
+``core_clk`` cycles after ``por_n`` and ``core_rst_n`` rise may also be taken as
+power-up. At power-up the fabric must owe no read
 data, because power-up alone clears the engine's count of beats owed
 (section 6.2). Any other combination of resets keeps the count.
 
@@ -231,7 +233,8 @@ and ``por_n``. At a core reset every beat then owed is stale, and the engine
 discards that many beats first, in the order in which they arrive, whatever
 their tag. A job started after a core reset therefore never takes data that was
 requested before it, whatever the fabric's latency and however often the job
-number has come round. Requests of the new job go out while stale beats are
+number has come round, as long as the fabric owes no read data at power-up
+(section 3). Requests of the new job go out while stale beats are
 still owed. The engine issues no request while 240 beats or more are owed.
 
 7. Register port

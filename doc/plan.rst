@@ -190,7 +190,7 @@ entries keep one beat per cycle flowing. The loop is two cycles longer than the
 four-cycle turn-round of a registered valid and ready handshake, because the
 receiver's capture and entry registers lie inside it.
 
-The top's FIFOs are listed below with their depth in the RTL of release 1.3
+The top's FIFOs are listed below with their depth in the RTL of release 1.4
 and the depth derived from their loops. Flip-flops are given for each instance
 and include pointers and capture registers. Release 1.2 and earlier hold 4
 response buffer entries, 1,030 flip-flops a lane with the pointers.
@@ -478,9 +478,12 @@ it takes any, which is sound because the fabric answers requests in the order
 it accepted them. Neither count is cleared by ``core_rst_n`` or ``por_n``. Only
 power-up clears them, which the top detects as ``por_n``, ``core_rst_n`` and
 ``reg_rst_n`` low together, with ``reg_rst_n`` taken through a two-flop
-synchronizer on ``core_clk``. Data that the fabric returns for an aborted job
-can thus never be taken by a later job, whatever its latency, unless the three
-resets are asserted together while the fabric still owes data. The counts are
+synchronizer on ``core_clk``. The other two pass through three flops, and
+``reg_rst_n`` is asynchronous to ``core_clk``, so a ``reg_rst_n`` that falls
+less than two ``core_clk`` cycles after ``por_n`` and ``core_rst_n`` rise may
+also be taken as power-up. Data that the fabric returns for an aborted job
+can thus never be taken by a later job, whatever its latency, unless the
+fabric still owes data at such a power-up. The counts are
 8 bits wide, and requests wait while 240 beats or more are owed, which only a
 dozen aborted jobs whose data the fabric still holds can reach. New requests
 are not held back while stale beats are owed, because a fabric may return old
@@ -524,7 +527,9 @@ Reset           Effect
                 since its read tags keep the number taken at its start. At
                 power-up it is asserted together with the three domain resets,
                 and with ``core_rst_n`` and ``reg_rst_n`` it clears the count of
-                read beats owed (section 6.2).
+                read beats owed (section 6.2). A ``reg_rst_n`` that falls less
+                than two ``core_clk`` cycles after ``por_n`` and ``core_rst_n``
+                rise may clear it too.
 ==============  ==============================================================
 
 6.4 Modes and scan

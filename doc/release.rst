@@ -56,8 +56,10 @@ The changes since release 1.3 are listed below (record r33).
   reset asserted before it takes any. Before, only the 4-bit job number in
   the tag told them apart, which comes round every 16 starts and which
   ``por_n`` clears, so a later job could take an aborted job's data. Power-up,
-  detected as ``por_n``, ``core_rst_n`` and ``reg_rst_n`` low together, alone
-  clears the count (doc/interface.rst, sections 3 and 6.2).
+  detected as ``por_n``, ``core_rst_n`` and ``reg_rst_n`` low together or as a
+  ``reg_rst_n`` that falls less than two ``core_clk`` cycles after ``por_n``
+  and ``core_rst_n`` rise, alone clears the count (doc/interface.rst, sections
+  3 and 6.2).
 * The top is built from the RTL by the full flow, which now takes out the
   hold cells that no corner, mode or coupling needs and repairs in three
   timing rounds, as release 1.3's ECO did (doc/plan.rst, section 10.7).
@@ -176,7 +178,7 @@ lane was signed off, and its top was open on the static drop, which the
 sign-off command drew at one node for each lane. Its record is
 runs/r17_run_of_record.rst. It stays as released at that commit.
 
-5. Contents
+6. Contents
 ===========
 
 Release 1.4 holds the items listed below.
@@ -203,7 +205,7 @@ Documents                       The plan, interface specification, design review
                                 integration notes in doc/, and the run records in runs/
 ==============================  ===============================================================
 
-6. Known limitations
+7. Known limitations
 ====================
 
 The limitations listed below are known at release.
@@ -235,7 +237,9 @@ The limitations listed below are known at release.
 * After a core reset the engine drops as many read beats as the fabric owed
   when the reset asserted. That holds only while the fabric returns every
   owed beat, in order, and owes none when ``por_n``, ``core_rst_n`` and
-  ``reg_rst_n`` are asserted together, which the engine takes as power-up.
+  ``reg_rst_n`` are asserted together, nor when ``reg_rst_n`` falls less than
+  two ``core_clk`` cycles after ``por_n`` and ``core_rst_n`` rise, which the
+  engine may also take as power-up.
 * A START written while STATUS still shows a job that a core reset ended as
   busy is ignored, for up to the snapshot age of 16 ``reg_clk`` cycles.
 * The top's timing views leave out path exceptions given with ``-through`` or
