@@ -13,7 +13,9 @@ Release 1.4 is the engine as built at commit f07425f, whose run of record
 r33 built the lane and the top from an empty build folder with ``make
 signoff`` at eight threads. The sign-off command gave SIGNOFF PASS on both
 levels, and every own script passed on the final layouts. The later commits
-of the release change the documents and runs/ only.
+of the release change the documents, runs/ and the testbench only. The
+testbench's check that LOOP_MAX never falls during a job (doc/testplan.rst,
+section 3) came after r33, so r33's runs did not include it.
 
 Release 1.4 mends two faults of release 1.3's RTL and lays the top out
 afresh from the mended RTL, which now holds the five-beat response buffer of

@@ -193,6 +193,12 @@ Pass-through                   ``pe_valid`` repeats ``pw_valid``, and ``pe_data`
 Unknown outputs                Every valid, ready, ack, keep, last and ``scan_out`` bit is
                                0 or 1 at each edge of its clock once its domain has been out
                                of reset for 8 cycles. Only the four-state runs can fail it.
+LOOP_MAX never falls           In each job that a run starts and ends with no reset, abort,
+                               held port or START race around it (task ``run_job``), the
+                               bench reads LOOP_MAX back to back while the input runs and
+                               after each STATUS read until DONE, from 40 ``reg_clk`` cycles
+                               after START. No read may be lower than an earlier read of the
+                               same job, the one after DONE included.
 =============================  ==============================================================
 
 Every check of a port starts at the edge after the first one at which its
@@ -201,6 +207,15 @@ domain's reset pin is low, because the outputs are undefined before
 ``pair_keep`` at zero from power-up failed an unmasked copy of the output
 register at 1.875 ns and 3.125 ns, after the first reset edge, and passed the
 masked register of the RTL.
+
+LOOP_MAX holds the longest request to grant time since the job's start, so it
+can only rise during a job. The 40 ``reg_clk`` cycles leave the snapshot time
+to hold the figure that START cleared. With the update condition of ``loop_max`` in
+rtl/lane/smj_lane.v inverted, so that the register follows the count of the
+request in progress, the check failed nine of the twelve runs of the sign-off
+bench in four-state simulation (test=workload's LOOP_MAX fell from 11 to 4).
+The other three, pairloop, resets and csr, passed, as did test=por. The RTL
+passes the check in every run.
 
 The reset rule allows three edges after the pin is first sampled low, because
 section 3 of doc/interface.rst synchronizes the assertion through two flops and
@@ -488,8 +503,11 @@ was known and the job ended with its exact result.
 
 The bench cannot see when a crossing START has reached the core, so a register
 reset close to a START is only required to start at most one job. It checks
-LOOP_MAX only against its bound in one uncontended job, and neither the
-round-robin order of the pair requests nor the bitmap's write-back order. Scan
+LOOP_MAX against its bound only in one uncontended job, and in the other jobs
+only that it never falls (section 3): no model gives the request to grant
+times of contended requests, so a LOOP_MAX that rises too far or too little
+while it never falls passes. Neither the round-robin order of the pair
+requests nor the bitmap's write-back order is checked. Scan
 shift is left to the scan simulation script, and the pass-through's data is
 compared only while ``pe_valid`` is high.
 

@@ -276,6 +276,12 @@ module smj_tb;
     int          loop_max;
     int          ack_late;
 
+    // LOOP_MAX reads taken while a job of run_job runs
+    bit          loop_watch;
+    longint      loop_watch_from;
+    int          loop_highest;
+    int          loop_reads;
+
     // Ingest window of the running job's case
     int          window_first;
     int          window_last;
@@ -426,13 +432,43 @@ module smj_tb;
         end
     endtask
 
-    // Poll STATUS until every bit in mask equals value
+    // LOOP_MAX is the longest request to grant time since the job started,
+    // so while the bench watches a job no read may be lower than an earlier
+    // read of the same job. Reads start 40 register cycles after START, when
+    // the snapshot holds the cleared figure of the new job.
+    task automatic read_loop_max(output int value);
+        logic [31:0] data;
+        csr_read(REG_LOOP_MAX, data);
+        value = int'(data);
+        if (loop_watch && core_cycle >= loop_watch_from) begin
+            loop_reads = loop_reads + 1;
+            if (value < loop_highest) begin
+                fail($sformatf("LOOP_MAX fell from %0d to %0d during job %0d", loop_highest, value, expected_job));
+            end else begin
+                loop_highest = value;
+            end
+        end
+    endtask
+
+    task automatic watch_loop_max();
+        loop_watch      = 1'b1;
+        loop_watch_from = core_cycle + 40 * 8;
+        loop_highest    = 0;
+        loop_reads      = 0;
+    endtask
+
+    // Poll STATUS until every bit in mask equals value, and read LOOP_MAX
+    // after each STATUS read while a job is watched
     task automatic wait_status(logic [31:0] mask, logic [31:0] value, int polls, string what,
                                output logic [31:0] status);
         int count;
+        int unused;
         count = 0;
         do begin
             csr_read(REG_STATUS, status);
+            if (loop_watch) begin
+                read_loop_max(unused);
+            end
             count = count + 1;
         end while ((status & mask) !== value && count < polls);
         if ((status & mask) !== value) begin
@@ -484,11 +520,18 @@ module smj_tb;
     endtask
 
     task automatic wait_input(int limit);
-        int count;
+        longint first;
+        int     count;
+        int     unused;
+        first = core_cycle;
         count = 0;
         while (!u_source.done && count < limit) begin
-            @(posedge core_clk);
-            count = count + 1;
+            if (loop_watch) begin
+                read_loop_max(unused);
+            end else begin
+                @(posedge core_clk);
+            end
+            count = int'(core_cycle - first);
         end
         if (!u_source.done) begin
             fail($sformatf("ingest not finished after %0d cycles: %0d beats taken", limit, u_source.beats_sent));
@@ -513,15 +556,20 @@ module smj_tb;
         csr_expect(REG_TUPLES, case_counts[COUNT_TUPLES], "TUPLES");
         csr_expect(REG_PAIRS, case_counts[COUNT_PAIRS], "PAIRS");
         csr_expect(REG_RUNS, case_counts[COUNT_RUNS], "RUNS");
-        csr_read(REG_LOOP_MAX, status);
-        loop_max = int'(status);
+        read_loop_max(loop_max);
         note($sformatf("job %0d done: %0d pairs, %0d runs committed, LOOP_MAX %0d, cycle %0d", expected_job,
                        u_score.delivered, u_score.commits, loop_max, core_cycle));
+        if (loop_watch) begin
+            note($sformatf("LOOP_MAX read %0d times during job %0d, never lower than before", loop_reads,
+                           expected_job));
+            loop_watch = 1'b0;
+        end
     endtask
 
     task automatic run_job(string name, logic [31:0] run_base, int limit = 200000);
         prepare_job(name, run_base);
         start_job();
+        watch_loop_max();
         finish_job(limit);
     endtask
 
@@ -1348,6 +1396,10 @@ module smj_tb;
         tin_ready_cycles = 0;
         input_closed     = 1'b0;
         loop_max         = 0;
+        loop_watch       = 1'b0;
+        loop_watch_from  = 0;
+        loop_highest     = 0;
+        loop_reads       = 0;
         ack_late         = 0;
         core_rst_n       = 1'b0;
         fab_rst_n        = 1'b0;
