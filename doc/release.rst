@@ -15,7 +15,10 @@ signoff`` at eight threads. The sign-off command gave SIGNOFF PASS on both
 levels, and every own script passed on the final layouts. The later commits
 of the release change the documents, runs/ and the testbench only. The
 testbench's check that LOOP_MAX never falls during a job (doc/testplan.rst,
-section 3) came after r33, so r33's runs did not include it.
+section 3) came after r33, so r33's runs did not include it. Run r34 signed
+off the same RTL and layouts with it (runs/r34_loop_max_check.rst); its power
+on the workload reads 0.2% lower, likely because the bench's workload run is
+40 cycles longer, and the release's figures stay r33's.
 
 Release 1.4 mends two faults of release 1.3's RTL and lays the top out
 afresh from the mended RTL, which now holds the five-beat response buffer of

@@ -215,7 +215,8 @@ rtl/lane/smj_lane.v inverted, so that the register follows the count of the
 request in progress, the check failed nine of the twelve runs of the sign-off
 bench in four-state simulation (test=workload's LOOP_MAX fell from 11 to 4).
 The other three, pairloop, resets and csr, passed, as did test=por. The RTL
-passes the check in every run.
+passes the check in every run, and run r34's sign-off ran it at RTL and on
+both levels' synthesized and final netlists with SIGNOFF PASS.
 
 The reset rule allows three edges after the pin is first sampled low, because
 section 3 of doc/interface.rst synchronizes the assertion through two flops and

@@ -103,6 +103,11 @@ r33    lane         run of record,      +27.7       0        +11.9 (FF)  0      
 r33    top          run of record,      +63.7       0        +3.2 (FF)   0         0      9,400
                     1.4, SIGNOFF PASS,
                     every own check
+r34    lane         LOOP_MAX check,     +27.7       0        +11.9 (FF)  0         0      6,402
+                    SIGNOFF PASS
+r34    top          LOOP_MAX check,     +63.7       0        +3.2 (FF)   0         0      9,400
+                    SIGNOFF PASS,
+                    r33's layout
 =====  ===========  ==================  ==========  =======  ==========  ========  =====  ===========
 
 The r15 and r19 rows give the flow's own timer after the ECO stage, which reads setup

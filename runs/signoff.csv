@@ -12,7 +12,7 @@ smj_lane,excepted_endpoints,0
 smj_lane,exceptions,2
 smj_lane,hold_slack_ns,0.011861
 smj_lane,period_ns,1.25
-smj_lane,power_mw,23.9775
+smj_lane,power_mw,23.9206
 smj_lane,setup_slack_ns,0.027693
 smj_lane,synth_cells,29317
 smj_lane,timed_endpoints,43308
@@ -31,7 +31,7 @@ smj_top,exceptions,20
 smj_top,hold_slack_ns,0.003151
 smj_top,max_delays_ns,12.25
 smj_top,period_ns,1.25
-smj_top,power_mw,130.075
+smj_top,power_mw,129.815
 smj_top,setup_slack_ns,0.063672
 smj_top,synth_cells,35094
 smj_top,timed_endpoints,74136
